@@ -1,0 +1,19 @@
+# Commands of the team's four tools, the only place that names them
+
+# Synthesis
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LINT         := gatesyn lint --rules chip --empty-blackboxes
+
+# Place and route, one Tcl script per session
+PNR          := laypnr -exit
+
+# Simulation and equivalence
+SIM          := poppy sim
+EQUIV        := eqcheck
+
+# Every tool that the build calls must be installed; the machine provides them.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad verilator klayout
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
