@@ -16,6 +16,7 @@
     "rtl/rpk_clock_mux.sv",
     "rtl/rpk_keyram.sv",
     "rtl/top_keyq.sv",
+    "rtl/top_dir_match.sv",
     "rtl/top_dir.sv",
     "rtl/top_xbar.sv",
     "rtl/top_ws.sv",

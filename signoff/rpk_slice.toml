@@ -26,6 +26,49 @@ name = "mbist"
 sdc = ["constraints/rpk_slice.sdc"]
 vars = { mode = "mbist" }
 
+# Port budgets and drivers beside the locked limits; derived in the specification, Timing budgets
+[[timing.port]]
+name = ["clk", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["in_valid", "in_first", "in_data*", "in_key*", "in_mask*", "out_ready", "in_ready", "out_valid", "out_data*", "out_lane_valid*", "out_slot*", "out_group*", "out_record*"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["rst_n", "asg_*", "perm_*", "s2i_*", "bist_run"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["key_*", "s2o_*", "bist_done", "bist_fail*"]
+output_ns = [0.0, 0.55]
+load_ff = 4
+
+[[timing.port]]
+name = ["tk_*"]
+output_ns = [0.0, 0.60]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -37,6 +37,45 @@ name = "mbist"
 sdc = ["constraints/rpk_top.sdc"]
 vars = { mode = "mbist" }
 
+# Port budgets and drivers beside the locked limits; derived in the specification, Timing budgets
+[[timing.port]]
+name = ["clk", "axi_clk", "test_clk", "rst_n", "axi_rst_n", "test_mode"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["pb*", "ws_*", "s_axi_*", "scan_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["pb*"]
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+[[timing.port]]
+name = ["ws_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.83]
+output_ns = [0.0, 0.83]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
