@@ -1,0 +1,24 @@
+// Static clock select, built from kit cells so that synthesis keeps it as drawn
+module rpk_clock_mux (
+  input  logic func_clk,
+  input  logic test_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic func_select;
+
+  INVx2_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (func_clk),
+    .A2 (func_select),
+    .B1 (test_clk),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
+
+endmodule
