@@ -1,0 +1,1591 @@
+// Self-checking top-level testbench of Maconel-RPK
+module rpk_tb;
+  import rpk_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register offsets
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CONTROL = 12'h004;
+  localparam bit [11:0] IDLE_LIMIT = 12'h008;
+  localparam bit [11:0] STATUS = 12'h00C;
+  localparam bit [11:0] MBIST_CONTROL = 12'h010;
+  localparam bit [11:0] MBIST_STATUS = 12'h014;
+  localparam bit [11:0] MBIST_FAIL_BANKS = 12'h018;
+  localparam bit [11:0] MBIST_FAIL_QUEUES = 12'h01C;
+  localparam bit [11:0] COMPLETED = 12'h020;
+
+  localparam int OKAY = 0;
+  localparam int SLVERR = 2;
+  localparam int ABANDONED = 4;
+
+  localparam int CYCLE_LIMIT = 60000;
+
+  // clocks
+  real period_ns = 0.83333;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic test_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial forever #5.0 test_clk = ~test_clk;
+
+  // design ports
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+
+  logic in_valid [BLOCKS];
+  logic in_ready [BLOCKS];
+  logic in_first [BLOCKS];
+  logic [511:0] in_data [BLOCKS];
+  logic [127:0] in_key [BLOCKS];
+  logic [7:0] in_mask [BLOCKS];
+  logic out_valid [BLOCKS];
+  logic out_ready [BLOCKS];
+  logic [511:0] out_data [BLOCKS];
+  logic [7:0] out_lane_valid [BLOCKS];
+  logic [23:0] out_slot [BLOCKS];
+  logic [15:0] out_group [BLOCKS];
+  logic [15:0] out_record [BLOCKS];
+
+  logic ws_rel_valid = 1'b0;
+  logic ws_rel_ready;
+  logic [4:0] ws_rel_entry = '0;
+  logic ws_flush_valid = 1'b0;
+  logic ws_flush_ready;
+  logic ws_done_valid;
+  logic ws_done_ready = 1'b0;
+  logic [4:0] ws_done_entry;
+  logic [15:0] ws_done_key;
+  logic [5:0] ws_done_count;
+  logic ws_drop_valid;
+  logic ws_drop_ready = 1'b0;
+
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  initial
+    for (int b = 0; b < BLOCKS; b++) begin
+      in_valid[b] = 1'b0;
+      in_first[b] = 1'b0;
+      in_data[b] = '0;
+      in_key[b] = '0;
+      in_mask[b] = '0;
+      out_ready[b] = 1'b0;
+    end
+
+  rpk_top dut (
+    .clk               (clk),
+    .axi_clk           (axi_clk),
+    .test_clk          (test_clk),
+    .rst_n             (rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .pb0_in_valid      (in_valid[0]),
+    .pb0_in_ready      (in_ready[0]),
+    .pb0_in_first      (in_first[0]),
+    .pb0_in_data       (in_data[0]),
+    .pb0_in_key        (in_key[0]),
+    .pb0_in_mask       (in_mask[0]),
+    .pb0_out_valid     (out_valid[0]),
+    .pb0_out_ready     (out_ready[0]),
+    .pb0_out_data      (out_data[0]),
+    .pb0_out_lane_valid(out_lane_valid[0]),
+    .pb0_out_slot      (out_slot[0]),
+    .pb0_out_group     (out_group[0]),
+    .pb0_out_record    (out_record[0]),
+    .pb1_in_valid      (in_valid[1]),
+    .pb1_in_ready      (in_ready[1]),
+    .pb1_in_first      (in_first[1]),
+    .pb1_in_data       (in_data[1]),
+    .pb1_in_key        (in_key[1]),
+    .pb1_in_mask       (in_mask[1]),
+    .pb1_out_valid     (out_valid[1]),
+    .pb1_out_ready     (out_ready[1]),
+    .pb1_out_data      (out_data[1]),
+    .pb1_out_lane_valid(out_lane_valid[1]),
+    .pb1_out_slot      (out_slot[1]),
+    .pb1_out_group     (out_group[1]),
+    .pb1_out_record    (out_record[1]),
+    .pb2_in_valid      (in_valid[2]),
+    .pb2_in_ready      (in_ready[2]),
+    .pb2_in_first      (in_first[2]),
+    .pb2_in_data       (in_data[2]),
+    .pb2_in_key        (in_key[2]),
+    .pb2_in_mask       (in_mask[2]),
+    .pb2_out_valid     (out_valid[2]),
+    .pb2_out_ready     (out_ready[2]),
+    .pb2_out_data      (out_data[2]),
+    .pb2_out_lane_valid(out_lane_valid[2]),
+    .pb2_out_slot      (out_slot[2]),
+    .pb2_out_group     (out_group[2]),
+    .pb2_out_record    (out_record[2]),
+    .pb3_in_valid      (in_valid[3]),
+    .pb3_in_ready      (in_ready[3]),
+    .pb3_in_first      (in_first[3]),
+    .pb3_in_data       (in_data[3]),
+    .pb3_in_key        (in_key[3]),
+    .pb3_in_mask       (in_mask[3]),
+    .pb3_out_valid     (out_valid[3]),
+    .pb3_out_ready     (out_ready[3]),
+    .pb3_out_data      (out_data[3]),
+    .pb3_out_lane_valid(out_lane_valid[3]),
+    .pb3_out_slot      (out_slot[3]),
+    .pb3_out_group     (out_group[3]),
+    .pb3_out_record    (out_record[3]),
+    .ws_rel_valid      (ws_rel_valid),
+    .ws_rel_ready      (ws_rel_ready),
+    .ws_rel_entry      (ws_rel_entry),
+    .ws_flush_valid    (ws_flush_valid),
+    .ws_flush_ready    (ws_flush_ready),
+    .ws_done_valid     (ws_done_valid),
+    .ws_done_ready     (ws_done_ready),
+    .ws_done_entry     (ws_done_entry),
+    .ws_done_key       (ws_done_key),
+    .ws_done_count     (ws_done_count),
+    .ws_drop_valid     (ws_drop_valid),
+    .ws_drop_ready     (ws_drop_ready),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_awaddr      (s_axi_awaddr),
+    .s_axi_awprot      (s_axi_awprot),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_araddr      (s_axi_araddr),
+    .s_axi_arprot      (s_axi_arprot),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp)
+  );
+
+  // bench state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  Random random;
+  Board board;
+  Source source [BLOCKS];
+  Scheduler scheduler;
+
+  bit want_rst_n = 1'b0;
+  bit want_axi_rst_n = 1'b0;
+  int egress_percent [BLOCKS] = '{100, 100, 100, 100};
+  bit egress_hold [BLOCKS] = '{0, 0, 0, 0};
+  bit mbist_active = 1'b0;
+  bit mbist_window = 1'b0;
+  int mbist_window_end = -1000;
+  int core_release_cycle = -1;
+  int axi_release_cycle = -1;
+
+  // throughput window
+  bit measuring = 1'b0;
+  int measure_cycles = 0;
+  int measure_in [BLOCKS] = '{0, 0, 0, 0};
+  int measure_out = 0;
+
+  // previous sample, for the hold rules of valid outputs
+  bit previous_rst_n = 1'b0;
+  bit previous_axi_rst_n = 1'b0;
+  bit out_pending [BLOCKS] = '{0, 0, 0, 0};
+  logic [575:0] out_payload [BLOCKS];
+  bit done_pending = 1'b0;
+  logic [26:0] done_payload;
+  bit drop_pending = 1'b0;
+  bit b_pending = 1'b0;
+  logic [1:0] b_payload;
+  bit r_pending = 1'b0;
+  logic [33:0] r_payload;
+
+  // AXI4-Lite master requests
+  bit write_request = 1'b0;
+  bit [11:0] write_address;
+  bit [31:0] write_data;
+  bit [3:0] write_strobe;
+  int write_address_delay = 0;
+  int write_data_delay = 0;
+  bit write_active = 1'b0;
+  bit write_address_done;
+  bit write_data_done;
+  int write_address_wait;
+  int write_data_wait;
+  int write_result;
+  bit write_finished = 1'b0;
+  int write_start_cycle;
+
+  bit read_request = 1'b0;
+  bit [11:0] read_address;
+  bit read_active = 1'b0;
+  bit read_address_done;
+  bit [31:0] read_value;
+  int read_result;
+  bit read_finished = 1'b0;
+  int read_start_cycle;
+  int read_end_cycle;
+  int response_ready_percent = 100;
+
+  event sampled;
+  int cycle_count = 0;
+
+  // Cycle loop
+  //
+  // Inputs change on the falling edge of clk, and the handshakes of the next
+  // rising edge are read a picosecond later, when every registered output
+  // and our own inputs are settled. Nothing in the design moves on the
+  // falling edge, so this is free of races in every simulator.
+  initial begin
+    forever begin
+      @(negedge clk);
+      drive();
+      #0.001;
+      sample();
+      cycle_count++;
+      rpk_tb_pkg::cycle = cycle_count;
+      if (cycle_count > CYCLE_LIMIT) begin
+        fail("watchdog: the run took too many cycles");
+        finish_run();
+      end
+      -> sampled;
+    end
+  end
+
+  function automatic void drive();
+    // resets
+    if (rst_n !== want_rst_n) begin
+      rst_n = want_rst_n;
+      if (!want_rst_n) begin
+        board.drop_all(1'b1);
+        foreach (source[b])
+          source[b].core_reset();
+        mbist_window = 1'b0;
+      end else begin
+        core_release_cycle = cycle_count;
+      end
+    end
+    if (axi_rst_n !== want_axi_rst_n) begin
+      axi_rst_n = want_axi_rst_n;
+      if (want_axi_rst_n)
+        axi_release_cycle = cycle_count;
+    end
+
+    // ingress
+    for (int b = 0; b < BLOCKS; b++) begin
+      source[b].drive(random);
+      in_valid[b] = source[b].valid;
+      in_first[b] = source[b].first;
+      in_data[b] = source[b].data;
+      in_key[b] = source[b].key;
+      in_mask[b] = source[b].mask;
+    end
+
+    // egress
+    for (int b = 0; b < BLOCKS; b++)
+      out_ready[b] = rst_n && !egress_hold[b] && random.percent(egress_percent[b]);
+
+    // warp scheduler
+    scheduler.drive(random);
+    ws_rel_valid = scheduler.presenting;
+    ws_rel_entry = scheduler.entry[4:0];
+    if (scheduler.flush_request && !scheduler.flush_valid) begin
+      scheduler.flush_valid = 1'b1;
+      scheduler.flush_request = 1'b0;
+    end
+    ws_flush_valid = scheduler.flush_valid;
+    ws_done_ready = rst_n && !scheduler.done_hold && random.percent(scheduler.done_percent);
+    ws_drop_ready = rst_n && scheduler.drop_ready;
+
+    // AXI4-Lite, ahead of each rising edge of axi_clk
+    if (axi_clk == 1'b0)
+      drive_axi();
+  endfunction
+
+  function automatic void drive_axi();
+    if (!axi_rst_n) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+      if (write_active) begin
+        write_active = 1'b0;
+        write_result = ABANDONED;
+        write_finished = 1'b1;
+      end
+      if (read_active) begin
+        read_active = 1'b0;
+        read_result = ABANDONED;
+        read_finished = 1'b1;
+      end
+      return;
+    end
+
+    // write
+    if (write_request && !write_active) begin
+      write_request = 1'b0;
+      write_active = 1'b1;
+      write_address_done = 1'b0;
+      write_data_done = 1'b0;
+      write_address_wait = write_address_delay;
+      write_data_wait = write_data_delay;
+      write_start_cycle = cycle_count;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    if (write_active) begin
+      if (!write_address_done) begin
+        if (write_address_wait > 0)
+          write_address_wait--;
+        else begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = write_address;
+          s_axi_awprot = 3'(random.below(8));
+        end
+      end
+      if (!write_data_done) begin
+        if (write_data_wait > 0)
+          write_data_wait--;
+        else begin
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = write_data;
+          s_axi_wstrb = write_strobe;
+        end
+      end
+      s_axi_bready = random.percent(response_ready_percent);
+    end
+
+    // read
+    if (read_request && !read_active) begin
+      read_request = 1'b0;
+      read_active = 1'b1;
+      read_address_done = 1'b0;
+      read_start_cycle = cycle_count;
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    if (read_active) begin
+      if (!read_address_done) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = read_address;
+        s_axi_arprot = 3'(random.below(8));
+      end
+      s_axi_rready = random.percent(response_ready_percent);
+    end
+  endfunction
+
+  function automatic void sample();
+    bit core_settled = rst_n && previous_rst_n;
+    bit axi_settled = axi_rst_n && previous_axi_rst_n;
+
+    // no port of a domain is ready while its reset pin is low
+    if (!rst_n) begin
+      for (int b = 0; b < BLOCKS; b++)
+        if (in_ready[b] !== 1'b0)
+          fail($sformatf("pb%0d_in_ready is not low during core reset", b));
+      if (ws_rel_ready !== 1'b0)
+        fail("ws_rel_ready is not low during core reset");
+      if (ws_flush_ready !== 1'b0)
+        fail("ws_flush_ready is not low during core reset");
+    end
+    if (!axi_rst_n) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        fail("an AXI4-Lite ready is not low during AXI4-Lite reset");
+    end
+
+    // control outputs known once out of reset
+    if (core_settled) begin
+      for (int b = 0; b < BLOCKS; b++)
+        if ($isunknown({in_ready[b], out_valid[b]}))
+          fail($sformatf("pb%0d ready or valid unknown", b));
+      if ($isunknown({ws_rel_ready, ws_flush_ready, ws_done_valid, ws_drop_valid}))
+        fail("a ws_ ready or valid is unknown");
+    end
+    if (axi_settled && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      fail("an AXI4-Lite ready or valid is unknown");
+
+    // MBIST: no port ready, nothing taken, until the first sign of its end
+    if (mbist_window) begin
+      bit any_ready = ws_rel_ready === 1'b1 || ws_flush_ready === 1'b1 || ws_drop_valid === 1'b1;
+      for (int b = 0; b < BLOCKS; b++)
+        any_ready |= in_ready[b] === 1'b1;
+      if (any_ready) begin
+        mbist_window = 1'b0;
+        mbist_window_end = cycle_count;
+      end else begin
+        for (int b = 0; b < BLOCKS; b++)
+          if (out_valid[b] === 1'b1 && out_ready[b])
+            fail($sformatf("pb%0d_out beat taken while MBIST runs", b));
+        if (ws_done_valid === 1'b1 && ws_done_ready)
+          fail("ws_done taken while MBIST runs");
+      end
+    end
+
+    // valid outputs hold with their payload until taken
+    for (int b = 0; b < BLOCKS; b++) begin
+      logic [575:0] payload = {out_lane_valid[b], out_slot[b], out_group[b], out_record[b], out_data[b]};
+      if (core_settled && out_pending[b] && !mbist_active)
+        if (out_valid[b] !== 1'b1 || payload !== out_payload[b])
+          fail($sformatf("pb%0d_out valid or payload changed before the beat was taken", b));
+      out_pending[b] = out_valid[b] === 1'b1 && !out_ready[b];
+      out_payload[b] = payload;
+    end
+    if (core_settled && done_pending && !mbist_active)
+      if (ws_done_valid !== 1'b1 || {ws_done_entry, ws_done_key, ws_done_count} !== done_payload)
+        fail("ws_done valid or payload changed before it was taken");
+    if (core_settled && drop_pending && ws_drop_valid !== 1'b1)
+      fail("ws_drop_valid fell before it was taken");
+
+    // a completion seen for the first time
+    if (core_settled && ws_done_valid === 1'b1 && !done_pending)
+      board.done_visible(ws_done_entry, ws_done_key, ws_done_count);
+    done_pending = core_settled && ws_done_valid === 1'b1 && !ws_done_ready;
+    done_payload = {ws_done_entry, ws_done_key, ws_done_count};
+    drop_pending = core_settled && ws_drop_valid === 1'b1 && !ws_drop_ready;
+
+    // core-side transfers of the coming edge
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (in_valid[b] && in_ready[b] === 1'b1) begin
+        if (mbist_window)
+          fail($sformatf("pb%0d_in beat taken while MBIST runs", b));
+        source[b].accepted(board);
+        if (measuring)
+          measure_in[b]++;
+      end
+      if (out_valid[b] === 1'b1 && out_ready[b]) begin
+        board.egress_beat(b, out_data[b], out_lane_valid[b], out_slot[b], out_group[b], out_record[b]);
+        if (measuring)
+          measure_out += $countones(out_lane_valid[b]);
+      end
+    end
+    if (ws_rel_valid && ws_rel_ready === 1'b1) begin
+      board.release_taken(ws_rel_entry);
+      scheduler.release_done();
+    end
+    if (ws_flush_valid && ws_flush_ready === 1'b1)
+      scheduler.flush_valid = 1'b0;
+    if (ws_done_valid === 1'b1 && ws_done_ready) begin
+      board.done_taken(ws_done_entry, ws_done_key, ws_done_count);
+      scheduler.done_taken(ws_done_entry);
+    end
+    if (ws_drop_valid === 1'b1 && ws_drop_ready) begin
+      board.drop_taken();
+      scheduler.drop_taken(board);
+    end
+    if (measuring)
+      measure_cycles++;
+
+    if (axi_clk == 1'b0)
+      sample_axi(axi_settled);
+
+    previous_rst_n = rst_n;
+    previous_axi_rst_n = axi_rst_n;
+  endfunction
+
+  function automatic void sample_axi(bit settled);
+    if (!axi_rst_n) begin
+      b_pending = 1'b0;
+      r_pending = 1'b0;
+      return;
+    end
+
+    // A response seen now was raised on an earlier edge, so its address
+    // and data must have gone in before that.
+    if (s_axi_bvalid === 1'b1 && !(write_active && write_address_done && write_data_done))
+      fail("AXI4-Lite write response without a write whose address and data were taken");
+    if (s_axi_rvalid === 1'b1 && !(read_active && read_address_done))
+      fail("AXI4-Lite read response without a read whose address was taken");
+    if (settled && b_pending && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_payload))
+      fail("s_axi_bvalid or bresp changed before the response was taken");
+    if (settled && r_pending && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_payload))
+      fail("s_axi_rvalid or read data changed before the response was taken");
+    b_pending = s_axi_bvalid === 1'b1 && !s_axi_bready;
+    b_payload = s_axi_bresp;
+    r_pending = s_axi_rvalid === 1'b1 && !s_axi_rready;
+    r_payload = {s_axi_rresp, s_axi_rdata};
+
+    if (s_axi_awvalid && s_axi_awready === 1'b1)
+      write_address_done = 1'b1;
+    if (s_axi_wvalid && s_axi_wready === 1'b1)
+      write_data_done = 1'b1;
+    if (s_axi_bvalid === 1'b1 && s_axi_bready && write_active) begin
+      write_active = 1'b0;
+      write_result = s_axi_bresp;
+      write_finished = 1'b1;
+    end
+    if (s_axi_arvalid && s_axi_arready === 1'b1)
+      read_address_done = 1'b1;
+    if (s_axi_rvalid === 1'b1 && s_axi_rready && read_active) begin
+      read_active = 1'b0;
+      read_result = s_axi_rresp;
+      read_value = s_axi_rdata;
+      read_finished = 1'b1;
+      read_end_cycle = cycle_count;
+    end
+  endfunction
+
+  // Helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, output int result);
+    int waited = 0;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_finished = 1'b0;
+    write_request = 1'b1;
+    while (!write_finished && waited < 2000) begin
+      @(sampled);
+      waited++;
+    end
+    if (!write_finished) begin
+      fail($sformatf("AXI4-Lite write to %h never completed", address));
+      finish_run();
+    end
+    result = write_result;
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data, output int result);
+    int waited = 0;
+    read_address = address;
+    read_finished = 1'b0;
+    read_request = 1'b1;
+    while (!read_finished && waited < 2000) begin
+      @(sampled);
+      waited++;
+    end
+    if (!read_finished) begin
+      fail($sformatf("AXI4-Lite read of %h never completed", address));
+      finish_run();
+    end
+    data = read_value;
+    result = read_result;
+  endtask
+
+  task automatic write_expect(bit [11:0] address, bit [31:0] data, bit [3:0] strobe, int expected);
+    int result;
+    axi_write(address, data, strobe, result);
+    if (result != expected)
+      fail($sformatf("write of %h to %h answered %0d, expected %0d", data, address, result, expected));
+  endtask
+
+  task automatic read_expect(bit [11:0] address, bit [31:0] mask, bit [31:0] expected, int expected_result);
+    bit [31:0] value;
+    int result;
+    axi_read(address, value, result);
+    if (result != expected_result)
+      fail($sformatf("read of %h answered %0d, expected %0d", address, result, expected_result));
+    else if ((value & mask) != (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  function automatic bit sources_busy();
+    foreach (source[b])
+      if (source[b].busy())
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait for ws_drop after a core reset or MBIST, and for the releases that follow.
+  task automatic wait_drop(int limit);
+    int waited = 0;
+    while (board.drop_expected && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (board.drop_expected)
+      fail($sformatf("ws_drop_valid did not come within %0d cycles", limit));
+  endtask
+
+  task automatic wait_releases(int limit);
+    int waited = 0;
+    while ((scheduler.queue.size() > 0 || scheduler.presenting) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (scheduler.queue.size() > 0 || scheduler.presenting)
+      fail($sformatf("landing slot releases not taken within %0d cycles", limit));
+  endtask
+
+  task automatic core_reset(int cycles);
+    want_rst_n = 1'b0;
+    wait_cycles(cycles);
+    want_rst_n = 1'b1;
+  endtask
+
+  // cycles from the rising reset pin until every ingress port is ready
+  task automatic check_ready_returns(int limit);
+    int waited = 0;
+    bit all_ready = 1'b0;
+    while (!all_ready && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      all_ready = ws_rel_ready === 1'b1;
+      foreach (in_ready[b])
+        all_ready &= in_ready[b] === 1'b1;
+    end
+    if (!all_ready)
+      fail($sformatf("ingress and ws_rel ready not back within %0d cycles of the reset release", limit));
+  endtask
+
+  task automatic start();
+    want_rst_n = 1'b0;
+    want_axi_rst_n = 1'b0;
+    board.drop_expected = 1'b1;
+    wait_cycles(10);
+    want_rst_n = 1'b1;
+    want_axi_rst_n = 1'b1;
+    check_ready_returns(10);
+    wait_drop(40);
+    wait_releases(200);
+  endtask
+
+  // Flush now and then until every record has left and every completion
+  // has been taken.
+  task automatic drain(int limit);
+    int waited = 0;
+    int flush_wait = 0;
+    scheduler.paused = 1'b0;
+    scheduler.auto_release = 1'b1;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b0;
+    scheduler.release_free(board);
+    scheduler.done_hold = 1'b0;
+    foreach (egress_hold[b])
+      egress_hold[b] = 1'b0;
+    while ((sources_busy() || !board.idle()) && waited < limit) begin
+      if (!sources_busy()) begin
+        if (flush_wait == 0) begin
+          scheduler.flush_request = 1'b1;
+          flush_wait = 120;
+        end
+        flush_wait--;
+      end
+      wait_cycles(1);
+      waited++;
+    end
+    if (sources_busy() || !board.idle())
+      fail($sformatf("traffic did not drain within %0d cycles: %0d records outstanding, %0d completions missing",
+                     limit, board.outstanding, board.unreported()));
+    wait_releases(100);
+  endtask
+
+  // Warps
+
+  int unsigned next_key = 16'h8000;
+
+  function automatic bit [15:0] fresh_key();
+    next_key = next_key == 16'hFFFF ? 16'h8000 : next_key + 1;
+    return next_key[15:0];
+  endfunction
+
+  function automatic Warp warp_of(int block, bit [31:0] mask, bit [15:0] key);
+    Warp w = board.new_warp(block);
+    w.mask = mask;
+    for (int lane = 0; lane < LANES; lane++)
+      w.keys[lane] = mask[lane] ? key : 16'(random.next());
+    return w;
+  endfunction
+
+  function automatic void set_keys(Warp w, int first, int last, bit [15:0] key);
+    for (int lane = first; lane <= last; lane++) begin
+      w.keys[lane] = key;
+      w.mask[lane] = 1'b1;
+    end
+  endfunction
+
+  function automatic Warp send(int block, Warp w);
+    source[block].queue.push_back(w);
+    return w;
+  endfunction
+
+  // all lanes active, one key of its own
+  function automatic Warp unique_warp(int block);
+    return send(block, warp_of(block, '1, fresh_key()));
+  endfunction
+
+  // keys from a small pool, random masks, now and then a whole key beat
+  // inactive and a first bit in mid-warp
+  function automatic Warp mixed_warp(int block, int key_count, int active_percent);
+    Warp w = board.new_warp(block);
+    for (int lane = 0; lane < LANES; lane++) begin
+      w.mask[lane] = random.percent(active_percent);
+      w.keys[lane] = 16'h1000 + 16'(random.below(key_count)) * 16'h0111;
+    end
+    for (int group = 0; group < 4; group++)
+      if (random.percent(8))
+        w.mask[8 * group +: 8] = 8'h0;
+    if (random.percent(12))
+      w.extra_first = 1 + random.below(BEATS - 1);
+    return send(block, w);
+  endfunction
+
+  function automatic void pause_sources(bit paused);
+    foreach (source[b])
+      source[b].paused = paused;
+  endfunction
+
+  task automatic wait_sources_idle(int limit);
+    int waited = 0;
+    while (sources_busy() && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (sources_busy())
+      fail($sformatf("sources still busy after %0d cycles", limit));
+  endtask
+
+  // The sources finish the warps they are sending and start no new one. A
+  // first beat already offered stays valid, as the protocol asks.
+  task automatic stop_sources(int limit);
+    int waited = 0;
+    bit sending = 1'b1;
+    pause_sources(1'b1);
+    while (sending && waited < limit) begin
+      sending = 1'b0;
+      foreach (source[b])
+        sending |= source[b].current != null && source[b].beat > 0;
+      if (sending) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end
+    if (sending)
+      foreach (source[b])
+        if (source[b].current != null && source[b].beat > 0)
+          fail($sformatf("pb%0d stopped at beat %0d of a warp for %0d cycles, pb%0d_in_ready %b", b,
+                         source[b].beat, limit, b, in_ready[b]));
+  endtask
+
+  // MBIST
+
+  // Started once a poll sees MBIST running: from then on nothing may move,
+  // and every warp and grant in the block is gone.
+  task automatic run_mbist(output int cycles, output bit [31:0] status);
+    int result;
+    int begin_cycle;
+    bit running_seen = 1'b0;
+    int polls = 0;
+
+    // Beats waiting at egress or ws_done when MBIST starts are cleared
+    // without a transfer, so the hold rule is off until ws_drop.
+    scheduler.paused = 1'b1;
+    mbist_active = 1'b1;
+    axi_write(MBIST_CONTROL, 32'h1, 4'hF, result);
+    begin_cycle = write_start_cycle;
+    if (result != OKAY)
+      fail($sformatf("START write answered %0d", result));
+    status = 0;
+    while (polls < 4000) begin
+      axi_read(MBIST_STATUS, status, result);
+      polls++;
+      if (result != OKAY)
+        fail($sformatf("MBIST_STATUS read answered %0d", result));
+      if (status[0] && !running_seen) begin
+        running_seen = 1'b1;
+        board.drop_all(1'b0);
+        mbist_window = 1'b1;
+        foreach (egress_hold[b])
+          egress_hold[b] = 1'b0;
+      end
+      if (status[0] && running_seen && !mbist_window && read_start_cycle > mbist_window_end + 16)
+        fail("a port became ready or ws_drop came while MBIST_STATUS still shows MBIST running");
+      if (status[1])
+        break;
+    end
+    cycles = read_end_cycle - begin_cycle;
+    if (!status[1])
+      fail("MBIST never reported done");
+    if (!running_seen)
+      fail("MBIST_STATUS never showed MBIST running");
+    if (status[0])
+      fail("MBIST_STATUS shows done and running together");
+    wait_drop(100);
+    mbist_active = 1'b0;
+    read_expect(STATUS, 32'h1_3F3F, 32'h0, OKAY);
+    scheduler.paused = 1'b0;
+    wait_releases(200);
+  endtask
+
+  task automatic check_mbist_result(bit [31:0] status, bit [31:0] banks, bit [31:0] queues);
+    read_expect(MBIST_FAIL_BANKS, '1, banks, OKAY);
+    read_expect(MBIST_FAIL_QUEUES, '1, queues, OKAY);
+    if (status[2] != (banks != 0 || queues != 0))
+      fail($sformatf("MBIST_STATUS %h, any-failed bit wrong", status));
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    real block_in;
+    real block_out;
+    real block_figure;
+    real slice_figure;
+
+    start();
+    pause_sources(1'b1);
+    foreach (source[b])
+      repeat (150)
+        void'(unique_warp(b));
+    pause_sources(1'b0);
+
+    wait_cycles(500);
+    measuring = 1'b1;
+    wait_cycles(1600);
+    measuring = 1'b0;
+
+    block_in = real'(measure_cycles) * BEATS / real'(measure_in[0] + measure_in[1] + measure_in[2] + measure_in[3]);
+    block_out = real'(measure_cycles) * 128.0 / real'(measure_out);
+    block_figure = block_in > block_out ? block_in : block_out;
+    slice_figure = real'(measure_cycles) * BEATS / real'(measure_in[0]);
+    note($sformatf("window %0d cycles: ingress beats %0d %0d %0d %0d, egress records %0d",
+                   measure_cycles, measure_in[0], measure_in[1], measure_in[2], measure_in[3], measure_out));
+    note($sformatf("cycles per warp at ingress %0.3f, at egress %0.3f", block_in, block_out));
+    $display("FIGURE cycles_per_warp %0.3f", block_figure);
+    $display("FIGURE slice_cycles_per_warp %0.3f", slice_figure);
+    if (block_figure > 4.0)
+      fail($sformatf("block takes %0.3f cycles per warp, more than 4.0", block_figure));
+    if (slice_figure > 16.0)
+      fail($sformatf("slice 0 takes %0.3f cycles per warp, more than 16.0", slice_figure));
+    drain(6000);
+  endtask
+
+  task automatic test_conflicts();
+    start();
+    foreach (source[b]) begin
+      source[b].gap_percent = 5;
+      repeat (24)
+        void'(mixed_warp(b, 6, 80));
+    end
+    drain(8000);
+  endtask
+
+  task automatic test_backpressure();
+    start();
+    scheduler.done_percent = 60;
+    scheduler.delay_max = 6;
+    foreach (source[b]) begin
+      egress_percent[b] = 30 + random.below(60);
+      source[b].gap_percent = 15;
+      repeat (16)
+        void'(mixed_warp(b, 10, 85));
+    end
+    wait_cycles(500);
+
+    // one block's egress stopped for a while, the others reshuffled
+    egress_hold[2] = 1'b1;
+    foreach (egress_percent[b])
+      egress_percent[b] = 20 + random.below(70);
+    wait_cycles(300);
+    egress_hold[2] = 1'b0;
+    wait_cycles(300);
+    drain(10000);
+  endtask
+
+  task automatic test_directory();
+    Warp rotation [5];
+    Warp w;
+    Warp a;
+    Warp c;
+    Incarnation found [$];
+    int first_block;
+    int entry;
+    int done_before;
+    int result;
+    bit [15:0] keys [12];
+
+    start();
+    write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
+    foreach (keys[i])
+      keys[i] = fresh_key();
+
+    // five new keys from one source: consecutive blocks, lowest free slot
+    scheduler.auto_release = 1'b0;
+    foreach (rotation[i])
+      rotation[i] = unique_warp(0);
+    wait_sources_idle(400);
+    wait_cycles(300);
+    w = unique_warp(2);
+    wait_sources_idle(100);
+    wait_cycles(200);
+    first_block = rotation[0].dest_entry[0] / SLOTS;
+    note($sformatf("first opening for pb0 went to block %0d", first_block));
+    foreach (rotation[i]) begin
+      int expected = 8 * ((first_block + i) % 4) + (i / 4);
+      for (int lane = 0; lane < LANES; lane++)
+        if (rotation[i].dest_entry[lane] != expected || rotation[i].dest_lane[lane] != lane) begin
+          fail($sformatf("opening %0d of pb0: lane %0d went to entry %0d lane %0d, expected entry %0d lane %0d", i,
+                         lane, rotation[i].dest_entry[lane], rotation[i].dest_lane[lane], expected, lane));
+          break;
+        end
+    end
+
+    // pb2 has a rotation of its own, with the same start as pb0's, and
+    // slot 0 of its block went to pb0 already
+    entry = 8 * ((first_block + 2) % 4) + 1;
+    if (w.dest_entry[0] != entry)
+      fail($sformatf("first opening of pb2 went to entry %0d, expected entry %0d", w.dest_entry[0], entry));
+    drain(1000);
+
+    // releases of held entries are ignored: free, open, and closed but not reported
+    scheduler.release_entry(9);
+    w = send(1, warp_of(1, 32'h0000_00FF, keys[0]));
+    wait_cycles(200);
+    entry = w.dest_entry[0];
+    if (entry < 0) begin
+      fail("a partial warp's records did not leave");
+      entry = 0;
+    end
+    scheduler.release_entry(entry);
+    wait_cycles(20);
+    scheduler.done_hold = 1'b1;
+    scheduler.auto_release = 1'b0;
+    scheduler.flush_request = 1'b1;
+    wait_cycles(60);
+    if (ws_done_valid !== 1'b1 || ws_done_entry != entry)
+      fail($sformatf("flush did not complete entry %0d", entry));
+    scheduler.release_entry(entry);
+    wait_cycles(20);
+    scheduler.done_hold = 1'b0;
+    wait_cycles(20);
+    if (board.held[entry])
+      fail($sformatf("entry %0d still held after its completion", entry));
+    board.find_key(keys[0], found);
+    if (found.size() != 1 || found[0].count != 8)
+      fail("the partial warp was not completed once with 8 lanes");
+    // new openings in that block must skip the entry until it is released again
+    repeat (4)
+      void'(unique_warp(1));
+    wait_sources_idle(400);
+    wait_cycles(200);
+    drain(1500);
+
+    // directory full: four entries held, the fullest is closed on a miss
+    scheduler.auto_release = 1'b1;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = e >= 4;
+    core_reset(6);
+    wait_drop(40);
+    wait_releases(100);
+    a = board.new_warp(0);
+    a.mask = '0;
+    set_keys(a, 0, 9, keys[1]);
+    set_keys(a, 10, 14, keys[2]);
+    set_keys(a, 15, 27, keys[3]);
+    set_keys(a, 28, 31, keys[4]);
+    void'(send(0, a));
+    wait_sources_idle(100);
+    wait_cycles(150);
+    done_before = board.history.size();
+    w = send(0, warp_of(0, 32'h1, keys[5]));
+    wait_sources_idle(100);
+    wait_cycles(250);
+    if (board.history.size() != done_before + 1)
+      fail($sformatf("a miss with no free entry closed %0d entries, expected 1", board.history.size() - done_before));
+    else if (board.history[done_before].entry != 2 || board.history[done_before].count != 13)
+      fail($sformatf("a miss closed entry %0d with %0d lanes, expected entry 2 with 13",
+                     board.history[done_before].entry, board.history[done_before].count));
+    if (w.dest_entry[0] != 2 || w.dest_lane[0] != 0)
+      fail($sformatf("the missing key went to entry %0d lane %0d, expected entry 2 lane 0", w.dest_entry[0], w.dest_lane[0]));
+    for (int lane = 0; lane < 32; lane++) begin
+      int expected = lane < 10 ? 0 : lane < 15 ? 1 : lane < 28 ? 2 : 3;
+      int expected_lane = lane < 10 ? lane : lane < 15 ? lane - 10 : lane < 28 ? lane - 15 : lane - 28;
+      if (a.dest_entry[lane] != expected || a.dest_lane[lane] != expected_lane) begin
+        fail($sformatf("lane %0d of the filling warp went to entry %0d lane %0d, expected entry %0d lane %0d", lane,
+                       a.dest_entry[lane], a.dest_lane[lane], expected, expected_lane));
+        break;
+      end
+    end
+
+    // equal counts: the lower entry is closed (entries 0 and 1 at 10 lanes)
+    c = board.new_warp(0);
+    c.mask = '0;
+    set_keys(c, 0, 4, keys[2]);
+    set_keys(c, 5, 5, keys[6]);
+    void'(send(0, c));
+    done_before = board.history.size();
+    wait_sources_idle(100);
+    wait_cycles(250);
+    if (board.history.size() != done_before + 1)
+      fail($sformatf("the second miss closed %0d entries, expected 1", board.history.size() - done_before));
+    else if (board.history[done_before].entry != 0 || board.history[done_before].count != 10)
+      fail($sformatf("of two entries with 10 lanes, entry %0d with %0d lanes was closed, expected entry 0",
+                     board.history[done_before].entry, board.history[done_before].count));
+    drain(1500);
+
+    // one key with more than 32 threads
+    w = send(2, warp_of(2, 32'h000F_FFFF, keys[7]));
+    a = send(2, warp_of(2, '1, keys[7]));
+    wait_sources_idle(100);
+    wait_cycles(200);
+    drain(1500);
+    board.find_key(keys[7], found);
+    if (found.size() != 2 || found[0].count + found[1].count != 52 ||
+        !(found[0].count == 32 || found[1].count == 32))
+      fail($sformatf("52 threads of one key completed as %0d warps", found.size()));
+    for (int lane = 0; lane < 32; lane++)
+      if (a.dest_entry[lane] != (lane < 12 ? w.dest_entry[0] : a.dest_entry[12]) ||
+          a.dest_lane[lane] != (lane < 12 ? 20 + lane : lane - 12)) begin
+        fail($sformatf("lane %0d of the second warp of one key went to entry %0d lane %0d", lane,
+                       a.dest_entry[lane], a.dest_lane[lane]));
+        break;
+      end
+
+    // flush by ws_flush, by CONTROL, and a CONTROL write without its strobe
+    for (int round = 0; round < 3; round++) begin
+      bit [15:0] round_keys [3];
+      foreach (round_keys[i]) begin
+        round_keys[i] = fresh_key();
+        void'(send(i + 1, warp_of(i + 1, 32'h0003_0F00, round_keys[i])));
+      end
+      wait_sources_idle(200);
+      wait_cycles(300);
+      done_before = board.dones;
+      if (board.unreported() != 3)
+        fail($sformatf("%0d partial warps in the directory, expected 3", board.unreported()));
+      read_expect(STATUS, 32'h3F, 32'd3, OKAY);
+      if (round == 0) begin
+        scheduler.flush_request = 1'b1;
+      end else begin
+        write_expect(CONTROL, 32'h1, 4'h0, OKAY);
+        wait_cycles(300);
+        if (board.dones != done_before)
+          fail("a CONTROL write without the strobe of FLUSH closed an entry");
+        write_expect(CONTROL, 32'h1, 4'h1, OKAY);
+        wait_cycles(8);
+        read_expect(STATUS, 32'h3F, 32'd0, OKAY);
+      end
+      wait_cycles(200);
+      if (board.dones != done_before + 3)
+        fail($sformatf("flush round %0d completed %0d warps, expected 3", round, board.dones - done_before));
+    end
+    drain(1000);
+
+    // idle close after IDLE_LIMIT cycles, and a warp with no active lane
+    write_expect(IDLE_LIMIT, 32'd40, 4'hF, OKAY);
+    w = send(3, warp_of(3, 32'h1F, keys[8]));
+    void'(send(0, warp_of(0, 32'h0, keys[9])));
+    wait_sources_idle(100);
+    wait_cycles(400);
+    board.find_key(keys[8], found);
+    if (found.size() != 1)
+      fail("the idle entry was not closed");
+    else if (found[0].done_cycle - w.beat_cycle[0] < 40 || found[0].done_cycle - w.beat_cycle[0] > 300)
+      fail($sformatf("idle entry completed %0d cycles after its key beat, IDLE_LIMIT is 40",
+                     found[0].done_cycle - w.beat_cycle[0]));
+    a = send(3, warp_of(3, 32'h1F, keys[8]));
+    wait_cycles(300);
+    if (a.dest_generation[0] == w.dest_generation[0] && a.dest_entry[0] == w.dest_entry[0])
+      fail("a key joined an entry that had closed for idleness");
+    drain(1000);
+    read_expect(STATUS, 32'h3F3F, 32'd32 << 8, OKAY);
+  endtask
+
+  task automatic test_core_reset();
+    int withheld [$];
+
+    start();
+    foreach (source[b])
+      repeat (12)
+        void'(mixed_warp(b, 8, 80));
+    source[0].continue_after_reset = 1'b1;
+    source[1].paused = 1'b1;
+    wait_cycles(120);
+
+    // reset in mid-warp on pb0; pb1 and ws_rel wait with valid high
+    while ((source[0].current == null || source[0].beat < 3 || source[0].beat > 12) && source[0].busy())
+      wait_cycles(1);
+    if (!source[0].busy())
+      fail("pb0 ran out of warps before the core reset");
+    want_rst_n = 1'b0;
+    wait_cycles(2);
+    source[1].paused = 1'b0;
+    scheduler.release_entry(5);
+    wait_cycles(5);
+    want_rst_n = 1'b1;
+    check_ready_returns(10);
+    wait_drop(40);
+    wait_releases(100);
+    wait_sources_idle(4000);
+    drain(6000);
+
+    // completed warps keep their landing slots across a core reset
+    scheduler.auto_release = 1'b0;
+    foreach (source[b])
+      repeat (8)
+        void'(mixed_warp(b, 6, 90));
+    wait_cycles(300);
+    scheduler.done_hold = 1'b1;
+    wait_cycles(100);
+    for (int e = 0; e < ENTRIES; e++)
+      if (!board.held[e]) begin
+        scheduler.withheld[e] = 1'b1;
+        withheld.push_back(e);
+      end
+    note($sformatf("%0d landing slots still with completed warps at the core reset", withheld.size()));
+    if (withheld.size() == 0)
+      fail("no warp completed before the second core reset");
+    core_reset(6);
+    scheduler.done_hold = 1'b0;
+    scheduler.auto_release = 1'b1;
+    wait_drop(40);
+    foreach (source[b])
+      repeat (8)
+        void'(mixed_warp(b, 6, 90));
+    wait_cycles(600);
+    foreach (withheld[i])
+      scheduler.withheld[withheld[i]] = 1'b0;
+    scheduler.release_free(board);
+    drain(6000);
+  endtask
+
+  task automatic test_axi_reset();
+    Warp w;
+    Incarnation found [$];
+    bit [31:0] value;
+    int result;
+    int pause_cycle;
+    bit [15:0] key;
+
+    start();
+    write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
+    foreach (source[b]) begin
+      source[b].gap_percent = 10;
+      repeat (14)
+        void'(mixed_warp(b, 8, 85));
+    end
+    wait_cycles(200);
+
+    // reset with a read in progress
+    response_ready_percent = 0;
+    fork
+      begin
+        axi_read(ID, value, result);
+        if (result != ABANDONED)
+          note($sformatf("the read before the AXI4-Lite reset completed with %0d", result));
+      end
+      begin
+        wait_cycles(8);
+        want_axi_rst_n = 1'b0;
+        wait_cycles(12);
+        want_axi_rst_n = 1'b1;
+      end
+    join
+    response_ready_percent = 100;
+
+    // first access right after the release, then the defaults
+    fork
+      read_expect(IDLE_LIMIT, 32'hFFFF, 32'h100, OKAY);
+      write_expect(CONTROL, 32'h0, 4'hF, OKAY);
+    join
+    read_expect(ID, '1, 32'h52504B01, OKAY);
+    wait_sources_idle(4000);
+    wait_cycles(600);
+
+    // the core side has the default idle limit again
+    key = fresh_key();
+    w = send(1, warp_of(1, 32'h00FF_0000, key));
+    wait_sources_idle(100);
+    pause_cycle = cycle_count;
+    board.find_key(key, found);
+    while (cycle_count < pause_cycle + 800 && found.size() == 0) begin
+      wait_cycles(1);
+      board.find_key(key, found);
+    end
+    if (found.size() != 1)
+      fail("an entry did not close by idleness after the AXI4-Lite reset");
+    else if (found[0].done_cycle - w.beat_cycle[2] < 256 || found[0].done_cycle - w.beat_cycle[2] > 600)
+      fail($sformatf("idle close %0d cycles after the key beat, the default limit is 256",
+                     found[0].done_cycle - w.beat_cycle[2]));
+    drain(6000);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    int result;
+    bit [11:0] read_only [6] = '{ID, STATUS, MBIST_STATUS, MBIST_FAIL_BANKS, MBIST_FAIL_QUEUES, COMPLETED};
+    bit [11:0] unmapped [5] = '{12'h024, 12'h028, 12'h100, 12'h7FC, 12'hFFC};
+
+    start();
+
+    // defaults
+    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(CONTROL, '1, 32'h0, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h100, OKAY);
+    read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
+    read_expect(MBIST_CONTROL, '1, 32'h0, OKAY);
+    read_expect(MBIST_STATUS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_BANKS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_QUEUES, '1, 32'h0, OKAY);
+    read_expect(COMPLETED, '1, 32'h0, OKAY);
+
+    // IDLE_LIMIT by byte, with data ahead of the address and the other way round
+    write_expect(IDLE_LIMIT, 32'h0000_1234, 4'hF, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h1234, OKAY);
+    write_data_delay = 3;
+    write_expect(IDLE_LIMIT, 32'hFFFF_FFAB, 4'h1, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h12AB, OKAY);
+    write_data_delay = 0;
+    write_address_delay = 3;
+    write_expect(IDLE_LIMIT, 32'h0000_CD00, 4'h2, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'hCDAB, OKAY);
+    write_address_delay = 0;
+    write_expect(IDLE_LIMIT, 32'h5555_5555, 4'hC, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'hCDAB, OKAY);
+
+    // read-only registers ignore writes, unmapped offsets answer SLVERR
+    foreach (read_only[i])
+      write_expect(read_only[i], 32'hFFFF_FFFF, 4'hF, OKAY);
+    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
+    read_expect(MBIST_STATUS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_BANKS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_QUEUES, '1, 32'h0, OKAY);
+    read_expect(COMPLETED, '1, 32'h0, OKAY);
+    foreach (unmapped[i]) begin
+      write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      axi_read(unmapped[i], value, result);
+      if (result != SLVERR)
+        fail($sformatf("read of unmapped offset %h answered %0d", unmapped[i], result));
+    end
+
+    // a read and a write at once, responses held off at random
+    response_ready_percent = 40;
+    fork
+      write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
+      read_expect(ID, '1, 32'h52504B01, OKAY);
+    join
+    response_ready_percent = 100;
+
+    // open entries and COMPLETED
+    foreach (source[b])
+      repeat (3)
+        void'(unique_warp(b));
+    for (int i = 0; i < 3; i++)
+      void'(send(0, warp_of(0, 32'h0000_000F << (8 * i), fresh_key())));
+    wait_sources_idle(400);
+    wait_cycles(300);
+    read_expect(STATUS, 32'h3F3F, (32'd32 << 8) | 32'd3, OKAY);
+    read_expect(COMPLETED, '1, board.completed, OKAY);
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY);
+    wait_cycles(100);
+    read_expect(STATUS, 32'h3F, 32'd3, OKAY);
+    write_expect(CONTROL, 32'h1, 4'hF, OKAY);
+    wait_cycles(8);
+    read_expect(STATUS, 32'h3F, 32'd0, OKAY);
+    drain(1000);
+    read_expect(COMPLETED, '1, board.completed, OKAY);
+    read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
+
+    // core-side registers during a core reset
+    want_rst_n = 1'b0;
+    wait_cycles(4);
+    read_expect(STATUS, '1, 32'h0, SLVERR);
+    read_expect(COMPLETED, '1, 32'h0, SLVERR);
+    read_expect(MBIST_STATUS, '1, 32'h0, SLVERR);
+    read_expect(MBIST_FAIL_BANKS, '1, 32'h0, SLVERR);
+    read_expect(MBIST_FAIL_QUEUES, '1, 32'h0, SLVERR);
+    write_expect(MBIST_CONTROL, 32'h1, 4'hF, SLVERR);
+    write_expect(CONTROL, 32'h1, 4'hF, SLVERR);
+    read_expect(ID, '1, 32'h52504B01, OKAY);
+    write_expect(IDLE_LIMIT, 32'h77, 4'hF, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h77, OKAY);
+    scheduler.paused = 1'b1;
+    want_rst_n = 1'b1;
+    check_ready_returns(10);
+    wait_drop(40);
+    read_expect(STATUS, 32'h1_3F3F, 32'h0, OKAY);
+    scheduler.paused = 1'b0;
+    wait_releases(100);
+    wait_cycles(20);
+    read_expect(MBIST_STATUS, '1, 32'h0, OKAY);
+    read_expect(COMPLETED, '1, 32'h0, OKAY);
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h77, OKAY);
+    read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
+
+    foreach (source[b])
+      repeat (2)
+        void'(mixed_warp(b, 4, 80));
+    drain(2000);
+    read_expect(COMPLETED, '1, board.completed, OKAY);
+  endtask
+
+  task automatic test_mbist();
+    int cycles;
+    bit [31:0] status;
+    bit [31:0] value;
+    int result;
+
+    start();
+    foreach (source[b])
+      repeat (3)
+        void'(mixed_warp(b, 6, 80));
+    drain(2000);
+
+    run_mbist(cycles, status);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles >= 12000)
+      fail($sformatf("MBIST took %0d cycles, 12000 or more", cycles));
+    check_mbist_result(status, 32'h0, 32'h0);
+
+    foreach (source[b])
+      repeat (3)
+        void'(mixed_warp(b, 6, 80));
+    drain(2000);
+  endtask
+
+  task automatic test_mbist_fault();
+    int cycles;
+    bit [31:0] status;
+
+    start();
+
+    rpk_fault_pkg::plant("u_slice2.g_bank[5].u_bank.u_ram.u_macro", 37, 11, 1'b1);
+    run_mbist(cycles, status);
+    if (rpk_fault_pkg::hits != 1)
+      fail($sformatf("the bank fault was planted in %0d macro models", rpk_fault_pkg::hits));
+    check_mbist_result(status, 32'h1 << 21, 32'h0);
+
+    rpk_fault_pkg::plant("g_keyq[1].u_keyq.u_ram.u_macro", 200, 77, 1'b0);
+    run_mbist(cycles, status);
+    if (rpk_fault_pkg::hits != 1)
+      fail($sformatf("the key queue fault was planted in %0d macro models", rpk_fault_pkg::hits));
+    check_mbist_result(status, 32'h0, 32'h2);
+
+    // a core reset clears the result
+    rpk_fault_pkg::clear();
+    core_reset(6);
+    check_ready_returns(10);
+    wait_drop(40);
+    wait_releases(100);
+    read_expect(MBIST_STATUS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_BANKS, '1, 32'h0, OKAY);
+    read_expect(MBIST_FAIL_QUEUES, '1, 32'h0, OKAY);
+
+    foreach (source[b])
+      repeat (2)
+        void'(mixed_warp(b, 6, 80));
+    drain(2000);
+  endtask
+
+  task automatic test_mbist_traffic();
+    int cycles;
+    bit [31:0] status;
+
+    start();
+    foreach (source[b])
+      repeat (30)
+        void'(mixed_warp(b, 8, 85));
+    wait_cycles(250);
+
+    // pile traffic up in every stage, then start MBIST
+    foreach (egress_hold[b])
+      egress_hold[b] = 1'b1;
+    scheduler.paused = 1'b1;
+    wait_cycles(150);
+    stop_sources(100);
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = e % 3 == 1;
+    run_mbist(cycles, status);
+    check_mbist_result(status, 32'h0, 32'h0);
+
+    // The discarded warps never appear, and new traffic runs normally. A
+    // third of the landing slots stays with the warp scheduler for a while,
+    // so a grant kept across MBIST would show as a record in one of them.
+    pause_sources(1'b0);
+    foreach (source[b]) begin
+      source[b].queue.delete();
+      repeat (8)
+        void'(mixed_warp(b, 8, 85));
+    end
+    wait_cycles(400);
+    drain(6000);
+  endtask
+
+  task automatic test_keyq_backlog();
+    int stalled = 0;
+    int waited = 0;
+
+    // four landing slots, none given back while the backlog builds
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = e < 8 || e >= 12;
+    start();
+    scheduler.auto_release = 1'b0;
+    repeat (24) begin
+      Warp w = board.new_warp(0);
+      for (int group = 0; group < 4; group++)
+        set_keys(w, 8 * group, 8 * group + 7, fresh_key());
+      void'(send(0, w));
+    end
+    while (stalled < 100 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+      stalled = in_ready[0] === 1'b1 ? 0 : stalled + 1;
+    end
+    if (stalled < 100)
+      fail("pb0 ingress never stalled behind the directory");
+    note($sformatf("pb0 stalled after %0d beats", source[0].beats_accepted));
+
+    // release while the backlog is read and new key beats arrive
+    repeat (6)
+      void'(mixed_warp(1, 12, 80));
+    scheduler.auto_release = 1'b1;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b0;
+    scheduler.release_free(board);
+    repeat (6)
+      void'(mixed_warp(0, 12, 80));
+    drain(8000);
+  endtask
+
+  task automatic test_empty_warps();
+    int waited = 0;
+    int taken_before;
+
+    // two landing slots and new keys on every key beat stall the directory
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = e != 0 && e != 17;
+    start();
+    scheduler.auto_release = 1'b0;
+    repeat (6) begin
+      Warp w = board.new_warp(0);
+      w.mask = '0;
+      for (int group = 0; group < 4; group++)
+        set_keys(w, 8 * group, 8 * group + 7, fresh_key());
+      void'(send(0, w));
+    end
+    wait_cycles(250);
+
+    // empty warps pass the stalled directory
+    taken_before = source[1].beats_accepted;
+    repeat (24)
+      void'(send(1, warp_of(1, 32'h0, fresh_key())));
+    while (source[1].busy() && waited < 24 * BEATS + 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (source[1].busy())
+      fail($sformatf("empty warps held up by the stalled directory: %0d of %0d beats taken",
+                     source[1].beats_accepted - taken_before, 24 * BEATS));
+
+    // partly empty warps, then traffic resumes
+    repeat (6) begin
+      Warp w = board.new_warp(2);
+      w.mask = 32'hFF00_00FF & random.next();
+      for (int lane = 0; lane < LANES; lane++)
+        w.keys[lane] = 16'h1000 + 16'(random.below(6)) * 16'h0111;
+      void'(send(2, w));
+    end
+    wait_cycles(200);
+    scheduler.auto_release = 1'b1;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b0;
+    scheduler.release_free(board);
+    foreach (source[b]) begin
+      repeat (4)
+        void'(mixed_warp(b, 6, 80));
+      repeat (2)
+        void'(send(b, warp_of(b, 32'h0, fresh_key())));
+    end
+    drain(8000);
+  endtask
+
+  // End of run
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    board.final_check();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d beats_in=%0d records_out=%0d completions=%0d releases=%0d ignored_releases=%0d drops=%0d errors=%0d",
+             test_name, seed, cycle_count, board.beats_in, board.records_out, board.dones, board.releases_taken,
+             board.releases_ignored, board.drops, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    finished = 1'b1;
+    $finish;
+  endfunction
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    board = new();
+    scheduler = new();
+    foreach (source[b])
+      source[b] = new(b);
+
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "conflicts")
+      test_conflicts();
+    else if (test_name == "backpressure")
+      test_backpressure();
+    else if (test_name == "directory")
+      test_directory();
+    else if (test_name == "core_reset")
+      test_core_reset();
+    else if (test_name == "axi_reset")
+      test_axi_reset();
+    else if (test_name == "registers")
+      test_registers();
+    else if (test_name == "mbist")
+      test_mbist();
+    else if (test_name == "mbist_fault")
+      test_mbist_fault();
+    else if (test_name == "mbist_traffic")
+      test_mbist_traffic();
+    else if (test_name == "keyq_backlog")
+      test_keyq_backlog();
+    else if (test_name == "empty_warps")
+      test_empty_warps();
+    else
+      fail($sformatf("unknown test %s", test_name));
+    finish_run();
+  end
+
+endmodule
