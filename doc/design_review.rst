@@ -1,0 +1,170 @@
+Design review
+=============
+
+Before any design work, the plan of Maconel-RPK was reviewed by readers who had
+only the requirements and the plan, and who worked concrete cases through it to
+find faults they could show. Each row below is such a case, with the fix that
+the specification now carries. Rows 1 to 12 come from the first review and rows
+13 to 17 from a second one. Later changes to the architecture get the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 1
+     - With the processing blocks in step, one rotation common to all sources
+       gave source ``s`` destination ``s`` for each new warp. The stage-2 phase
+       pairs ``s`` with ``s`` one cycle in four, so the block repacked a warp in
+       16 cycles instead of 4.
+     - serious
+     - A rotation of destination slices for each source slice, skipping slices
+       with no free entry.
+     - Run ``workload``, ``cycles_per_warp`` at most 4.0 and
+       ``slice_cycles_per_warp`` at most 16.0.
+   * - 2
+     - The credit rule at the slice boundary was undefined. Taking a credit on
+       permission and never returning unused ones starved a destination until
+       the block deadlocked. Taking it on use let three sources aim at one free
+       buffer entry.
+     - serious
+     - A credit is taken on permission and returned when the permitted beat
+       arrives empty.
+     - Run ``backpressure`` and the credit conservation assertion.
+   * - 3
+     - The credit loop had not been counted. Eight buffer beats could not cover
+       the nine-cycle loop and the slice fell short of eight records per cycle,
+       while twelve beats pushed the slice past 12,800 flops.
+     - serious
+     - The loop counted edge by edge at nine cycles, a nine-beat buffer written
+       straight from the stage-2 input, and a slice flop budget of about 11,400.
+     - Run ``workload``. Flop count of each level at the first synthesis, and
+       chain lengths in the floorplan and scan check.
+   * - 4
+     - With the blocks in step, the four single-port key queues were all written
+       on the same four cycles of sixteen and could not be read then. The
+       directory got at most 12 key beats in 16 cycles, and the block settled at
+       5.3 cycles per warp.
+     - serious
+     - A four-beat write buffer in flops before each queue with reads first, and
+       a directory that takes hits, a warp filling mid-beat and one opening per
+       beat without a bubble.
+     - Run ``workload`` (four new keys on consecutive beats).
+   * - 5
+     - A core reset in mid-warp lost a beat while ready was still high, and the
+       slice, counting beats, stayed out of step with its processing block for
+       good.
+     - serious
+     - A ``first`` bit on beat 0, ready forced low by the asserted reset, and
+       beats dropped after reset until one with ``first``.
+     - Run ``core_reset``, with an ingress beat in the first cycle after the
+       reset.
+   * - 6
+     - A core reset freed all 32 directory entries, including landing slots that
+       the warp scheduler still counted as lent, so a new warp could overwrite a
+       completed one.
+     - serious
+     - Landing slots are granted by release. After a core reset the block holds
+       none, and a release is taken only for a slot that the block does not
+       hold.
+     - Run ``core_reset``, reset while completed warps hold slots, and no slot
+       written before it is released.
+   * - 7
+     - MBIST could start during traffic. March writes collided with ingress,
+       test words left as records or were read as keys, and the tables then
+       described banks full of test data.
+     - serious
+     - While MBIST runs the ingress and ``ws_`` ports are not ready and the
+       scheduler and directory are idle. At the end the datapath is cleared as
+       by a core reset.
+     - Run ``mbist_traffic``.
+   * - 8
+     - The macro views of the kit carry 1.345 pJ per clock edge, about 6.5 mW per
+       bank against the estimate of 1.5 mW. The IR check would see about four
+       times the planned macro power and fail the top's 2.0%.
+     - serious
+     - Power views made at run time without the internal power of the macros,
+       and the estimates added per instance through ``macro_mw``.
+     - Sign-off power and IR at both levels, with the figures recorded as
+       estimates.
+   * - 9
+     - The stage-2 mux used the live phase while the slices had matched against
+       an older one, so beats went to the wrong slice, and any added pipeline
+       stage would move the offset again.
+     - minor
+     - One common depth parameter for the permission logic and the mux, and
+       each beat carries its destination slice.
+     - Stage-2 routing assertion in all runs.
+   * - 10
+     - Flat timing of ``shift`` with ``scan_en`` held at 1 passes no clock edge
+       through the clock gates, and the gated registers go untimed.
+     - minor
+     - The flat ``shift`` run holds only ``test_mode``, and its report is
+       checked for the gated registers.
+     - Flat timing script, ``shift`` mode.
+   * - 11
+     - With the key queues upright, the first outline gave a die ratio of 1.2 at
+       62% slice utilization.
+     - minor
+     - The slices are reshaped at the same area to about 190 x 93 um.
+     - Floorplan check script, die ratio 1.4 within 2%.
+   * - 12
+     - Run one slice after another, MBIST had room for at most 15 operations
+       per address within 12,000 cycles.
+     - minor
+     - All five controllers run at once, and the test takes the time of the key
+       queues, about 2,600 cycles.
+     - Run ``mbist``, ``mbist_cycles`` below 12,000.
+   * - 13
+     - The directory stalls for landing slots while slice 0 keeps sending, and
+       its queue backs up to 24 beats. Once slots are released, queue 0 is read
+       24 cycles in a row. The key beats of the next warp fill the write buffer,
+       which cannot drain while reads go first, and the fifth key beat to arrive
+       is lost. Its threads never get a lane and the warp slot never frees.
+     - serious
+     - A full write buffer takes the port before a read. The directory then
+       reads another queue or waits a cycle.
+     - Run ``keyq_backlog``.
+   * - 14
+     - MBIST ends with the block holding no landing slot, and nothing tells the
+       warp scheduler, which still counts all 32 as lent and releases a slot
+       only after a completion. The next miss waits for a free entry forever.
+     - serious
+     - A ``ws_drop`` event, held until taken, after MBIST and after a core
+       reset. The warp scheduler then releases the slots it wants the block to
+       use.
+     - Runs ``mbist_traffic`` and ``core_reset``.
+   * - 15
+     - ``axi_rst_n`` alone falls just before an ``axi_clk`` edge. The
+       synchronizer output, asserted asynchronously, reaches synchronous-reset
+       registers that drive running core logic, whose bits can then reset on
+       different edges or go metastable. The directory sees a false close or a
+       corrupt entry. A core reset alone does the same to live AXI4-Lite logic.
+     - serious
+     - Two plain flops after each synchronizer, so that the registers see the
+       assertion synchronously. The asynchronous assertion only forces ready and
+       valid outputs low.
+     - Clock-domain crossing check of sign-off, runs ``core_reset`` and
+       ``axi_reset``.
+   * - 16
+     - The key queues were placed at R90. In a FinFET process fins and gates run
+       one way across the die, and a rotated SRAM cannot be built, yet the
+       abstract views pass placement, DRC and LVS. A clean trial route would have
+       kept the illegal orientation.
+     - serious
+     - Upright key queues from the start (bar about 95 um, slices about 190 x 93
+       um), and macros only at R0, R180, MX or MY.
+     - Floorplan check script, macro orientation.
+   * - 17
+     - During a directory stall a processing block sends warps with no active
+       lane. Their warp slots free on arrival while their key beats stay queued,
+       so the eight slots no longer bound the queue. Nine such warps fill the
+       32-entry tag FIFO and the write buffer, and the tenth overflows them.
+     - serious
+     - No key beat is sent without an active lane, which makes 32 a true bound.
+     - Run ``empty_warps``.

@@ -1,0 +1,1104 @@
+Maconel-RPK specification
+=========================
+
+Maconel-RPK regroups the threads of a GPU shader core by their hit-shader key
+after ray traversal. Each of the four processing blocks (PB0 to PB3) streams
+its warps into one slice. The top looks up the 16-bit key of each active thread
+in a 32-entry directory, which gives the thread a lane in a destination warp.
+The slice then reads the records of the thread out of its banks and turns them
+through the stage-1 crossbar to the position of the destination lane. The
+stage-2 rotation in the top carries them to the slice of the destination
+processing block, which sends them out. The warp scheduler lends the block the
+landing slots in which destination warps are built, and is told when each one
+is complete.
+
+The block runs at 1.2 GHz (833.33 ps) in ASAP7 and is built on two levels.
+``rpk_slice`` is hardened once and placed four times (``u_slice0`` to
+``u_slice3``), and ``rpk_top`` holds the slices, the spine logic and four key
+queues. In all it has about 265,000 cells and 36 SRAMs, which are 32
+``fakeregfile_128x64`` banks and four ``fakeram_256x128`` key queues. Without
+bank conflicts a slice moves eight records per cycle, which is one 32-thread
+warp in 16 cycles, and the four slices together repack one warp every 4 cycles.
+
+What is seen at the ports and registers of both levels is specified in
+*Maconel-RPK interface*, and is not repeated here.
+
+Data organization
+-----------------
+
+A record is 64 bits and a thread has four of them. A warp of 32 threads is thus
+128 records, or 16 beats of eight records. Lane ``l`` of a warp lives in bank
+``l mod 8`` of its slice, and bank ``b`` holds lanes b, b+8, b+16 and b+24.
+Each bank is one ``fakeregfile_128x64`` (1R1W, 128 words of 64 bits) with room
+for eight resident warps. Its address is ``{warp slot[2:0], lane group[1:0],
+record[1:0]}``, where the lane group is ``l / 8``.
+
+Beat ``i`` of a warp carries record ``i / 4`` of lane group ``i mod 4``, one
+record for each of the eight lanes of the group. An ingress beat therefore
+writes all eight banks at once, and ingress has no bank conflict. The keys and
+the active mask of a lane group come with its record-0 beat, and beats 0 to 3
+together carry all 32 keys. Beat 0 has ``first`` set.
+
+Records leave in the order of the destination warp. Directory entry ``e``
+stands for the destination warp in landing slot ``e mod 8`` of processing block
+``e / 8``. A thread that is given lane ``m`` of that warp leaves slice ``e /
+8`` with its four records in egress position ``m mod 8``, each tagged with the
+landing slot, the lane group ``m / 8`` and the record number. A stage-2 beat
+has the same eight positions, each with a record and 8 bits of ``{valid,
+landing slot, lane group, record}``, which makes 576 bits.
+
+As an example, take lane 13 of a warp that sits in warp slot 2 of slice 1. It
+belongs to lane group 1 and bank 5. Its key arrives on beat 1, and its record 2
+arrives on beat 9 (group 1, record 2) and is written to bank 5 at address
+``{010, 01, 10}``, which is 38. Suppose the directory puts the thread into
+entry 19 as lane 7. Its records then leave slice 2 towards landing slot 3, in
+egress position 7 with lane group 0.
+
+The sizing parameter ``BANKS`` is 8. If the first synthesis lands far from
+58,000 cells a slice it may be set anywhere from 4 to 8. Below 8 each macro
+holds ``BANKS`` warp slots and the lane group gains one bit. A bank still
+holds 32 thread slots.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``slice_ingress``
+     - Ingress handshake, warp slot allocation, bank writes, key beats to the top
+   * - ``slice_bank`` (x ``BANKS``)
+     - Macro wrapper with its BIST collar
+   * - ``slice_sched``
+     - 32 pending reads per bank, the one-cycle match, grants
+   * - ``slice_xbar``
+     - Stage-1 crossbar, 8 x 8 by 64 bits, from bank to destination position
+   * - ``slice_egress``
+     - Stage-2 input, egress buffer, egress handshake, credit return
+   * - ``slice_bist``
+     - MBIST controller for the banks of the slice
+
+Ingress
+~~~~~~~
+
+``slice_ingress`` registers each beat. When the first beat of a warp arrives it
+gives the warp a free warp slot, and it writes each beat into the banks at the
+address above. On beats 0 to 3 it sends the group's keys, mask, warp slot and
+lane group to the top as a key beat, but only when at least one lane of the
+group is active. Ready is low at a warp boundary when all eight warp slots are
+taken. After a core reset or MBIST the slice accepts and drops beats until one
+with ``first`` set. A warp cut short is thus dropped whole.
+
+A warp slot is freed when all 16 beats have arrived and all records of its
+active lanes have been read. A warp with no active lane is therefore freed as
+soon as its last beat arrives. The records of inactive lanes are written into
+the banks like the others and never read.
+
+Pending reads and the match
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slice_sched`` keeps 32 pending reads for each bank, one for each thread slot,
+indexed by ``{warp slot, lane group}``. An entry holds the destination slice,
+landing slot and destination lane that the directory gave the thread, and four
+bits for the records still to be read, 14 bits in all. It is written from the
+assignment (``asg_*``) of its key beat, and an inactive lane gets none. An
+entry becomes eligible once it is assigned and its whole source warp has
+arrived. No record is therefore read before it has been written.
+
+In each cycle the top gives the slice a permission that names one destination
+slice. The match pairs each source bank with at most one destination position
+(destination lane mod 8) among the eligible entries for that slice. Each bank
+then reads one record and each position takes one. The scheduler follows the
+operand selection unit of *Design of a Dispatch Unit & Operand Selection Unit
+for Improving the SIMT Based GP-GPU Instruction Performance* (Section II.2),
+which serves the requests that do not collide first and leaves the rest for
+later cycles instead of holding the whole group back. Here a pair whose
+position no other source bank requests is granted first, and the remaining
+banks and positions are paired by a rotating priority. A lane that is not
+active makes no request at all, much as the pre-decoding of Section II.1 of the
+same paper keeps an unused operand from loading a register bank.
+
+For example, suppose banks 0 and 1 hold only entries for position 3 and bank 2
+holds entries for positions 3 and 6. Bank 2 is granted position 6, which no
+other bank wants, and banks 0 and 1 take position 3 in turn, one per cycle.
+
+The match takes one cycle, from the slice permission register to the grant
+register. Request gathering and entry selection may be computed ahead in
+registers for all four destination slices, so that only the choice by
+``perm_dest`` and the 8 x 8 match lie between those two registers. A record
+granted in one cycle must not be offered again. Its records-left bit is cleared
+at grant, and any request computed ahead for it is masked in the next cycle.
+
+Stage-1 crossbar and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slice_xbar`` turns the eight bank read data registers into a beat ordered by
+destination position and loads the stage-1 register, which drives ``s2o_*``
+directly. The beat carries its destination slice on ``s2o_dest``. When a
+permission finds nothing eligible the slice still sends a beat, with no valid
+position, so that the top gets its credit back.
+
+``slice_egress`` writes a beat arriving on ``s2i_*`` straight into a free entry
+of the egress buffer, with no register in between, and sends beats to the
+processing block from the head of the buffer. One cycle after the processing
+block takes a beat, the slice reports it on ``tk_*``, which returns one credit
+and tells the top which records were taken. The buffer holds nine beats
+(``EGRESS_BEATS``), for the reason given under the credit loop.
+
+Slice pipeline
+~~~~~~~~~~~~~~
+
+From the edge ``E`` at which the slice samples a permission, the granted
+records reach the stage-1 register four edges later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Edge
+     - Register
+     - Unit
+   * - E
+     - Slice permission register (``perm_valid``, ``perm_dest``)
+     - ``slice_sched``
+   * - E+1
+     - Grant register
+     - ``slice_sched``
+   * - E+2
+     - Address latch inside the bank macro
+     - ``slice_bank``
+   * - E+3
+     - Bank read data register, the first functional register after the macro
+     - ``slice_bank``
+   * - E+4
+     - Stage-1 register, driving ``s2o_*``
+     - ``slice_xbar``
+
+This depth is ``SLICE_PERM_DEPTH`` (4) in ``rpk_pkg``. Nothing can stall this
+pipeline, because the top relies on the beat arriving at a fixed edge.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``top_keyq`` (x4)
+     - Key queue of one source slice, a ``fakeram_256x128`` single-port macro with its collar
+   * - ``top_dir``
+     - 32-entry destination-warp directory, lane assignment, close and completion
+   * - ``top_xbar``
+     - Stage-2 4 x 4 rotation of 576-bit slice ports, credit counters
+   * - ``top_ws``
+     - Warp scheduler interface (landing slot grants, completion, flush)
+   * - ``top_axil``
+     - AXI4-Lite slave and register file on ``axi_clk``
+   * - ``top_bist``
+     - MBIST controller for the key queues, sequencing of the slices, per-macro results
+
+Clock muxes, clock gates, reset synchronizers and the memories sit behind
+wrappers (``rpk_clock_mux``, ``rpk_clock_gate``, ``rpk_sync``, ``rpk_regfile``,
+``rpk_keyram``).
+
+Stage-2 rotation
+~~~~~~~~~~~~~~~~
+
+The top has a two-bit ``phase`` counter that advances by one each core cycle.
+In each cycle it pairs source slice ``s`` with destination slice ``(s + phase)
+mod 4``, so that each source has one destination and each destination one
+source. It sends source ``s`` a permission for that destination if the
+destination has a credit. The slice keeps no phase and learns its destination
+from ``perm_dest``.
+
+The beat sent under a permission reaches the stage-2 register ``S2_DEPTH``
+edges after the permission register, both at the top. The path is one edge to
+the slice permission register, the four edges of the slice pipeline and one
+edge to the stage-2 register, which gives ``S2_DEPTH = SLICE_PERM_DEPTH + 2 =
+6``. The stage-2 register of destination ``d`` must take the source that was
+paired with ``d`` six cycles earlier. With a free-running counter that is
+source ``(d - phase + S2_DEPTH) mod 4``, which for ``S2_DEPTH = 6`` is ``(d -
+phase + 2) mod 4``. At phase 0, for instance, slice 1 is permitted to send to
+slice 1, and six cycles later, at phase 2, the stage-2 register of slice 1
+takes source ``(1 - 2 + 2) mod 4 = 1``.
+
+The permission logic and the stage-2 mux both take their offset from
+``S2_DEPTH``, which ``rpk_pkg`` derives from ``SLICE_PERM_DEPTH``. A stage
+added in the slice is entered once, in ``SLICE_PERM_DEPTH``, and the rotation
+follows. Each beat also carries its destination slice, and an assertion at the
+stage-2 register compares it with the destination that the mux feeds.
+
+Credits
+~~~~~~~
+
+The top keeps a credit counter for each destination slice, set to nine at
+reset. It takes a credit when it sends a permission for that destination, and
+gets it back when the permitted beat arrives empty at the stage-2 register or
+when the destination slice reports a beat taken on ``tk_valid``. A beat with
+records thus holds its credit from the permission until the processing block
+takes it, which reserves its egress buffer entry at grant. The stage-2 register
+drives ``s2i_valid`` only for a beat with at least one valid position.
+
+``tk_*`` enters the counters at the top without a further register. A top
+register there would add a tenth edge to the loop below and cost a tenth of the
+throughput.
+
+The table counts the credit loop edge by edge, from a beat leaving the buffer
+to the next beat written into the same entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Edge
+     - Register
+     - Level
+   * - t
+     - Beat taken from the egress buffer by the processing block
+     - slice
+   * - t+1
+     - ``tk`` register
+     - slice
+   * - t+2
+     - Credit counter and permission register
+     - top
+   * - t+3
+     - Slice permission register
+     - slice
+   * - t+4
+     - Grant register
+     - slice
+   * - t+5
+     - Bank address latch
+     - slice
+   * - t+6
+     - Bank read data register
+     - slice
+   * - t+7
+     - Stage-1 register
+     - slice
+   * - t+8
+     - Stage-2 register
+     - top
+   * - t+9
+     - Egress buffer entry
+     - slice
+
+An entry freed at edge ``t`` can be written again at edge ``t + 9`` at the
+earliest. To send a beat in each cycle the slice must have nine beats in the
+loop, and the buffer therefore holds nine. With eight it could send at most
+eight beats in nine cycles (7.1 records per cycle) and would miss 16 cycles per
+warp. Each edge added to the loop needs one more beat of 576 flops, and the
+slice flop margin given under the budgets has room for two.
+
+Grant to destination write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Edge
+     - Register
+     - Level
+   * - g
+     - Grant register
+     - slice
+   * - g+1
+     - Bank address latch
+     - slice
+   * - g+2
+     - Bank read data register
+     - slice
+   * - g+3
+     - Stage-1 register
+     - slice
+   * - g+4
+     - Stage-2 register
+     - top
+   * - g+5
+     - Egress buffer entry
+     - destination slice
+
+A record is written into the egress buffer of the destination five edges after
+its grant, against a limit of 10 cycles. The credit reserves the entry at
+grant, and the count holds whatever the processing block does with its ready.
+The five spare edges are the room for pipelining if timing needs it, and each
+one also lengthens the credit loop.
+
+Throughput
+~~~~~~~~~~
+
+A source warp whose threads all go to one destination needs 16 cycles of reads,
+but that destination is permitted only one cycle in four. It therefore drains
+in 64 cycles. The directory spreads the new warps of each source over the four
+destinations (below). At one warp arriving every 16 cycles, a slice then drains
+four warps at once, one for each destination, while a fifth arrives. A warp
+holds its slot for about 80 cycles plus the few cycles that its keys take
+through the key queue and the directory, which is five to six of the eight warp
+slots.
+
+The directory takes one key beat per cycle in steady state. Four slices that
+each send four key beats in 16 cycles give that rate, with no spare cycle for
+the directory.
+
+Key queues
+~~~~~~~~~~
+
+Each source slice has a key queue at the top. The keys of a key beat (eight
+16-bit keys, one 128-bit word) go into a ``fakeram_256x128`` single-port macro,
+and its tag (warp slot, lane group and active mask, 13 bits) into a flop FIFO
+of 32 entries beside it. A write buffer of four beats in flops sits in front of
+the macro.
+
+The macro has one port. Reads by the directory have priority, and the write
+buffer drains in the cycles when that queue is not read. When the write buffer
+is full, however, it writes first, and the directory reads another queue or
+waits a cycle. Key beats have no back-pressure, and this rule is what keeps one
+from being lost. Without it, a long backlog read from one queue after the
+directory has been stalled would keep the buffer from draining, and the fifth
+key beat to arrive would be dropped.
+
+When the processing blocks run in step, all four queues are written on the same
+four consecutive cycles of each sixteen (beats 0 to 3 of a warp), while the
+directory reads each queue about one cycle in four. A buffer of four beats
+takes the four key beats of a warp even when the queue is read on all four of
+those cycles. Per queue the port is then busy for four writes and four reads in
+16 cycles.
+
+At most 32 key beats from one slice can wait, because a slice has eight warp
+slots and a warp has four key beats. This bound holds only because a key beat
+is sent just when at least one of its lanes is active. The records of an active
+lane cannot be read before the directory has assigned it, and the warp slot of
+a waiting key beat is therefore still held. A warp with no active lane frees
+its slot on arrival, and during a directory stall a stream of such warps could
+otherwise queue any number of key beats. The tag FIFO is written when the key
+beat arrives, so it holds a tag for each beat in the write buffer and in the
+macro. At most 32 of
+the 256 words of the macro are in use at any time.
+
+Directory
+~~~~~~~~~
+
+Each of the 32 entries is in one of four states. It is *not held* until the
+warp scheduler grants its landing slot, *free* once held and unused, *open*
+while lanes are joining it, and *closed* when no lane may join. An open entry
+holds its key, its lane count and an idle timer.
+
+``top_dir`` takes key beats from the four queues, one per cycle, by round robin
+among those that are not empty. It assigns the active lanes of a beat in
+increasing lane order, and returns the result to the source slice as an
+assignment:
+
+* A lane whose key matches an open entry takes the next lane of that entry.
+  At most one entry is open for any key.
+* A lane whose key matches no open entry opens a free entry (a miss). The
+  destination slice comes from a rotation kept for each source slice. Source
+  ``s`` has a pointer, set to ``s`` at reset, and an opening goes to the first
+  slice at or after the pointer that has a free entry, in the order pointer,
+  pointer + 1 and so on mod 4. The pointer then moves to the slice after the
+  one chosen, so that without skips the ``k``-th opening for source ``s`` goes
+  to slice ``(s + k) mod 4``. In the chosen slice the lowest free landing slot
+  is taken.
+* Lanes of one beat with the same key go to one entry, in lane order, until
+  it reaches 32 lanes. It then closes, and the next lane with that key opens a
+  new entry.
+
+A single rotation for all sources would line up with the stage-2 phase
+when the processing blocks run in step. Each source would then get a single
+destination and send only one cycle in four.
+
+An entry closes when any of these happens:
+
+* it reaches 32 lanes,
+* a flush arrives on ``ws_flush`` or through ``CONTROL.FLUSH``, which closes
+  all open entries,
+* no lane has joined it for ``IDLE_LIMIT`` core cycles (no timeout when the
+  limit is 0),
+* a lane misses and no entry is free. The open entry with the most lanes is
+  closed (the lowest entry number among equals), and the beat waits until an
+  entry is free. A waiting beat closes only that one entry.
+
+The directory must keep its rate through hits, through a destination warp that
+fills in the middle of a beat, and through one new opening per beat, without a
+bubble. An entry opened or filled by one beat is forwarded to the next beat,
+which can arrive on the next cycle. The compare of eight keys with 32 entries
+cannot share one cycle with the lane assignment. The directory is therefore
+pipelined, and the forwarding covers all entries changed by a beat still in the
+pipeline. A beat that needs more than one opening takes one cycle for each.
+
+For example, let source slice 0 send a beat of lane group 0 whose lanes 0 to 7
+have keys A, A, B, (inactive), A, C, C, B. Entry 5 is open with key A and 30
+lanes, and no entry is open for B or C. The pointer of source 0 is at slice 1.
+Lanes 0 and 1 become lanes 30 and 31 of entry 5, which then closes. Lane 2
+opens an entry for B in slice 1, and lane 4 opens a new entry for A in slice 2.
+Lane 5 opens an entry for C in slice 3, lane 6 joins it, and lane 7 joins the B
+entry. The beat needs three openings and takes three cycles, and the pointer of
+source 0 ends at slice 0.
+
+Landing slots and the warp scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Landing slots belong to the warp scheduler, which grants each one to the block
+with a release on ``ws_rel``. A release is taken for an entry that the block
+does not hold, and ignored for an entry that is free, open, or closed and not
+yet reported. After a core reset and after MBIST the block holds no landing
+slot, and it raises ``ws_drop_valid`` until the warp scheduler takes it. The
+warp scheduler then treats all landing slots as free to grant and releases
+those it wants the block to use.
+
+``top_ws`` counts the records taken at the egress of each destination, from
+``tk_lane_valid`` and ``tk_slot``. A closed entry is complete when the count
+reaches four times its lanes. It is reported on ``ws_done`` with its key and
+lane count, one at a time, and once the report is taken the block no longer
+holds the entry.
+
+Clocks and modes
+----------------
+
+``clk`` and ``test_clk`` meet in an ``rpk_clock_mux`` beside the west pins,
+selected by ``test_mode``, and the muxed clock feeds the top and the ``clk``
+port of the four slices. ``axi_clk`` arrives on a separate pin, its rising
+edges aligned with every second rising edge of ``clk``, and clocks only
+``top_axil``. A second ``rpk_clock_mux`` replaces ``axi_clk`` by ``test_clk``
+in ``shift``. Each mux is a kit cell with ``test_mode`` and its inverse on its
+select inputs. ``test_mode`` is static, so the muxes need no glitch protection.
+``test_clk`` (100 MHz) is asynchronous to the other two clocks and runs the
+design only with ``test_mode`` high, and no path crosses between it and a
+functional clock.
+
+Paths between ``clk`` and ``axi_clk`` are timed as synchronous, and the
+``axi_clk`` tree is balanced to the arrival of ``clk`` at the crossing
+registers. The tightest pairing of their edges is one core period, and the
+crossings are timed at 833 ps. Only every second ``clk`` edge has an
+``axi_clk`` edge. A signal from the core side to the AXI4-Lite side must
+therefore be a level or last two core cycles. A request from the AXI4-Lite side
+acts once on the core side (a toggle or a request and acknowledge), and an
+AXI4-Lite reset must not turn into a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 30 48
+
+   * - Mode
+     - ``test_mode``
+     - Clocks
+     - Timed
+   * - ``func``
+     - 0
+     - ``clk`` 833.33 ps, ``axi_clk`` 1,666.67 ps
+     - Functional paths, the port budgets and the crossings, with ``scan_en`` at 0
+   * - ``mbist``
+     - 0
+     - As ``func``
+     - The same netlist with the controllers, collars and comparators at 1.2 GHz
+   * - ``shift``
+     - 1
+     - ``test_clk`` 10 ns on both muxed clocks
+     - Scan paths and the 4 ns test budget, with only ``test_mode`` held
+
+``scan_en`` is left free in ``shift`` because a clock gate whose test enable is
+held at 1 passes no clock edge in the timer, and the registers behind it would
+go untimed.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` each enter a synchronizer in their domain
+(``rpk_sync``, two flops with asynchronous assertion and synchronous release),
+followed by two more plain flops. The output of the second plain flop resets
+the registers of the domain synchronously. Registers use synchronous reset
+because the ASAP7 scan flop (``SDFHx1``) has no asynchronous reset.
+
+The asynchronous output of the synchronizer has one use. It forces all ready
+and valid outputs of its domain low from the moment the pin falls, so that no
+port takes a transfer while the logic behind it is in reset. It reaches no
+register. An asynchronous assertion that reached synchronous-reset flops
+directly would break their setup or hold while the other domain keeps running.
+Bits of one register could then reset on different edges or go metastable, and
+the running domain reads them over paths that are timed as synchronous.
+
+On release the synchronizer takes two edges after the pin rises and the plain
+flops two more, and the top's registers run from the fifth edge. The slices
+register ``rst_n`` once more at their port, and slice registers therefore enter
+and leave reset one edge after those of the top. This offset is harmless,
+because the first permission that the top sends reaches the slice permission
+register one edge later, when the slice is already running. A change that
+delays the slices further, or lets the top send earlier, would lose a credit,
+and the grant to write assertion would fail.
+
+Between the pin falling and the registers entering reset, the logic runs on for
+two or three edges with its ports already closed. Whatever it does then, such
+as taking a beat that the processing block did not see accepted, is cleared by
+the reset.
+
+Core reset alone
+   The slices, the key queues, the directory and the stage-2 path are emptied,
+   the credit counters return to nine, and all landing slot grants are dropped.
+   After the release the block raises ``ws_drop_valid``, and the slices drop
+   ingress beats until one with ``first`` set. The AXI4-Lite side keeps running
+   and its registers keep their values. An access to a core-side register
+   during the reset completes with SLVERR, reads 0 and has no effect. A running
+   MBIST ends and its result is cleared.
+
+AXI4-Lite reset alone
+   The AXI4-Lite registers return to their defaults (``IDLE_LIMIT`` to 0x100),
+   and an access in progress is abandoned. A write to a core-side register that
+   is presented when the pin falls may or may not act, and software must not
+   rely on either. Traffic and a running MBIST go on.
+
+MBIST
+-----
+
+Each macro has a collar with muxes on its address, write data and enables. Its
+read data goes straight to its first functional register, with no BIST logic in
+between, and the comparator of the collar reads that register. The functional
+paths into the macros close at 833 ps with the collar muxes in place.
+
+Software empties the block and writes ``MBIST_CONTROL.START``. The top
+controller raises ``bist_run`` to the four slices, and all five controllers run
+a March C- at once. Each slice controller tests its eight banks in parallel and
+the top controller the four key queues. The test ends when the slices report
+``bist_done`` and the queues are finished. Software polls ``MBIST_STATUS`` and
+then reads 36 pass or fail bits, one per macro (32 in ``MBIST_FAIL_BANKS`` and
+four in ``MBIST_FAIL_QUEUES``). The result stays until the next start or core
+reset, and a start while the test runs is ignored.
+
+March C- makes ten operations per word. A single-port macro needs a cycle for
+each. The queues therefore set the length of the test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the test
+     - Core cycles
+   * - March C- on a key queue, 10 operations x 256 words
+     - 2,560
+   * - March C- on a bank, 10 operations x 128 words (in parallel)
+     - (1,280)
+   * - Start, compare pipeline and done handshake
+     - about 20
+   * - AXI4-Lite write of ``START`` and the last poll of ``MBIST_STATUS``
+     - about 30
+   * - Total, from the ``START`` write to the read that sees done
+     - about 2,600
+
+Against the limit of 12,000 core cycles this leaves a factor of 4.6. A second
+pass with a checkerboard background would double the March part and still fit.
+
+The test overwrites all macros. While it runs, the ingress ports,
+``ws_rel_ready`` and ``ws_flush_ready`` are low, the scheduler and the
+directory are idle, the egress ports send nothing, and a completion that was
+waiting on ``ws_done`` is withdrawn. When it ends, the datapath is cleared as
+by a core reset and ``ws_drop_valid`` rises. Traffic present at the start is
+discarded, and the slots it held come back to the warp scheduler through
+``ws_drop``.
+
+Scan
+----
+
+Scan is full scan with 40 chains. Chains 8s to 8s+7 are in slice ``s`` and
+chains 32 to 39 at the top, and each holds at most 1,600 flops. The chains run
+from ``scan_in[39:0]`` to ``scan_out[39:0]`` on the west edge. Synthesis maps
+registers to flops with a scan twin, and after the floorplan each flop is
+swapped for ``SDFHx1``. The chains are stitched by location after the first
+global placement. The synchronizer flops stay off the chains.
+
+``SDFHx1`` has only a ``QN`` output, and each stage of a chain inverts. A chain
+of an odd number of flops delivers its input inverted, and the shift simulation
+and any test pattern must allow for this.
+
+``scan_en`` drives the test enable of the clock gates as well as the scan
+flops, so that gated registers shift. It gets a separate buffer tree. A full
+load takes 1,600 shifts, which is 16 us at 100 MHz.
+
+Floorplan
+---------
+
+The die is a rectangle whose width is 1.4 times its height. The slices sit at
+the four corners, each with its processing-block edge on the north or south
+edge of the die and its spine edge facing the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Processing-block edge
+     - Spine edge
+   * - ``u_slice0``
+     - north-west
+     - R0
+     - north
+     - south
+   * - ``u_slice1``
+     - north-east
+     - MY
+     - north
+     - south
+   * - ``u_slice2``
+     - south-west
+     - MX
+     - south
+     - north
+   * - ``u_slice3``
+     - south-east
+     - R180
+     - south
+     - north
+
+The spine is a cross. Its horizontal bar between the two rows of slices holds
+the key queues, the directory, the stage-2 crossbar and the rest of the top
+logic. AXI4-Lite, test, the clock muxes and the top BIST controller sit in its
+west arm, and the warp scheduler interface in its east arm. The north and south
+arms are the channels between slices 0 and 1 and between slices 2 and 3, at
+most 12 um wide. A 24 x 24 um keep-out for the process monitor sits off centre
+in the east arm. It takes no cells and no signal wires on any layer, and only
+the M8 and M9 power mesh crosses it.
+
+Macros are placed only at R0, R180, MX or MY. ASAP7 is a FinFET process in
+which fins and gates run one way across the die, so a macro turned by 90
+degrees cannot be built, even though its abstract view passes placement, DRC
+and LVS. The key queues therefore stand upright (16.72 x 84 um), two in each
+half of the bar and away from the centre, with their pins facing the centre (MY
+in the west half, R0 in the east half). The stage-2 buses of the four slices
+converge on the crossbar between the two pairs. An upright queue plus a halo of
+about 5.5 um above and below makes the bar about 95 um tall.
+
+Inside a slice, ingress enters from the processing-block edge. The eight banks
+stand in one row across the middle in mirrored pairs (MY and R0), whose pins
+face a common channel for the collars. The read data turns through the stage-1
+crossbar to the spine edge. Egress data comes back from the spine edge and
+leaves on the processing-block edge through corridors between the bank pairs.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Top edge
+     - Ports
+     - Pins
+   * - North
+     - ``pb0_*``, ``pb1_*``
+     - 2,458
+   * - South
+     - ``pb2_*``, ``pb3_*``
+     - 2,458
+   * - East
+     - ``ws_*``
+     - 40
+   * - West
+     - ``s_axi_*``, ``clk``, ``axi_clk``, ``test_clk``, ``rst_n``, ``axi_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 199
+
+Each ``pb`` pin sits on the die edge in line with its slice pin, so that the
+top joins the two with a short straight wire.
+
+The slice pins are given in the frame of the slice, in which the
+processing-block edge is north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 42 20
+
+   * - Slice edge
+     - Ports
+     - Pins
+   * - North
+     - ``in_*``, ``out_*``
+     - 1,229
+   * - South, inner two thirds
+     - ``s2o_*``, ``s2i_*``
+     - 1,156
+   * - South, outer third
+     - ``key_*``, ``asg_*``, ``perm_*``, ``tk_*``, ``bist_*``
+     - 282
+   * - South, at the inner corner
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 20
+
+The inner end of the spine edge is the end nearest the die centre, which is the
+east end in that frame. With the orientations above, the four slice clock pins
+then lie near the die centre, where the clock from the west mux reaches them
+through branches of equal length, and the stage-2 pins lie nearest the
+crossbar. The north edge takes one pin per 0.155
+um, about one in three M5 tracks, and the stage-2 part of the south edge one in
+2.3.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M5, with their supply straps and pins on M5. The top
+routes signals up to M7 and crosses the slices on M6 and M7 only. The top's M8
+and M9 mesh feeds the slices' M5 straps through via stacks and the rows of the
+top.
+
+Outlines
+~~~~~~~~
+
+The outlines below rest on a first estimate and are to be replaced by the
+figures of the first synthesis. The cells of a slice take about 8,700 um2 and
+its eight banks 2,247 um2, which at 62% utilization gives a slice of about
+17,660 um2. With two slice rows, an upright bar of 95 um, a 12 um channel and a
+ratio of 1.4, the slice comes to about 190 x 93 um and the die to about 393 x
+281 um. The top logic (32,000 cells at the slice density, about 4,800 um2) and
+the four queues (5,618 um2) fill about 27% of the spine. The bar height is set
+by the queues, not by the top logic, and the spare room goes to the repeaters
+of the slice-to-spine buses (4,624 stage-2 wires in all).
+
+The right-hand column is filled in from the first synthesis, and the outlines
+are then worked out again the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - First estimate
+     - First synthesis
+   * - Slice cells (count)
+     - 58,000
+     -
+   * - Slice cell area
+     - 8,700 um2
+     -
+   * - Slice bank area (8 macros)
+     - 2,247 um2
+     -
+   * - Slice area at 62% utilization
+     - 17,660 um2
+     -
+   * - Slice outline (w x h)
+     - 190 x 93 um
+     -
+   * - Bar height
+     - 95 um
+     -
+   * - Channel width
+     - 12 um
+     -
+   * - Die (w x h)
+     - 393 x 281 um
+     -
+   * - Top cells (count)
+     - 32,000
+     -
+   * - Spine utilization
+     - 27%
+     -
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+The timing corner is SS, 0.63 V and 100 C. Uncertainty is 25 ps for setup and 8
+ps for hold, with 5% OCV derates, early and late, on cells and nets. The banks
+and key queues have a typical Liberty view only and take a 10% derate, which
+turns their 218 ps clock-to-output into about 240 ps. A bank read leaves about
+540 ps of the 808 ps usable period for the wire to the read data register and
+its setup.
+
+Port budgets count from the mean clock arrival at the port registers. The top's
+budgets apply in ``func`` and ``mbist``, and the test budget in ``shift``.
+Minimum delays are 0 at all ports of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 28
+
+   * - Top ports
+     - Edge
+     - Clock
+     - Outside
+     - Inside (less 25 ps)
+   * - ``pb0_*``, ``pb1_*``
+     - North
+     - ``clk``
+     - 330 ps
+     - 478 ps
+   * - ``pb2_*``, ``pb3_*``
+     - South
+     - ``clk``
+     - 330 ps
+     - 478 ps
+   * - ``ws_*``
+     - East
+     - ``clk``
+     - 420 ps
+     - 388 ps
+   * - ``s_axi_*``
+     - West
+     - ``axi_clk``
+     - 830 ps
+     - 812 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+     - West
+     - ``test_clk``
+     - 4 ns
+     - 5.975 ns
+
+The slice budgets follow from the top's. The ``pb`` ports pass straight through
+the top, where the path gains a short wire and the gate that forces ready and
+valid low in reset. The slice therefore sees the top's 330 ps plus 50 ps. Each
+spine port meets a top register, with at most a mux in between, across up to
+about 250 um of repeated wire from the far end of the spine edge to the centre
+of the bar. A slice output comes straight from a register, while a slice input
+can fan out inside the slice (``s2i_*`` feeds nine buffer entries and the head
+register). The top therefore takes 550 ps of an output path and 450 ps of an
+input path. ``tk_*`` is given 600 ps at the top because it also feeds the
+credit counters and the permission logic in the same cycle. In ``shift`` the
+scan ports of the slice see the top's 4 ns plus 0.25 ns for the wires across
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Slice ports
+     - Clock
+     - Outside the slice
+     - Inside the slice
+   * - ``in_*``, ``out_*``
+     - ``clk``
+     - 380 ps
+     - 428 ps
+   * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
+     - ``clk``
+     - 450 ps
+     - 358 ps
+   * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
+     - ``clk``
+     - 550 ps
+     - 258 ps
+   * - ``tk_*``
+     - ``clk``
+     - 600 ps
+     - 208 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+     - ``clk`` at 10 ns
+     - 4.25 ns
+     - 5.725 ns
+
+Each slice input goes into a register after at most a shallow gate, and each
+slice output comes from one. The 208 ps left inside the slice for ``tk_*``
+cover a register, a buffer and the pin. The first placed timing of both levels
+checks these shares. A path that misses on one side moves the split, and the
+change is made in this table.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - 
+     - Slice
+     - Top logic
+     - Block
+   * - Planned cells
+     - 58,000
+     - 32,000
+     - 264,000
+   * - Cell ceiling (twice planned)
+     - 116,000
+     - 64,000
+     -
+   * - Planned flops
+     - about 11,400
+     - about 9,800
+     -
+   * - Flop bound (8 chains x 1,600)
+     - 12,800
+     - 12,800
+     -
+   * - Macros
+     - 8 x ``fakeregfile_128x64``
+     - 4 x ``fakeram_256x128``
+     - 36
+
+Slice flops, planned line by line against the scan bound:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Slice flops
+     - Made of
+     - Count
+   * - Pending-read tables
+     - 256 entries x 14 bits
+     - 3,584
+   * - Egress buffer
+     - 9 beats x 576 bits
+     - 5,184
+   * - Ingress register
+     - data, keys, mask, control
+     - 660
+   * - Bank read data registers
+     - 8 x 64 bits
+     - 512
+   * - Stage-1 register
+     - 576 bits
+     - 576
+   * - Grant registers
+     - 8 x 20 bits
+     - 160
+   * - Key beat output and assignment input registers
+     - 142 + 94 bits, control
+     - 250
+   * - Slot state, credits, phase and control
+     -
+     - 200
+   * - BIST controller and compare
+     -
+     - 250
+   * - Total
+     -
+     - about 11,400
+
+That leaves about 1,400 flops (11%) below 12,800, or about 175 per chain. The
+egress buffer is nearly half of the slice flops and is clock-gated per entry.
+
+At the top the largest users of flops are the stage-2 registers (4 x 576 =
+2,304), the key queue write buffers (4 queues x 4 beats x 141 bits = 2,256),
+the tag FIFOs (4 x 32 x 13 = 1,664) and the directory (about 1,000). With the
+key beat and assignment registers, the credit counters, the AXI4-Lite
+registers, the BIST controller and the warp scheduler interface they come to
+about 9,800, which leaves 3,000 below the bound.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR drop is limited to 3% per rail in total. Because the drops of the
+two levels add, the slice gets 1.0% for its M5 straps and the top 2.0% for its
+mesh, which carries the current of all four slices across the die.
+
+The IR analysis uses 1.5 mW per bank and 2.5 mW per key queue, 58 mW for the 36
+macros. The views of these macros in the kit carry a placeholder clock energy
+of 1.345 pJ per edge, which comes to about 6.5 mW for a bank with its two clock
+pins and 3.2 mW for a key queue at 1.2 GHz. The power views that the flow and
+sign-off read are therefore made at run time from the kit files, with the
+internal power of the macros removed, and written into the build folder. The
+estimates above are added per instance through ``macro_mw``. All power and IR
+figures that rest on these macro models are estimates.
+
+No more than 35% of the cells of either level may be SLVT.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification and the
+interface alone, against a reference model. The slices are tested where they
+stand, inside the top. Each run checks these rules:
+
+* Each record of an active thread leaves once, and no record of an inactive
+  lane leaves.
+* The four records of a thread land at one block, landing slot and lane, and
+  a destination lane holds one thread.
+* The threads of a destination warp all have its key, and lanes of one key
+  beat that join one entry get increasing lanes in lane order.
+* ``ws_done`` reports the entry, key and lane count of what left, and only
+  after its last record was taken.
+* No landing slot receives a record unless it was released to the block and
+  not reported since.
+* While a reset is asserted the ready outputs are low and no transfer is
+  taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Run
+     - Traffic
+     - Checks besides the rules above
+   * - ``workload``
+     - The four blocks in step, each warp with all 32 lanes active and a distinct
+       key, egress always ready, slots released at once
+     - ``FIGURE cycles_per_warp`` at most 4.0 and ``FIGURE slice_cycles_per_warp``
+       at most 16.0 after warm-up. Gives the activity for power
+   * - ``conflicts``
+     - Random keys from a small set, random masks
+     - Bank conflicts resolved without loss
+   * - ``backpressure``
+     - Random egress ready on all four blocks
+     - Nothing lost or duplicated
+   * - ``directory``
+     - Directory full, flush by ``ws_flush`` and ``CONTROL.FLUSH``, idle close with a
+       short ``IDLE_LIMIT``, a key with more than 32 threads, a warp with no active lane
+     - The fullest entry closes on a miss, and the close rules
+   * - ``core_reset``
+     - Core reset alone in mid-warp, then an ingress beat and a release in the first
+       cycle after ready returns. Core reset while completed warps hold landing slots
+     - A beat without ``first`` is dropped, ``ws_drop`` is raised, no slot is written
+       before it is released again
+   * - ``axi_reset``
+     - AXI4-Lite reset alone in mid-traffic, then an access in the first cycle after
+       ready returns
+     - Traffic undisturbed, registers back at their defaults
+   * - ``registers``
+     - All registers, an unmapped offset, a write to a read-only register, a
+       core-side access during a core reset
+     - Values and responses of the register map
+   * - ``mbist``
+     - MBIST over all 36 macros
+     - All pass, ``FIGURE mbist_cycles`` below 12,000
+   * - ``mbist_fault``
+     - A fault planted in one bank, then in one key queue
+     - Only that macro's fail bit is set
+   * - ``mbist_traffic``
+     - MBIST started in mid-traffic
+     - Traffic discarded, ``ws_drop`` raised, normal traffic after the test
+   * - ``keyq_backlog``
+     - The directory stalled for lack of landing slots while one block keeps sending,
+       then slots released while new key beats arrive
+     - No key beat lost, all threads come out
+   * - ``empty_warps``
+     - Many warps with no active lane during a directory stall, then normal traffic
+     - Nothing lost or mismatched
+
+Assertions in the design check the pipeline in all runs:
+
+* Credit conservation. For each destination, the credits, the permissions in
+  flight, and the beats delivered but not yet reported on ``tk_valid`` add up
+  to nine, and no counter goes below 0 or above 9.
+* Stage-2 routing. The destination carried by a beat equals the destination
+  that the stage-2 mux feeds.
+* Grant to write. Each permission to source ``s`` is met by a beat from ``s``
+  at the stage-2 register ``S2_DEPTH`` edges later, and no beat arrives
+  otherwise, which bounds grant to write at five edges.
+* No write into a full egress buffer, key queue write buffer or tag FIFO.
+
+Scripts of the project cover what the sign-off command does not:
+
+* A scan shift simulation of the routed netlists through all 40 chains, with
+  the inversion of each chain. A broken chain must make it fail.
+* A short four-state simulation in which no control output is unknown after
+  reset.
+* Flat timing across both levels with extracted parasitics, in ``func``,
+  ``mbist`` and ``shift`` at the slow and fast corners. The ``shift`` report is
+  checked for the registers behind clock gates.
+* A check of the placed design and the settings of the flow against the
+  floorplan and scan targets: slice utilization, die ratio 1.4 within 2%,
+  channels of at most 12 um, an empty keep-out, pin sides, macro orientations
+  R0, R180, MX and MY only, eight chains of at most 1,600 flops per level,
+  routing layers and the SLVT share. It runs in CI, and a bad case kept with
+  the tests must make it fail.
+
+The sign-off command checks both levels for the testbench on RTL and netlists,
+coverage, mutants, equivalence, clock-domain crossings, timing in all modes at
+the slow and fast corners, port budgets, electrical rules, layout, power grid
+and IR drop, DRC and LVS.
