@@ -21,6 +21,13 @@ if {$mode eq "shift"} {
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Scan enable
+# scan_en is static low in func and mbist, so shift paths are timed only in
+# shift, where it is left free for the clock gates' test enable.
+if {$mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # OCV
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -32,6 +32,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # 0 otherwise, so the timer sees one clock behind each mux.
 set_case_analysis [expr {$mode eq "shift"}] [get_ports test_mode]
 
+# Scan enable
+# scan_en is static low in func and mbist, so shift paths are timed only in
+# shift, where it is left free for the clock gates' test enable.
+if {$mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 # OCV
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05

@@ -1,0 +1,113 @@
+# Top flow: synthesis with the slice as a black box, floorplan, grid, placement,
+# timing, trial route, pictures and the floorplan check. Included by the top
+# Makefile, which sets TOP_RTL and BUILD.
+
+BUILD ?= build
+ifeq ($(origin SYNTH),undefined)
+include tools/tools.mk
+endif
+
+TOP := $(BUILD)/top
+TOP_LOGS := $(TOP)/logs
+TOP_SETUP := flow/common.tcl flow/top/setup.tcl flow/top/settings.tcl constraints/rpk_top.sdc
+TOP_SLICE := $(BUILD)/slice/rpk_slice.lef $(BUILD)/slice/rpk_slice_ss.lib
+TOP_VIEWS := $(BUILD)/views/fakeregfile_128x64.lib $(BUILD)/views/fakeram_256x128.lib
+OPEN_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# A stage runs again when the content of an input changes, not its date.
+ifeq ($(origin stamps),undefined)
+STAMPS := $(BUILD)/stamps
+stamps = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+endif
+
+# Synthesis at SS, the slice by its placed timing view
+$(TOP)/synth.v: $(call stamps,$(TOP_RTL) $(SYNTH_SCRIPT) flow/common.tcl constraints/rpk_top.sdc $(TOP_SLICE)) $(TOP_VIEWS)
+	@mkdir -p $(TOP_LOGS) $(TOP)/reports
+	$(SYNTH) $(SYNTH_SCRIPT) rpk_top $@ $(TOP)/reports -sdc constraints/rpk_top.sdc -blackbox rpk_slice \
+	  -lib $(BUILD)/slice/rpk_slice_ss.lib $(TOP_RTL) > $(TOP_LOGS)/1_synth.log 2>&1
+
+# Layout stages, each from the database of the one before
+$(TOP)/1_floorplan.odb: $(call stamps,$(TOP)/synth.v $(TOP_SLICE) $(TOP_SETUP) \
+    $(addprefix flow/top/,floorplan.tcl macros.tcl keepout.tcl pins.tcl)) $(TOP_VIEWS)
+	@mkdir -p $(TOP_LOGS)
+	BUILD=$(BUILD) $(PNR) flow/top/floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1
+
+$(TOP)/2_scan_swap.odb: $(call stamps,$(TOP)/1_floorplan.odb flow/top/scan_swap.tcl $(TOP_SETUP))
+	BUILD=$(BUILD) $(PNR) flow/top/scan_swap.tcl > $(TOP_LOGS)/3_scan_swap.log 2>&1
+
+$(TOP)/3_grid.odb: $(call stamps,$(TOP)/2_scan_swap.odb flow/top/pdn.tcl $(TOP_SETUP))
+	BUILD=$(BUILD) $(PNR) flow/top/pdn.tcl > $(TOP_LOGS)/4_grid.log 2>&1
+
+$(TOP)/5_placed.odb $(TOP)/placed.def &: $(call stamps,$(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SETUP)) $(TOP_VIEWS)
+	BUILD=$(BUILD) $(PNR) flow/top/place.tcl > $(TOP_LOGS)/5_place.log 2>&1
+
+# Placed timing at SS in each mode
+TOP_MODES := func mbist shift
+$(TOP)/reports/timing_placed_%.txt: $(call stamps,$(TOP)/5_placed.odb flow/top/timing.tcl $(TOP_SETUP))
+	MODE=$* BUILD=$(BUILD) $(PNR) flow/top/timing.tcl > $(TOP_LOGS)/6_timing_$*.log 2>&1
+
+# Trial route: overflow by layer from the router's own table
+$(TOP)/reports/global_route.txt: $(call stamps,$(TOP)/5_placed.odb flow/top/route.tcl $(TOP_SETUP))
+	BUILD=$(BUILD) $(PNR) flow/top/route.tcl > $(TOP_LOGS)/7_route.log 2>&1
+	sed -n '/Final congestion report/,/^Total/p; /Tightest area/p; /global route overflow/p; /Violations left/p' \
+	  $(TOP_LOGS)/7_route.log > $@
+
+# Pictures
+$(TOP)/placed.png: $(call stamps,$(TOP)/placed.def flow/top/image.tcl)
+	BUILD=$(BUILD) IMAGE_DEF=placed.def IMAGE_FILE=placed.png $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/8_placed_png.log 2>&1
+$(TOP)/congestion.png: $(TOP)/reports/global_route.txt $(call stamps,$(TOP)/placed.def flow/top/image.tcl)
+	BUILD=$(BUILD) IMAGE_DEF=placed.def IMAGE_FILE=congestion.png IMAGE_MARKERS=congestion.rpt \
+	  $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/8_congestion_png.log 2>&1
+
+# The detailed route is tried only on a clean global route.
+$(TOP)/route_trial.png: $(TOP)/reports/global_route.txt $(call stamps,flow/top/image.tcl)
+	@if [ -f $(TOP)/route_trial.def ]; then \
+	  BUILD=$(BUILD) IMAGE_DEF=route_trial.def IMAGE_FILE=route_trial.png \
+	    $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/8_route_png.log 2>&1 && \
+	  BUILD=$(BUILD) IMAGE_DEF=route_trial.def IMAGE_FILE=route_east_arm.png IMAGE_AREA=east_arm \
+	    $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/8_route_east_png.log 2>&1; \
+	else \
+	  echo "no detailed route trial: the global route overflowed"; \
+	fi
+
+# Floorplan and scan targets of both levels, on the placed DEFs
+CHECK_FLOORPLAN := $(OPEN_GUI) scripts/check_floorplan.tcl
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(BUILD)/slice/3_3_placed.def $(TOP)/placed.def
+	CHECK_LEVEL=slice CHECK_DEF=$(BUILD)/slice/3_3_placed.def CHECK_SETTINGS=flow/top/settings.tcl \
+	  $(CHECK_FLOORPLAN) > $(TOP)/reports/check_floorplan_slice.txt 2>&1 || { grep FAIL $(TOP)/reports/check_floorplan_slice.txt; exit 1; }
+	CHECK_LEVEL=top CHECK_DEF=$(TOP)/placed.def CHECK_SETTINGS=flow/top/settings.tcl \
+	  CHECK_SLICE_LEF=$(BUILD)/slice/rpk_slice.lef \
+	  $(CHECK_FLOORPLAN) > $(TOP)/reports/check_floorplan_top.txt 2>&1 || { grep FAIL $(TOP)/reports/check_floorplan_top.txt; exit 1; }
+	@grep -h "check_floorplan" $(TOP)/reports/check_floorplan_slice.txt $(TOP)/reports/check_floorplan_top.txt
+
+# The bad case must fail seven ways: a macro at R90, the wrong layer limit, a
+# pin on the wrong edge, one chain, a die three times as wide as tall, wide
+# channels, and a cell in a keep-out that lacks its M7 obstruction.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(TOP)/reports
+	@if CHECK_LEVEL=top CHECK_DEF=$(FLOORPLAN_BAD)/top.def CHECK_SETTINGS=$(FLOORPLAN_BAD)/settings.tcl \
+	    CHECK_SLICE_LEF=$(FLOORPLAN_BAD)/rpk_slice.lef $(CHECK_FLOORPLAN) > $(TOP)/reports/check_floorplan_bad.txt 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep -q "check_floorplan top: 7 failures" $(TOP)/reports/check_floorplan_bad.txt || \
+	  { echo "check_floorplan failed the bad case otherwise than expected"; tail -20 $(TOP)/reports/check_floorplan_bad.txt; exit 1; }
+	@echo "check_floorplan fails the bad case as expected"
+
+.PHONY: top-synth top-floorplan top-place top-timing top-route top-pictures top
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/3_grid.odb
+top-place: $(TOP)/5_placed.odb
+top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_placed_$(mode).txt)
+top-route: $(TOP)/reports/global_route.txt
+top-pictures: $(TOP)/placed.png $(TOP)/congestion.png $(TOP)/route_trial.png
+top: top-timing top-route top-pictures check-floorplan

@@ -1,0 +1,47 @@
+# Top power grid: rails and M5 straps in the spine, an M8 and M9 mesh over the die
+
+source flow/top/setup.tcl
+read_lefs
+read_db $top_dir/2_scan_swap.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The mesh carries the supply pins. M8 and M9 straps cross the keep-out,
+# nothing else of the grid does.
+define_pdn_grid -name top -voltage_domains CORE -pins $grid_pin_layer
+foreach layer $rail_layers {
+    add_pdn_stripe -grid top -layer $layer -width 0.018 -followpins
+}
+add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
+foreach layer $mesh_layers {
+    add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $mesh_pitch -offset 2.0 \
+        -extend_to_boundary
+}
+add_pdn_connect -grid top -layers [list [lindex $rail_layers 0] [lindex $rail_layers 1]]
+add_pdn_connect -grid top -layers [list [lindex $rail_layers 1] $strap_layer]
+
+# Stacks from M5 to M8 pass V6, whose default arrays stand too close for the
+# kit's rules, and the M8 to M9 arrays need a wider pitch for the same reason.
+# Split cuts are no cure: each cut then gets its own M6 and M7 pad, and
+# those break the end-of-line rules.
+add_pdn_connect -grid top -layers [list $strap_layer [lindex $mesh_layers 0]] -cut_pitch 0.078
+add_pdn_connect -grid top -layers $mesh_layers -cut_pitch 0.114
+
+# Slices join the mesh from their own M5 straps. The halo keeps the spine's
+# M5 straps off the slice edges, where they would stand too close to the
+# slices' own supply shapes.
+define_pdn_grid -macro -name slices -cells $slice_cell -voltage_domains CORE -orient {R0 R180 MX MY} \
+    -halo $macro_halo
+add_pdn_connect -grid slices -layers [list $strap_layer [lindex $mesh_layers 0]] -cut_pitch 0.078
+
+# key queues join the spine straps from their M4 pins
+define_pdn_grid -macro -name queues -cells $queue_cell -voltage_domains CORE -orient {R0 R180 MX MY} \
+    -halo $macro_halo
+add_pdn_connect -grid queues -layers [list M4 $strap_layer]
+
+pdngen
+
+write_db $top_dir/3_grid.odb
