@@ -42,5 +42,10 @@ early: $(BUILD)/slice/3_3_placed.def $(BUILD)/top/placed.def
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/slice/3_3_placed.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/early_top
 
+.PHONY: check-slack
+check-slack: $(BUILD)/slice/reports/timing_placed.txt $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt)
+	tclsh scripts/check_slack.tcl rpk_slice $(BUILD)/slice/reports/timing_placed.txt
+	tclsh scripts/check_slack.tcl rpk_top $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt)
+
 .PHONY: ci
-ci: check-tools bench mutants slice top early check-floorplan-bad
+ci: check-tools bench mutants slice top check-slack early check-floorplan-bad

@@ -5,7 +5,7 @@ load_stage $slice_dir/3_3_placed.odb
 estimate_parasitics -placement
 
 set report [open $report_dir/timing_placed.txt w]
-puts $report "rpk_slice, placed, SS corner, ideal clocks, func mode"
+puts $report "rpk_slice placed, mode func, SS corner, ideal clocks"
 puts $report "WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
 puts $report "hold WNS [format %.1f [worst_slack -min]] ps"
 close $report
