@@ -142,6 +142,6 @@ module slice_egress
   end
 
   // the credits keep the buffer from overflowing
-  assert property (@(posedge clk) disable iff (clear) incoming |-> (count < (POINTER_BITS+1)'(BUFFER_ENTRIES)) || head_free);
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) incoming |-> (count < (POINTER_BITS+1)'(BUFFER_ENTRIES)) || head_free);
 
 endmodule

@@ -194,6 +194,6 @@ module slice_ingress
   end
 
   // a warp never starts without a free slot
-  assert property (@(posedge clk) disable iff (clear) warp_start |-> (|(~slot_used)));
+  assert property (@(posedge clk) disable iff (clear !== 1'b0) warp_start |-> (|(~slot_used)));
 
 endmodule

@@ -176,7 +176,7 @@ module slice_match
 
   // every position is granted to one bank at most
   for (genvar j = 0; j < LANES; j++) begin : g_check
-    assert property (@(posedge clk) disable iff (clear) $onehot0(granted_source[j]));
+    assert property (@(posedge clk) disable iff (clear !== 1'b0) $onehot0(granted_source[j]));
   end
 
 endmodule

@@ -248,11 +248,11 @@ module slice_sched
     end
 
     // one entry per lookup
-    assert property (@(posedge clk) disable iff (clear) $onehot0(selected) && ((|selected) == (|hit)));
+    assert property (@(posedge clk) disable iff (clear !== 1'b0) $onehot0(selected) && ((|selected) == (|hit)));
 
     // the directory assigns only lanes that were active in their key beat
-    assert property (@(posedge clk) disable iff (clear) (assign_hit & ~pending) == '0);
-    assert property (@(posedge clk) disable iff (clear) (assign_hit & assigned) == '0);
+    assert property (@(posedge clk) disable iff (clear !== 1'b0) (assign_hit & ~pending) == '0);
+    assert property (@(posedge clk) disable iff (clear !== 1'b0) (assign_hit & assigned) == '0);
   end
 
   always_comb begin

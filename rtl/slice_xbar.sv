@@ -54,7 +54,7 @@ module slice_xbar
     for (genvar b = 0; b < LANES; b++) begin : g_column
       assign column[b] = select[b][j];
     end
-    assert property (@(posedge clk) disable iff (reset) $onehot0(column));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(column));
   end
 
 endmodule

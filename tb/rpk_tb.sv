@@ -1,9 +1,9 @@
 // Self-checking top-level testbench of Maconel-RPK
 module rpk_tb;
-  import rpk_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rpk_tb_pkg::*;
 
   // register offsets
   localparam bit [11:0] ID = 12'h000;
@@ -564,7 +564,7 @@ module rpk_tb;
     end
   endfunction
 
-  // Helpers
+  // Common tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(sampled);
@@ -778,6 +778,37 @@ module rpk_tb;
       fail($sformatf("sources still busy after %0d cycles", limit));
   endtask
 
+  // Every record of the warps sent so far has left, and the completions
+  // that follow from it have had time to come.
+  task automatic settle(int limit);
+    int waited = 0;
+    while ((sources_busy() || board.outstanding > 0) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (sources_busy() || board.outstanding > 0)
+      fail($sformatf("%0d records still inside after %0d cycles", board.outstanding, limit));
+    wait_cycles(30);
+  endtask
+
+  task automatic wait_key_done(bit [15:0] key, int limit, ref Incarnation found [$]);
+    int waited = 0;
+    board.find_key(key, found);
+    while (found.size() == 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+      board.find_key(key, found);
+    end
+  endtask
+
+  task automatic wait_dones(int count, int limit);
+    int waited = 0;
+    while (board.dones < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+  endtask
+
   // The sources finish the warps they are sending and start no new one. A
   // first beat already offered stays valid, as the protocol asks.
   task automatic stop_sources(int limit);
@@ -804,10 +835,11 @@ module rpk_tb;
 
   // Started once a poll sees MBIST running: from then on nothing may move,
   // and every warp and grant in the block is gone.
-  task automatic run_mbist(output int cycles, output bit [31:0] status);
+  task automatic run_mbist(output int cycles, output bit [31:0] status, input int restart_after = 0);
     int result;
     int begin_cycle;
     bit running_seen = 1'b0;
+    bit restarted = 1'b0;
     int polls = 0;
 
     // Beats waiting at egress or ws_done when MBIST starts are cleared
@@ -830,6 +862,13 @@ module rpk_tb;
         mbist_window = 1'b1;
         foreach (egress_hold[b])
           egress_hold[b] = 1'b0;
+        read_expect(STATUS, 32'h1_0000, 32'h1_0000, OKAY);
+      end
+
+      // a second START while the test runs must not restart it
+      if (status[0] && restart_after > 0 && !restarted && cycle_count - begin_cycle > restart_after) begin
+        restarted = 1'b1;
+        write_expect(MBIST_CONTROL, 32'h1, 4'hF, OKAY);
       end
       if (status[0] && running_seen && !mbist_window && read_start_cycle > mbist_window_end + 16)
         fail("a port became ready or ws_drop came while MBIST_STATUS still shows MBIST running");
@@ -872,10 +911,13 @@ module rpk_tb;
         void'(unique_warp(b));
     pause_sources(1'b0);
 
+    // steady state, also the window for power
     wait_cycles(500);
     measuring = 1'b1;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
     wait_cycles(1600);
     measuring = 1'b0;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
 
     block_in = real'(measure_cycles) * BEATS / real'(measure_in[0] + measure_in[1] + measure_in[2] + measure_in[3]);
     block_out = real'(measure_cycles) * 128.0 / real'(measure_out);
@@ -946,19 +988,17 @@ module rpk_tb;
     scheduler.auto_release = 1'b0;
     foreach (rotation[i])
       rotation[i] = unique_warp(0);
-    wait_sources_idle(400);
-    wait_cycles(300);
+    settle(600);
     w = unique_warp(2);
-    wait_sources_idle(100);
-    wait_cycles(200);
-    first_block = rotation[0].dest_entry[0] / SLOTS;
+    settle(300);
+    first_block = rotation[0].destination_entry[0] / SLOTS;
     note($sformatf("first opening for pb0 went to block %0d", first_block));
     foreach (rotation[i]) begin
       int expected = 8 * ((first_block + i) % 4) + (i / 4);
       for (int lane = 0; lane < LANES; lane++)
-        if (rotation[i].dest_entry[lane] != expected || rotation[i].dest_lane[lane] != lane) begin
+        if (rotation[i].destination_entry[lane] != expected || rotation[i].destination_lane[lane] != lane) begin
           fail($sformatf("opening %0d of pb0: lane %0d went to entry %0d lane %0d, expected entry %0d lane %0d", i,
-                         lane, rotation[i].dest_entry[lane], rotation[i].dest_lane[lane], expected, lane));
+                         lane, rotation[i].destination_entry[lane], rotation[i].destination_lane[lane], expected, lane));
           break;
         end
     end
@@ -966,15 +1006,15 @@ module rpk_tb;
     // pb2 has a rotation of its own, with the same start as pb0's, and
     // slot 0 of its block went to pb0 already
     entry = 8 * ((first_block + 2) % 4) + 1;
-    if (w.dest_entry[0] != entry)
-      fail($sformatf("first opening of pb2 went to entry %0d, expected entry %0d", w.dest_entry[0], entry));
+    if (w.destination_entry[0] != entry)
+      fail($sformatf("first opening of pb2 went to entry %0d, expected entry %0d", w.destination_entry[0], entry));
     drain(1000);
 
     // releases of held entries are ignored: free, open, and closed but not reported
     scheduler.release_entry(9);
     w = send(1, warp_of(1, 32'h0000_00FF, keys[0]));
-    wait_cycles(200);
-    entry = w.dest_entry[0];
+    settle(300);
+    entry = w.destination_entry[0];
     if (entry < 0) begin
       fail("a partial warp's records did not leave");
       entry = 0;
@@ -999,8 +1039,7 @@ module rpk_tb;
     // new openings in that block must skip the entry until it is released again
     repeat (4)
       void'(unique_warp(1));
-    wait_sources_idle(400);
-    wait_cycles(200);
+    settle(600);
     drain(1500);
 
     // directory full: four entries held, the fullest is closed on a miss
@@ -1017,25 +1056,23 @@ module rpk_tb;
     set_keys(a, 15, 27, keys[3]);
     set_keys(a, 28, 31, keys[4]);
     void'(send(0, a));
-    wait_sources_idle(100);
-    wait_cycles(150);
+    settle(300);
     done_before = board.history.size();
     w = send(0, warp_of(0, 32'h1, keys[5]));
-    wait_sources_idle(100);
-    wait_cycles(250);
+    settle(400);
     if (board.history.size() != done_before + 1)
       fail($sformatf("a miss with no free entry closed %0d entries, expected 1", board.history.size() - done_before));
     else if (board.history[done_before].entry != 2 || board.history[done_before].count != 13)
       fail($sformatf("a miss closed entry %0d with %0d lanes, expected entry 2 with 13",
                      board.history[done_before].entry, board.history[done_before].count));
-    if (w.dest_entry[0] != 2 || w.dest_lane[0] != 0)
-      fail($sformatf("the missing key went to entry %0d lane %0d, expected entry 2 lane 0", w.dest_entry[0], w.dest_lane[0]));
+    if (w.destination_entry[0] != 2 || w.destination_lane[0] != 0)
+      fail($sformatf("the missing key went to entry %0d lane %0d, expected entry 2 lane 0", w.destination_entry[0], w.destination_lane[0]));
     for (int lane = 0; lane < 32; lane++) begin
       int expected = lane < 10 ? 0 : lane < 15 ? 1 : lane < 28 ? 2 : 3;
       int expected_lane = lane < 10 ? lane : lane < 15 ? lane - 10 : lane < 28 ? lane - 15 : lane - 28;
-      if (a.dest_entry[lane] != expected || a.dest_lane[lane] != expected_lane) begin
+      if (a.destination_entry[lane] != expected || a.destination_lane[lane] != expected_lane) begin
         fail($sformatf("lane %0d of the filling warp went to entry %0d lane %0d, expected entry %0d lane %0d", lane,
-                       a.dest_entry[lane], a.dest_lane[lane], expected, expected_lane));
+                       a.destination_entry[lane], a.destination_lane[lane], expected, expected_lane));
         break;
       end
     end
@@ -1047,8 +1084,7 @@ module rpk_tb;
     set_keys(c, 5, 5, keys[6]);
     void'(send(0, c));
     done_before = board.history.size();
-    wait_sources_idle(100);
-    wait_cycles(250);
+    settle(400);
     if (board.history.size() != done_before + 1)
       fail($sformatf("the second miss closed %0d entries, expected 1", board.history.size() - done_before));
     else if (board.history[done_before].entry != 0 || board.history[done_before].count != 10)
@@ -1059,18 +1095,17 @@ module rpk_tb;
     // one key with more than 32 threads
     w = send(2, warp_of(2, 32'h000F_FFFF, keys[7]));
     a = send(2, warp_of(2, '1, keys[7]));
-    wait_sources_idle(100);
-    wait_cycles(200);
+    settle(400);
     drain(1500);
     board.find_key(keys[7], found);
     if (found.size() != 2 || found[0].count + found[1].count != 52 ||
         !(found[0].count == 32 || found[1].count == 32))
       fail($sformatf("52 threads of one key completed as %0d warps", found.size()));
     for (int lane = 0; lane < 32; lane++)
-      if (a.dest_entry[lane] != (lane < 12 ? w.dest_entry[0] : a.dest_entry[12]) ||
-          a.dest_lane[lane] != (lane < 12 ? 20 + lane : lane - 12)) begin
+      if (a.destination_entry[lane] != (lane < 12 ? w.destination_entry[0] : a.destination_entry[12]) ||
+          a.destination_lane[lane] != (lane < 12 ? 20 + lane : lane - 12)) begin
         fail($sformatf("lane %0d of the second warp of one key went to entry %0d lane %0d", lane,
-                       a.dest_entry[lane], a.dest_lane[lane]));
+                       a.destination_entry[lane], a.destination_lane[lane]));
         break;
       end
 
@@ -1081,8 +1116,7 @@ module rpk_tb;
         round_keys[i] = fresh_key();
         void'(send(i + 1, warp_of(i + 1, 32'h0003_0F00, round_keys[i])));
       end
-      wait_sources_idle(200);
-      wait_cycles(300);
+      settle(400);
       done_before = board.dones;
       if (board.unreported() != 3)
         fail($sformatf("%0d partial warps in the directory, expected 3", board.unreported()));
@@ -1091,14 +1125,14 @@ module rpk_tb;
         scheduler.flush_request = 1'b1;
       end else begin
         write_expect(CONTROL, 32'h1, 4'h0, OKAY);
-        wait_cycles(300);
+        wait_cycles(150);
         if (board.dones != done_before)
           fail("a CONTROL write without the strobe of FLUSH closed an entry");
         write_expect(CONTROL, 32'h1, 4'h1, OKAY);
         wait_cycles(8);
         read_expect(STATUS, 32'h3F, 32'd0, OKAY);
       end
-      wait_cycles(200);
+      wait_dones(done_before + 3, 300);
       if (board.dones != done_before + 3)
         fail($sformatf("flush round %0d completed %0d warps, expected 3", round, board.dones - done_before));
     end
@@ -1108,17 +1142,16 @@ module rpk_tb;
     write_expect(IDLE_LIMIT, 32'd40, 4'hF, OKAY);
     w = send(3, warp_of(3, 32'h1F, keys[8]));
     void'(send(0, warp_of(0, 32'h0, keys[9])));
-    wait_sources_idle(100);
-    wait_cycles(400);
-    board.find_key(keys[8], found);
+    settle(300);
+    wait_key_done(keys[8], 400, found);
     if (found.size() != 1)
       fail("the idle entry was not closed");
     else if (found[0].done_cycle - w.beat_cycle[0] < 40 || found[0].done_cycle - w.beat_cycle[0] > 300)
       fail($sformatf("idle entry completed %0d cycles after its key beat, IDLE_LIMIT is 40",
                      found[0].done_cycle - w.beat_cycle[0]));
     a = send(3, warp_of(3, 32'h1F, keys[8]));
-    wait_cycles(300);
-    if (a.dest_generation[0] == w.dest_generation[0] && a.dest_entry[0] == w.dest_entry[0])
+    settle(300);
+    if (a.destination_generation[0] == w.destination_generation[0] && a.destination_entry[0] == w.destination_entry[0])
       fail("a key joined an entry that had closed for idleness");
     drain(1000);
     read_expect(STATUS, 32'h3F3F, 32'd32 << 8, OKAY);
@@ -1187,7 +1220,6 @@ module rpk_tb;
     Incarnation found [$];
     bit [31:0] value;
     int result;
-    int pause_cycle;
     bit [15:0] key;
 
     start();
@@ -1199,13 +1231,19 @@ module rpk_tb;
     end
     wait_cycles(200);
 
-    // reset with a read in progress
+    // reset with a read and a write in progress
     response_ready_percent = 0;
     fork
       begin
         axi_read(ID, value, result);
         if (result != ABANDONED)
           note($sformatf("the read before the AXI4-Lite reset completed with %0d", result));
+      end
+      begin
+        int write_response;
+        axi_write(IDLE_LIMIT, 32'h0, 4'hF, write_response);
+        if (write_response != ABANDONED)
+          note($sformatf("the write before the AXI4-Lite reset completed with %0d", write_response));
       end
       begin
         wait_cycles(8);
@@ -1229,12 +1267,7 @@ module rpk_tb;
     key = fresh_key();
     w = send(1, warp_of(1, 32'h00FF_0000, key));
     wait_sources_idle(100);
-    pause_cycle = cycle_count;
-    board.find_key(key, found);
-    while (cycle_count < pause_cycle + 800 && found.size() == 0) begin
-      wait_cycles(1);
-      board.find_key(key, found);
-    end
+    wait_key_done(key, 800, found);
     if (found.size() != 1)
       fail("an entry did not close by idleness after the AXI4-Lite reset");
     else if (found[0].done_cycle - w.beat_cycle[2] < 256 || found[0].done_cycle - w.beat_cycle[2] > 600)
@@ -1306,8 +1339,7 @@ module rpk_tb;
         void'(unique_warp(b));
     for (int i = 0; i < 3; i++)
       void'(send(0, warp_of(0, 32'h0000_000F << (8 * i), fresh_key())));
-    wait_sources_idle(400);
-    wait_cycles(300);
+    settle(600);
     read_expect(STATUS, 32'h3F3F, (32'd32 << 8) | 32'd3, OKAY);
     read_expect(COMPLETED, '1, board.completed, OKAY);
     write_expect(CONTROL, 32'h0, 4'hF, OKAY);
@@ -1355,9 +1387,8 @@ module rpk_tb;
 
   task automatic test_mbist();
     int cycles;
+    int repeated;
     bit [31:0] status;
-    bit [31:0] value;
-    int result;
 
     start();
     foreach (source[b])
@@ -1369,6 +1400,11 @@ module rpk_tb;
     $display("FIGURE mbist_cycles %0d", cycles);
     if (cycles >= 12000)
       fail($sformatf("MBIST took %0d cycles, 12000 or more", cycles));
+    check_mbist_result(status, 32'h0, 32'h0);
+
+    run_mbist(repeated, status, cycles / 3);
+    if (repeated > cycles + 100)
+      fail($sformatf("a START written while MBIST ran restarted it: %0d cycles against %0d", repeated, cycles));
     check_mbist_result(status, 32'h0, 32'h0);
 
     foreach (source[b])

@@ -1,4 +1,4 @@
-// Reference model, stimulus agents and scoreboard of the Maconel-RPK testbench
+// Reference model, stimulus drivers and scoreboard of the Maconel-RPK testbench
 package rpk_tb_pkg;
 
   localparam int BLOCKS = 4;
@@ -87,9 +87,9 @@ package rpk_tb_pkg;
     int beat_cycle [BEATS];
     bit dead = 1'b0;
     bit [3:0] taken [LANES];
-    int dest_entry [LANES];
-    int dest_generation [LANES];
-    int dest_lane [LANES];
+    int destination_entry [LANES];
+    int destination_generation [LANES];
+    int destination_lane [LANES];
 
     function new(int id, int block);
       this.id = id;
@@ -98,9 +98,9 @@ package rpk_tb_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         keys[lane] = 16'h0;
         taken[lane] = 4'b0;
-        dest_entry[lane] = -1;
-        dest_generation[lane] = -1;
-        dest_lane[lane] = -1;
+        destination_entry[lane] = -1;
+        destination_generation[lane] = -1;
+        destination_lane[lane] = -1;
       end
     endfunction
 
@@ -235,7 +235,7 @@ package rpk_tb_pkg;
 
     function void egress_record(int block, int position, int slot, int group, int record, bit [63:0] data);
       int e = 8 * block + slot;
-      int dest_lane = 8 * group + position;
+      int destination_lane = 8 * group + position;
       bit [31:0] head = data[63:32];
       int id = head[31:10];
       int source = head[9:8];
@@ -244,7 +244,7 @@ package rpk_tb_pkg;
       Warp w;
       string where;
 
-      where = $sformatf("pb%0d_out position %0d (entry %0d lane %0d record %0d)", block, position, e, dest_lane, record);
+      where = $sformatf("pb%0d_out position %0d (entry %0d lane %0d record %0d)", block, position, e, destination_lane, record);
       records_out++;
       if (data[31:0] != mix(head) || id >= warps.size()) begin
         fail($sformatf("%s: record %h is not one that was sent", where, data));
@@ -281,10 +281,10 @@ package rpk_tb_pkg;
         return;
       end
 
-      if (w.dest_entry[lane] < 0) begin
-        if (lane_warp[e][dest_lane] >= 0) begin
+      if (w.destination_entry[lane] < 0) begin
+        if (lane_warp[e][destination_lane] >= 0) begin
           fail($sformatf("%s: destination lane already holds warp %0d lane %0d", where,
-                         lane_warp[e][dest_lane], lane_source[e][dest_lane]));
+                         lane_warp[e][destination_lane], lane_source[e][destination_lane]));
           return;
         end
         if (current[e] == null) begin
@@ -296,22 +296,22 @@ package rpk_tb_pkg;
         end else if (current[e].key != w.keys[lane]) begin
           fail($sformatf("%s: key %h joined a destination warp of key %h", where, w.keys[lane], current[e].key));
         end
-        lane_warp[e][dest_lane] = id;
-        lane_source[e][dest_lane] = lane;
-        w.dest_entry[lane] = e;
-        w.dest_generation[lane] = generation[e];
-        w.dest_lane[lane] = dest_lane;
+        lane_warp[e][destination_lane] = id;
+        lane_source[e][destination_lane] = lane;
+        w.destination_entry[lane] = e;
+        w.destination_generation[lane] = generation[e];
+        w.destination_lane[lane] = destination_lane;
 
         // lanes of one key beat keep their order within an entry
         for (int other = 8 * (lane / 8); other < 8 * (lane / 8) + 8; other++)
-          if (other != lane && w.dest_entry[other] == e && w.dest_generation[other] == generation[e])
-            if ((other < lane) != (w.dest_lane[other] < dest_lane))
+          if (other != lane && w.destination_entry[other] == e && w.destination_generation[other] == generation[e])
+            if ((other < lane) != (w.destination_lane[other] < destination_lane))
               fail($sformatf("%s: lanes %0d and %0d of one key beat joined entry %0d as lanes %0d and %0d",
-                             where, other, lane, e, w.dest_lane[other], dest_lane));
-      end else if (w.dest_entry[lane] != e || w.dest_generation[lane] != generation[e] ||
-                   w.dest_lane[lane] != dest_lane) begin
+                             where, other, lane, e, w.destination_lane[other], destination_lane));
+      end else if (w.destination_entry[lane] != e || w.destination_generation[lane] != generation[e] ||
+                   w.destination_lane[lane] != destination_lane) begin
         fail($sformatf("%s: the thread's earlier records went to entry %0d lane %0d", where,
-                       w.dest_entry[lane], w.dest_lane[lane]));
+                       w.destination_entry[lane], w.destination_lane[lane]));
         return;
       end
 
@@ -441,7 +441,7 @@ package rpk_tb_pkg;
     endfunction
   endclass
 
-  // Ingress agent of one processing block
+  // Ingress driver of one processing block
   class Source;
     int block;
     Warp queue [$];
