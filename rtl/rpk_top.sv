@@ -1,4 +1,4 @@
-// Maconel-RPK top: four slices, the key queues, the directory, the stage-2 rotation and the registers
+// Maconel-RPK top with the four slices, the key queues, the directory, the stage-2 rotation and the registers
 module rpk_top (
   // clocks, resets and test
   input  logic         clk,

@@ -1,8 +1,8 @@
 // AXI4-Lite slave on axi_clk with the register map of the interface. Reads and writes are
-// handled apart. Core-side values are read directly, since the two clocks are synchronous. A
-// write that must act on the core side raises a level request, and the core side acts once
-// when it first sees it and answers with a level acknowledge; a reset of either side drops its
-// own level, so neither reset can make a request.
+// handled apart, and core-side values are read directly, since the two clocks are synchronous. A
+// write that must act on the core side raises a level request, which the core side acts on once
+// and answers with a level acknowledge. A reset of either side only drops its own level, so
+// neither reset can make a request.
 module top_axil (
   input  logic         axi_clk,
   input  logic         axi_reset,

@@ -1,10 +1,9 @@
-// Destination-warp directory. Key beats are read from the four queues into a short FIFO, compared
-// with every entry key in one stage and assigned in the next, one beat per cycle. The assignment
-// stage commits lane counts, closes and at most one opening from the state registers, and the
-// beat is finished in the cycle after: the opening takes its key, count and state, and the
-// slice gets the lanes that were assigned. A beat with lanes left for a further opening, or one
-// that must wait for a free entry, goes round the compare stage again, and the beat behind it is
-// held and compared again after it.
+// Destination-warp directory. Key beats from the four queues are compared with every entry key in
+// one stage and assigned in the next, one beat per cycle, with the entries opened by the two beats
+// ahead forwarded. The assignment stage commits lane counts, closes and at most one opening, and
+// the cycle after it gives the opening its key and tells the slice where its lanes go. A beat that
+// needs a further opening or a free entry goes round the compare stage again, and the beat behind
+// it is held and compared again.
 module top_dir
   import rpk_pkg::*;
 (
@@ -167,7 +166,6 @@ module top_dir
   logic [ENTRIES-1:0]                        free_now;
   logic [LANES-1:0]                          hit;
   logic [LANES-1:0][4:0]                     hit_entry;
-
   logic [LANES-1:0]                          plain_hit;
   logic [LANES-1:0][4:0]                     plain_count;
   logic [LANES-1:0][5:0]                     plain_sum;
@@ -219,7 +217,6 @@ module top_dir
   logic                                      d2_no_room;
 
   // finishing stage
-  logic                                      late_valid;
   logic [LANES-1:0]                          d2_group;
   logic [LANES-1:0]                          d2_assigned;
   logic [LANES-1:0]                          d2_left;
@@ -281,7 +278,7 @@ module top_dir
     end
   end
 
-  // beat FIFO, head in slot 0; the same-key matrix is formed on the way in
+  // beat FIFO, with the same-key matrix formed on the way in
   always_comb begin
     incoming = '0;
     for (int q = 0; q < SLICES; q++) begin
@@ -320,7 +317,7 @@ module top_dir
     end
   end
 
-  // head after this cycle's pop and push; the pop decides late, so both candidates are ready
+  // The pop is known late, so the next head is picked from candidates that are ready early.
   always_comb begin
     if (fifo_count == 3'd0 || (fifo_count == 3'd1 && fifo_pop)) begin
       fifo_head_next = incoming;
@@ -334,8 +331,8 @@ module top_dir
   // ------------------------------------------------------------------
   // compare stage
 
-  // The compare stage works from a register, loaded with what it compares next: the FIFO head,
-  // the rest of a beat going round again, or the beat held behind it.
+  // The compare stage works from a register. It is loaded with the FIFO head, with the rest of a
+  // beat going round again, or with the beat held behind that one.
   always_comb begin
     if (mode == RUN) begin
       replay_rest = d2_left;
@@ -503,10 +500,8 @@ module top_dir
   // ------------------------------------------------------------------
   // assignment stage
 
-  // The entry opened last cycle becomes open at the end of this one, and its count is the one
+  // The entry opened last cycle turns open at the end of this one, and its count is the one
   // given by the finishing stage.
-  assign late_valid = d2_valid & d2_opened;
-
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       open_now[e] = (state[e] == OPEN) | d2_open[e];
@@ -620,7 +615,7 @@ module top_dir
   assign opened = commit & any_need & can_open;
   assign no_room = commit & any_need & ~can_open;
 
-  // destination of an opening: first slice from the source's pointer with a free entry
+  // slice of an opening, the first from the source's pointer with a free entry
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       slice_free[s] = |free_now[s * SLICE_ENTRIES +: SLICE_ENTRIES];
@@ -728,9 +723,8 @@ module top_dir
     end
   end
 
-  // The beat loaded now was compared without the entry opened in this cycle.
-  // The entry opened this cycle is the finishing stage's one-hot next cycle, and is kept from
-  // there while the beat waits.
+  // The beat loaded now was compared without the entry opened in this cycle. That entry is the
+  // finishing stage's one-hot next cycle, and is kept from there while the beat waits.
   assign forward_entry = forward_fresh ? d2_open : forward_kept;
 
   always_ff @(posedge clk) begin
@@ -791,14 +785,14 @@ module top_dir
   end
 
   // ------------------------------------------------------------------
-  // eviction: keep the open entries with the highest count, one bit per cycle from the top,
-  // then close the lowest numbered of them
+  // Eviction keeps the open entries with the highest count, one count bit per cycle from the top,
+  // and then closes the lowest numbered of them.
 
   assign evict_bit = (evict_step < 3'd5) ? 3'd4 - evict_step : 3'd0;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      evict_with_bit[e] = evict_candidates[e] & open_now[e] & count[e][evict_bit[2:0]];
+      evict_with_bit[e] = evict_candidates[e] & open_now[e] & |(count[e][4:0] & (5'd1 << evict_bit));
     end
     if (evict_with_bit != '0) begin
       evict_filtered = evict_with_bit;
@@ -822,14 +816,14 @@ module top_dir
   end
 
   // ------------------------------------------------------------------
-  // finishing stage: the beat is now in r_pass
+  // finishing stage, with the beat now in r_pass
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       d2_group[i] = d2_need[i] & (d2_first[i] | (|(d2_first & r_pass.beat.same[i])));
     end
-    // The opening takes the lanes of its group: all of them on a miss, those past 32 when they
-    // ran over a full entry. Either way that is the entry count plus the group size, mod 32.
+    // The opening takes the lanes of its group, all of them after a miss and those past 32 after
+    // a full entry. Either way that is the entry count plus the group size, mod 32.
     d2_new_key = '0;
     d2_new_count = '0;
     for (int j = 0; j < LANES; j++) begin
@@ -926,9 +920,11 @@ module top_dir
     end
   end
 
-  // checks
-    // Checks start once a reset has been seen, since registers power up at random.
-  logic checks_armed = 1'b0;
+  // Checks start once a reset has been seen, since registers power up at random. The flag
+  // feeds only the checks, so its start value is given here rather than by a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     checks_armed <= checks_armed | clear;
@@ -942,7 +938,7 @@ module top_dir
         else $error("directory: entry opened ahead is not forwarded");
       assert (!d2_valid || d2_pending == (d2_left != '0))
         else $error("directory: lanes left and pending disagree");
-      assert (free_count + {5'd0, late_valid} == 6'(ENTRIES) - not_held_total - open_total - closed_total)
+      assert (free_count + {5'd0, d2_open != '0} == 6'(ENTRIES) - not_held_total - open_total - closed_total)
         else $error("directory: free count %0d out of step", free_count);
       assert (!(opened && !free_now[new_entry]))
         else $error("directory: opening of entry %0d, which is not free", new_entry);

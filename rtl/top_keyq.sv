@@ -15,7 +15,7 @@ module top_keyq
   input  logic [2:0]                     key_slot,
   input  logic [1:0]                     key_group,
 
-  // directory: beats in the macro, ready to be read
+  // directory, with the count of beats in the macro
   output logic [5:0]                     count,
   input  logic                           read_request,
   output logic                           read_valid,
@@ -50,7 +50,6 @@ module top_keyq
   logic                                  buffer_full;
   logic                                  read_done;
   logic                                  drain;
-  logic [4:0]                            drain_index;
 
   logic                                  macro_enable;
   logic                                  macro_write;
@@ -70,18 +69,17 @@ module top_keyq
   assign buffer_full = buffered[2];
   assign read_done = read_request & ~buffer_full;
   assign drain = ~read_done & (buffered != 3'd0);
-  assign drain_index = drain_pointer;
 
   assign macro_enable = read_done | drain;
   assign macro_write = drain;
-  assign macro_address = read_done ? {3'd0, read_pointer} : {3'd0, drain_index};
+  assign macro_address = read_done ? {3'd0, read_pointer} : {3'd0, drain_pointer};
 
   rpk_keyram u_ram (
     .clk           (clk),
     .enable        (macro_enable),
     .write         (macro_write),
     .address       (macro_address),
-    .write_data    (buffer[drain_index[1:0]]),
+    .write_data    (buffer[drain_pointer[1:0]]),
     .bist_active   (bist_active),
     .bist_enable   (bist_enable),
     .bist_write    (bist_write),
@@ -115,7 +113,7 @@ module top_keyq
     end
   end
 
-  // read pipeline: port edge, then the read data register
+  // read pipeline, from the port edge to the read data register
   always_ff @(posedge clk) begin
     if (clear) begin
       stage_valid <= 1'b0;
@@ -157,9 +155,11 @@ module top_keyq
     end
   end
 
-  // checks
-    // Checks start once a reset has been seen, since registers power up at random.
-  logic checks_armed = 1'b0;
+  // Checks start once a reset has been seen, since registers power up at random. The flag
+  // feeds only the checks, so its start value is given here rather than by a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     checks_armed <= checks_armed | clear;

@@ -240,9 +240,11 @@ module top_ws
     end
   end
 
-  // checks
-    // Checks start once a reset has been seen, since registers power up at random.
-  logic checks_armed = 1'b0;
+  // Checks start once a reset has been seen, since registers power up at random. The flag
+  // feeds only the checks, so its start value is given here rather than by a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     checks_armed <= checks_armed | clear;

@@ -65,7 +65,7 @@ module top_xbar
   // An empty beat in the stage-2 register gives its credit back on the next edge.
   assign returned = arrived & ~s2i_valid;
 
-  // permissions: destination d is paired with source (d - phase) mod 4
+  // permission for the source paired with each destination
   always_comb begin
     for (int d = 0; d < SLICES; d++) begin
       available[d] = (credit[d] != '0) | tk_valid[d] | returned[d];
@@ -149,7 +149,7 @@ module top_xbar
   end
 
   // ------------------------------------------------------------------
-  // checks, off during MBIST, when the slices drop what they hold
+  // Checks are off during MBIST, because the slices drop what they hold then.
 
   logic [SLICES-1:0][CREDIT_BITS-1:0] in_flight;
   logic [SLICES-1:0][CREDIT_BITS-1:0] outstanding;
@@ -178,8 +178,11 @@ module top_xbar
     end
   end
 
-    // Checks start once a reset has been seen, since registers power up at random.
-  logic checks_armed = 1'b0;
+  // Checks start once a reset has been seen, since registers power up at random. The flag
+  // feeds only the checks, so its start value is given here rather than by a reset.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     checks_armed <= checks_armed | clear;
