@@ -1,0 +1,42 @@
+Clean build as CI runs it
+=========================
+
+``bash .ci/run`` on a fresh clone of commit 9a516bf, with an empty HOME and the
+sign-off limits beside it, took 30 minutes (``make -j 2 ci``: the sign-off
+chain and the flow chain side by side, 8 threads each). Every step passed;
+the top's mutant check is open, as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff lock``
+     - pass
+   * - design and bench, slice (tested where it stands in the top)
+     - pass, 15 of 15 items, 134 s
+   * - design and bench, top
+     - pass, 17 of 17 items, 146 s; cycles per warp 4.000 (block), 16.000 (slice 0), MBIST 2,582 cycles
+   * - mutants, slice
+     - pass, 308 s, 6 survivors
+   * - mutants, top
+     - open: 24 of 30 over all modules (needs 26), control bar met, 668 s
+   * - slice flow
+     - synthesis 44,441 cells, 11,796 flops; floorplan 62.0%; placed 52,181 cells, WNS +46.0 ps, hold +16.2 ps
+   * - top flow
+     - synthesis 58,272 cells, 12,055 flops; placed WNS +39.8 ps, hold +8.3 ps (func); shift +485.4 ps
+   * - trial route, top
+     - no global-route overflow (23.4% used, tightest area 122%); detailed route 0 violations
+   * - placed slack against open items
+     - pass at both levels
+   * - ``signoff run --early``, slice on its placed DEF
+     - partial as intended: lock, placement, exceptions, constrained (26 items), sdc (29) pass
+   * - ``signoff run --early``, top on its placed DEF
+     - partial as intended: lock, placement, exceptions, constrained (26), sdc (31) pass
+   * - floorplan and scan targets
+     - pass at both levels (slice 65.2% after placement); the bad case fails with its seven faults
+
+Scan chains: the slice has 8 of 1,471 to 1,475 flops; the top 8 of 1,506 to
+1,507, with the 103 AXI4-Lite flops at the head of chain 32 behind a lockup
+latch. Not run here: clock trees, detailed routing of the slice, GDS, the
+whole sign-off, coverage, gate-level simulation and equivalence.

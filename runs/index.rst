@@ -1,0 +1,99 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at the SS
+corner with 5% derates and 25 ps of setup uncertainty; before the clock tree it
+is with ideal clocks and placement parasitics. Area is the placed standard-cell
+area without macros. Each record below the table gives the paths and causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Area (um2)
+   * - Slice placement
+     - e7b553a
+     - slice
+     - placed
+     - -6.4
+     - -8.5
+     - +17.2
+     - not routed
+     - not routed
+     - 8,225
+   * - Trial route A
+     - 08:20 netlist
+     - top
+     - detailed route, stopped at 30 min
+     - -68.1
+     - -5,610
+     - n/a
+     - none
+     - 1,239
+     - n/a
+   * - Trial route B
+     - 08:20 netlist
+     - top
+     - detailed route
+     - -47.9
+     - -3,110
+     - n/a
+     - none
+     - 1
+     - n/a
+   * - Trial route C
+     - 08:20 netlist
+     - top
+     - detailed route
+     - -66.8
+     - -4,298
+     - n/a
+     - none
+     - 1
+     - n/a
+   * - Trial route D
+     - 08:20 netlist
+     - top
+     - detailed route
+     - -53.6
+     - -3,028
+     - +0.7
+     - none
+     - 0
+     - n/a
+   * - CI build
+     - 9a516bf
+     - slice
+     - placed
+     - +46.0
+     - 0
+     - +16.2
+     - not routed
+     - not routed
+     - 8,079
+   * - CI build
+     - 9a516bf
+     - top
+     - trial detailed route
+     - +39.8
+     - 0
+     - +8.3
+     - none
+     - 0
+     - 11,318
+
+Records:
+
+- First synthesis of both levels (``first_synthesis.rst``)
+- Slice placement (``slice_placement.rst``)
+- Top placement and trial route (``top_trial_route.rst``), runs A to D
+- Bench and mutants (``bench_mutants.rst``)
+- Clean build as CI runs it (``ci_build.rst``)
