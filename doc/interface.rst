@@ -367,8 +367,10 @@ gate, and every output comes from one.
        Sent only with at least one mask bit set.
    * - Assignments
      - ``asg_valid``, ``asg_slot[2:0]``, ``asg_group[1:0]``, ``asg_mask[7:0]``, ``asg_dest[79:0]``
-     - Destination of each active lane ``k`` of one key beat in
-       ``asg_dest[10k+9:10k]`` as {destination slice, landing slot, lane}.
+     - Destination of lane ``k`` of one key beat in ``asg_dest[10k+9:10k]``
+       as {destination slice, landing slot, lane}, for the lanes set in
+       ``asg_mask``. A key beat's lanes can be assigned over several messages,
+       each lane exactly once, and only lanes that were active.
    * - Permission
      - ``perm_valid``, ``perm_dest[1:0]``
      - The slice may send one stage-2 beat to slice ``perm_dest``.

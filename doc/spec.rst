@@ -430,7 +430,11 @@ bubble. An entry opened or filled by one beat is forwarded to the next beat,
 which can arrive on the next cycle. The compare of eight keys with 32 entries
 cannot share one cycle with the lane assignment. The directory is therefore
 pipelined, and the forwarding covers all entries changed by a beat still in the
-pipeline. A beat that needs more than one opening takes one cycle for each.
+pipeline. A beat that needs more than one opening goes round the compare
+stage again for each further one, about three cycles each, and a beat with more
+distinct missing keys than free entries is taken lane by lane (two cycles a
+lane), so that the lane order holds around an eviction. Such a beat can get its
+assignment in several messages, each naming the lanes that it assigns.
 
 For example, let source slice 0 send a beat of lane group 0 whose lanes 0 to 7
 have keys A, A, B, (inactive), A, C, C, B. Entry 5 is open with key A and 30
