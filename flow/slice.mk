@@ -97,3 +97,50 @@ slice-timing: $(SLICE)/reports/timing_placed.txt
 slice-abstract: $(SLICE)/rpk_slice.lef $(SLICE)/rpk_slice_ss.lib $(SLICE)/rpk_slice_ff.lib $(SLICE)/rpk_slice_tt.lib
 slice-picture: $(SLICE)/placed.png
 slice: slice-timing slice-abstract slice-picture
+
+# Clock tree and routing, each stage from the database of the one before
+SLICE_ROUTE_SETUP := flow/slice/corners.tcl
+SLICE_ROUTE_STAGES := 4_1_cts 4_cts 5_1_grt 5_2_route 6_final
+slice_script_4_1_cts := cts
+slice_script_4_cts := cts_shift
+slice_script_5_1_grt := route_global
+slice_script_5_2_route := route_detail
+slice_script_6_final := finish
+slice_input_4_1_cts := $(SLICE)/3_3_placed.odb
+slice_input_4_cts := $(SLICE)/4_1_cts.odb
+slice_input_5_1_grt := $(SLICE)/4_cts.odb
+slice_input_5_2_route := $(SLICE)/5_1_grt.odb
+slice_input_6_final := $(SLICE)/5_2_route.odb
+
+define slice_route_stage
+$(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_script_$(1)).tcl $$(SLICE_SETUP) $$(SLICE_ROUTE_SETUP)) $$(SLICE_VIEWS)
+	@mkdir -p $$(SLICE_LOGS)
+	BUILD=$$(BUILD) $$(PNR) flow/slice/$$(slice_script_$(1)).tcl > $$(SLICE_LOGS)/$(1).log 2>&1
+endef
+$(foreach stage,$(SLICE_ROUTE_STAGES),$(eval $(call slice_route_stage,$(stage))))
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+# Timing after routing, one mode a session with SS and FF
+SLICE_MODES := func mbist shift
+$(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt: \
+  $(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing_routed.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP))
+	MODE=$* BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$*.log 2>&1
+
+# GDS by KLayout, with the cells' layout merged in
+$(SLICE)/final.gds: $(call stamps,$(SLICE)/final.def flow/slice/gds.py)
+	$(PYTHON_EXE) flow/slice/gds.py $(SLICE)/final.def $@ > $(SLICE_LOGS)/8_gds.log 2>&1
+
+# Picture of the routed slice
+$(SLICE)/routed.png: $(call stamps,$(SLICE)/final.def flow/slice/picture_routed.tcl)
+	BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -threads 8 -no_splash -gui -exit flow/slice/picture_routed.tcl \
+	  > $(SLICE_LOGS)/9_picture_routed.log 2>&1
+
+# The routed slice's abstract comes from 'make slice-abstract ABSTRACT_STAGE=6_final'.
+.PHONY: slice-cts slice-route slice-gds slice-timing-routed slice-picture-routed slice-routed
+slice-cts: $(SLICE)/4_cts.odb
+slice-route: $(SLICE)/5_2_route.odb
+slice-gds: $(SLICE)/final.gds
+slice-timing-routed: $(foreach mode,$(SLICE_MODES),$(SLICE)/reports/timing_routed_$(mode)_ss.txt)
+slice-picture-routed: $(SLICE)/routed.png
+slice-routed: slice-gds slice-timing-routed slice-picture-routed

@@ -1,0 +1,122 @@
+# Clock tree with the banks on the register tree, then repair in func mode
+
+source flow/slice/corners.tcl
+load_corners $slice_dir/3_3_placed.odb func 0
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Banks off the clock net
+# The tree builder would give the banks a macro tree of their own, clocked
+# well before the flops that they talk to, so their clock pins wait outside
+# and join the register tree once it stands.
+set clock_net [$block findNet clk]
+set banks {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        lappend banks $iterm
+    }
+}
+foreach iterm $banks {
+    $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL -apply_ndr none
+
+# Leaf buffers of the free tree: buffers reached from clk through buffers
+# alone, whose output drives flop clock pins
+proc tree_leaves {net} {
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set out [[$inst findITerm Y] getNet]
+            set below [tree_leaves $out]
+            if {[lindex $below 0]} {
+                lappend leaves [list $inst $iterm]
+            }
+            lappend leaves {*}[lindex $below 1]
+        } elseif {[string match SDFH* $master]} {
+            incr flops
+        }
+    }
+    return [list $flops $leaves]
+}
+set leaves [lindex [tree_leaves $clock_net] 1]
+if {![llength $leaves]} {
+    error "no leaf buffers under clk"
+}
+
+# Banks on the register tree
+# Each bank gets a buffer of its own beside its clock pins, fed from the
+# parent of the nearest leaf, so that it sits on the same level as the flops.
+set bank_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $report_dir/cts.txt w]
+set index 0
+foreach bank [lsort -unique [lmap iterm $banks {$iterm getInst}]] {
+    lassign [[$bank findITerm rclk] getAvgXY] found px py
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] lx ly
+        set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+        if {$distance < $nearest_distance} {
+            set nearest_distance $distance
+            set nearest $leaf
+        }
+    }
+    lassign $nearest leaf input
+    set buffer [odb::dbInst_create $block $bank_buffer "bank_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "bank_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    [$bank findITerm rclk] connect $net
+    [$bank findITerm wclk] connect $net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts $report [format "%s: bank_clock_buffer_%d beside %s, %.1f um from it" \
+        [$bank getName] $index [$leaf getName] [expr {double($nearest_distance) / $dbu}]]
+    incr index
+}
+close $report
+detailed_placement
+
+# Constraints again, with the tree built
+set ::clock_tree_built 1
+read_constraints func
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set report [open $report_dir/cts.txt a]
+puts $report "\nTree as built, func mode"
+close $report
+report_clock_skew -digits 1 >> $report_dir/cts.txt
+report_clock_latency -digits 1 >> $report_dir/cts.txt
+foreach corner {SS FF} {
+    report_clock_latency -corner $corner -digits 1 >> $report_dir/cts.txt
+}
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [open $report_dir/cts.txt a]
+puts $report "\nAfter repair, func mode"
+puts $report "setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+puts $report "hold WNS [format %.1f [worst_slack -min]] ps, TNS [format %.1f [total_negative_slack -min]] ps"
+close $report
+report_clock_skew -digits 1 >> $report_dir/cts.txt
+
+write_db $slice_dir/4_1_cts.odb
