@@ -46,7 +46,6 @@ module top_bist
   logic       second;
   logic [7:0] address;
   logic       descending;
-  logic       has_write;
   logic       read_value;
   logic       write_value;
   logic       op_read;
@@ -58,7 +57,6 @@ module top_bist
   // March C-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   always_comb begin
     descending = (element == 3'd3) | (element == 3'd4);
-    has_write = (element != LAST_ELEMENT);
     read_value = (element == 3'd2) | (element == 3'd4);
     write_value = (element == 3'd1) | (element == 3'd3);
     if (element == 3'd0) begin
@@ -124,7 +122,7 @@ module top_bist
             address <= descending ? address - 8'd1 : address + 8'd1;
           end
         end else begin
-          second <= has_write;
+          second <= 1'b1;
         end
       end
 
@@ -146,7 +144,7 @@ module top_bist
         clear_end <= 1'b1;
       end
 
-      // The datapath stays held for two more cycles, until the slices have left MBIST.
+      // The datapath stays held one cycle past the end, until the slices have left MBIST.
       if (clear_end) begin
         busy <= 1'b0;
       end

@@ -214,6 +214,7 @@ module rpk_tb;
   int egress_percent [BLOCKS] = '{100, 100, 100, 100};
   bit egress_hold [BLOCKS] = '{0, 0, 0, 0};
   bit mbist_active = 1'b0;
+  bit ready_back [BLOCKS] = '{0, 0, 0, 0};
   bit mbist_window = 1'b0;
   int mbist_window_end = -1000;
   int core_release_cycle = -1;
@@ -267,6 +268,48 @@ module rpk_tb;
 
   event sampled;
   int cycle_count = 0;
+
+  // Output timing
+  //
+  // Every output is registered on the rising edge of its clock, or forced low
+  // by its reset pin. The time of the latest change is kept and judged at the
+  // next sample. A change on a falling edge is always the last one in the
+  // sample interval, so none is hidden.
+  logic [4 * 578 - 1:0] core_outputs;
+  logic [4 * 578 + 30:0] core_watch;
+  logic [40:0] axi_watch;
+  realtime clk_rise = -1.0;
+  realtime axi_rise = -1.0;
+  realtime core_reset_fall = -1.0;
+  realtime axi_reset_fall = -1.0;
+  realtime core_change = -1.0;
+  realtime axi_change = -1.0;
+  realtime core_judged = 0.0;
+  realtime axi_judged = 0.0;
+
+  always_comb
+    for (int b = 0; b < BLOCKS; b++)
+      core_outputs[578 * b +: 578] = {in_ready[b], out_valid[b], out_data[b], out_lane_valid[b], out_slot[b],
+                                      out_group[b], out_record[b]};
+  assign core_watch = {core_outputs, ws_rel_ready, ws_flush_ready, ws_done_valid, ws_done_entry, ws_done_key,
+                       ws_done_count, ws_drop_valid};
+  assign axi_watch = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                      s_axi_rdata, s_axi_rresp};
+
+  // The loops stand in for always @(signal), which the simulator builds as combinational logic
+  // that never updates a $realtime.
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge axi_clk) axi_rise = $realtime;
+  always @(negedge rst_n) core_reset_fall = $realtime;
+  always @(negedge axi_rst_n) axi_reset_fall = $realtime;
+  initial forever begin
+    @(core_watch);
+    core_change = $realtime;
+  end
+  initial forever begin
+    @(axi_watch);
+    axi_change = $realtime;
+  end
 
   // Cycle loop
   //
@@ -418,19 +461,33 @@ module rpk_tb;
     bit core_settled = rst_n && previous_rst_n;
     bit axi_settled = axi_rst_n && previous_axi_rst_n;
 
-    // no port of a domain is ready while its reset pin is low
+    // outputs move only on a rising edge of their clock or a falling reset pin
+    if (core_change > core_judged) begin
+      if (core_change != clk_rise && core_change != core_reset_fall)
+        fail($sformatf("a core-side output changed at %0.3f ns, off the rising edges of clk", core_change));
+      core_judged = core_change;
+    end
+    if (axi_change > axi_judged) begin
+      if (axi_change != axi_rise && axi_change != axi_reset_fall)
+        fail($sformatf("an AXI4-Lite output changed at %0.3f ns, off the rising edges of axi_clk", axi_change));
+      axi_judged = axi_change;
+    end
+
+    // no port of a domain is ready or valid while its reset pin is low
     if (!rst_n) begin
       for (int b = 0; b < BLOCKS; b++)
-        if (in_ready[b] !== 1'b0)
-          fail($sformatf("pb%0d_in_ready is not low during core reset", b));
-      if (ws_rel_ready !== 1'b0)
-        fail("ws_rel_ready is not low during core reset");
-      if (ws_flush_ready !== 1'b0)
-        fail("ws_flush_ready is not low during core reset");
+        if (in_ready[b] !== 1'b0 || out_valid[b] !== 1'b0)
+          fail($sformatf("pb%0d_in_ready or pb%0d_out_valid is not low during core reset", b, b));
+      if (ws_rel_ready !== 1'b0 || ws_flush_ready !== 1'b0)
+        fail("ws_rel_ready or ws_flush_ready is not low during core reset");
+      if (ws_done_valid !== 1'b0 || ws_drop_valid !== 1'b0)
+        fail("ws_done_valid or ws_drop_valid is not low during core reset");
     end
     if (!axi_rst_n) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
         fail("an AXI4-Lite ready is not low during AXI4-Lite reset");
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("an AXI4-Lite valid is not low during AXI4-Lite reset");
     end
 
     // control outputs known once out of reset
@@ -482,6 +539,21 @@ module rpk_tb;
     done_pending = core_settled && ws_done_valid === 1'b1 && !ws_done_ready;
     done_payload = {ws_done_entry, ws_done_key, ws_done_count};
     drop_pending = core_settled && ws_drop_valid === 1'b1 && !ws_drop_ready;
+
+    // Ingress waits only at a warp boundary with all eight warp slots held,
+    // once ready has come back after a reset or MBIST. The slice decides ready
+    // a beat ahead, so it may also hold the last beat of a warp.
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (!core_settled || mbist_active)
+        ready_back[b] = 1'b0;
+      else if (in_ready[b] === 1'b1)
+        ready_back[b] = 1'b1;
+      else if (ready_back[b] && in_valid[b] && source[b].beat != 0 && source[b].beat != BEATS - 1)
+        fail($sformatf("pb%0d_in_ready low at beat %0d of a warp", b, source[b].beat));
+      else if (ready_back[b] && in_valid[b] && source[b].slots_held() < SLOTS)
+        fail($sformatf("pb%0d_in_ready low at beat %0d with %0d warps in the slots", b, source[b].beat,
+                       source[b].slots_held()));
+    end
 
     // core-side transfers of the coming edge
     for (int b = 0; b < BLOCKS; b++) begin
@@ -862,6 +934,7 @@ module rpk_tb;
         mbist_window = 1'b1;
         foreach (egress_hold[b])
           egress_hold[b] = 1'b0;
+        scheduler.done_hold = 1'b0;
         read_expect(STATUS, 32'h1_0000, 32'h1_0000, OKAY);
       end
 
@@ -876,6 +949,8 @@ module rpk_tb;
         break;
     end
     cycles = read_end_cycle - begin_cycle;
+    if (restart_after > 0 && !restarted)
+      fail("MBIST was done before the second START");
     if (!status[1])
       fail("MBIST never reported done");
     if (!running_seen)
@@ -937,12 +1012,18 @@ module rpk_tb;
 
   task automatic test_conflicts();
     start();
+    board.turns_checked = 1'b1;
     foreach (source[b]) begin
       source[b].gap_percent = 5;
       repeat (24)
         void'(mixed_warp(b, 6, 80));
+
+      // then nearly full warps, which keep all eight warp slots busy
+      repeat (32)
+        void'(mixed_warp(b, 10, 95));
     end
     drain(8000);
+    note($sformatf("%0d turns at a position judged", board.turns));
   endtask
 
   task automatic test_backpressure();
@@ -1260,6 +1341,14 @@ module rpk_tb;
       write_expect(CONTROL, 32'h0, 4'hF, OKAY);
     join
     read_expect(ID, '1, 32'h52504B01, OKAY);
+
+    // again with the slave idle, its address and data readies high
+    write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
+    wait_cycles(6);
+    want_axi_rst_n = 1'b0;
+    wait_cycles(10);
+    want_axi_rst_n = 1'b1;
+    read_expect(IDLE_LIMIT, 32'hFFFF, 32'h100, OKAY);
     wait_sources_idle(4000);
     wait_cycles(600);
 
@@ -1415,18 +1504,24 @@ module rpk_tb;
 
   task automatic test_mbist_fault();
     int cycles;
+    int late;
     bit [31:0] status;
 
     start();
 
     rpk_fault_pkg::plant("u_slice2.g_bank[5].u_bank.u_ram.u_macro", 37, 11, 1'b1);
+    rpk_fault_pkg::plant("u_slice0.g_bank[2].u_bank.u_ram.u_macro", 90, 40, 1'b0);
     run_mbist(cycles, status);
-    if (rpk_fault_pkg::hits != 1)
-      fail($sformatf("the bank fault was planted in %0d macro models", rpk_fault_pkg::hits));
-    check_mbist_result(status, 32'h1 << 21, 32'h0);
+    if (rpk_fault_pkg::hits != 2)
+      fail($sformatf("two bank faults were planted in %0d macro models", rpk_fault_pkg::hits));
+    check_mbist_result(status, 32'h1 << 21 | 32'h1 << 2, 32'h0);
 
-    rpk_fault_pkg::plant("g_keyq[1].u_keyq.u_ram.u_macro", 200, 77, 1'b0);
-    run_mbist(cycles, status);
+    // A START late in the test must not wipe what was found. The fault sits
+    // in a low word, which every element of March C- has read by then.
+    late = cycles * 14 / 15;
+    rpk_fault_pkg::clear();
+    rpk_fault_pkg::plant("g_keyq[1].u_keyq.u_ram.u_macro", 6, 77, 1'b0);
+    run_mbist(cycles, status, late);
     if (rpk_fault_pkg::hits != 1)
       fail($sformatf("the key queue fault was planted in %0d macro models", rpk_fault_pkg::hits));
     check_mbist_result(status, 32'h0, 32'h2);
@@ -1457,12 +1552,16 @@ module rpk_tb;
         void'(mixed_warp(b, 8, 85));
     wait_cycles(250);
 
-    // pile traffic up in every stage, then start MBIST
+    // pile traffic up in every stage, with a completion waiting on ws_done, then start MBIST
+    scheduler.done_hold = 1'b1;
+    wait_cycles(30);
     foreach (egress_hold[b])
       egress_hold[b] = 1'b1;
     scheduler.paused = 1'b1;
     wait_cycles(150);
     stop_sources(100);
+    if (ws_done_valid !== 1'b1)
+      fail("no completion waiting on ws_done when MBIST starts");
     foreach (scheduler.withheld[e])
       scheduler.withheld[e] = e % 3 == 1;
     run_mbist(cycles, status);
@@ -1515,6 +1614,79 @@ module rpk_tb;
     repeat (6)
       void'(mixed_warp(0, 12, 80));
     drain(8000);
+
+    fill_warp_slots();
+    drain(8000);
+    fill_behind_directory();
+    drain(8000);
+  endtask
+
+  // With no landing slot held no record can leave, so every slice must take
+  // exactly eight warps with active lanes and then hold the first beat of the
+  // ninth. Released afterwards, the full slots drain through all destinations.
+  task automatic fill_warp_slots();
+    int taken [BLOCKS];
+    Warp w;
+
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b1;
+    core_reset(6);
+    wait_drop(40);
+    foreach (source[b]) begin
+      taken[b] = source[b].beats_accepted;
+      repeat (SLOTS + 1) begin
+        w = mixed_warp(b, 12, 85);
+        w.mask[random.below(LANES)] = 1'b1;
+      end
+    end
+    wait_cycles((SLOTS + 1) * BEATS + 200);
+    foreach (source[b]) begin
+      if (source[b].beats_accepted - taken[b] != SLOTS * BEATS)
+        fail($sformatf("pb%0d took %0d beats with no landing slot held, expected the %0d of eight warps", b,
+                       source[b].beats_accepted - taken[b], SLOTS * BEATS));
+      else if (!source[b].presenting || source[b].beat != 0 || in_ready[b] !== 1'b0)
+        fail($sformatf("pb%0d is not holding the first beat of its ninth warp", b));
+    end
+  endtask
+
+  // The same without a reset, after every warp slot has been used once: pb0
+  // opens all 32 entries, then a new key finds no free entry and waits, and
+  // no completed entry is given back. pb0 has that warp and seven more in its
+  // slots, the other blocks eight.
+  task automatic fill_behind_directory();
+    int taken [BLOCKS];
+    Warp w;
+
+    write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
+    scheduler.auto_release = 1'b0;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b1;
+    repeat (ENTRIES / 4) begin
+      w = board.new_warp(0);
+      for (int group = 0; group < 4; group++)
+        set_keys(w, 8 * group, 8 * group + 7, fresh_key());
+      void'(send(0, w));
+    end
+    settle(600);
+    if (board.unreported() != ENTRIES)
+      fail($sformatf("%0d entries open, expected all %0d", board.unreported(), ENTRIES));
+
+    foreach (source[b])
+      taken[b] = source[b].beats_accepted;
+    void'(send(0, warp_of(0, 32'h1, fresh_key())));
+    foreach (source[b])
+      repeat (b == 0 ? SLOTS : SLOTS + 1) begin
+        w = board.new_warp(b);
+        for (int group = 0; group < 4; group++)
+          set_keys(w, 8 * group, 8 * group + 7, fresh_key());
+        void'(send(b, w));
+      end
+    wait_cycles((SLOTS + 1) * BEATS + 200);
+    foreach (source[b])
+      if (source[b].beats_accepted - taken[b] != SLOTS * BEATS)
+        fail($sformatf("pb%0d took %0d beats behind a stalled directory, expected the %0d of eight warps", b,
+                       source[b].beats_accepted - taken[b], SLOTS * BEATS));
+    write_expect(IDLE_LIMIT, 32'h100, 4'hF, OKAY);
   endtask
 
   task automatic test_empty_warps();

@@ -86,10 +86,13 @@ package rpk_tb_pkg;
     int beats_taken = 0;
     int beat_cycle [BEATS];
     bit dead = 1'b0;
+    int records_left = 0;
+    int empty_cycle = -1;
     bit [3:0] taken [LANES];
     int destination_entry [LANES];
     int destination_generation [LANES];
     int destination_lane [LANES];
+    int first_out [LANES];
 
     function new(int id, int block);
       this.id = id;
@@ -101,6 +104,7 @@ package rpk_tb_pkg;
         destination_entry[lane] = -1;
         destination_generation[lane] = -1;
         destination_lane[lane] = -1;
+        first_out[lane] = -1;
       end
     endfunction
 
@@ -161,6 +165,13 @@ package rpk_tb_pkg;
     bit drop_expected = 1'b0;
     int drops = 0;
 
+    // turns at a contended position
+    bit turns_checked = 1'b0;
+    int last_bank [BLOCKS][8];
+    int last_cycle [BLOCKS][8];
+    int started [BLOCKS][BLOCKS][8][$];
+    int turns = 0;
+
     // statistics
     int records_out = 0;
     int dones = 0;
@@ -174,6 +185,14 @@ package rpk_tb_pkg;
         generation[e] = 0;
         clear_entry(e);
       end
+      clear_turns();
+    endfunction
+
+    function void clear_turns();
+      foreach (last_cycle[source, position])
+        last_cycle[source][position] = -1;
+      foreach (started[source, destination, position])
+        started[source][destination][position].delete();
     endfunction
 
     function void clear_entry(int e);
@@ -217,10 +236,14 @@ package rpk_tb_pkg;
       beats_in++;
       if (w.dead)
         return;
-      if (index == 0)
+      if (index == 0) begin
         outstanding += 4 * w.active_lanes();
+        w.records_left = 4 * w.active_lanes();
+      end
       w.beat_cycle[index] = cycle;
       w.beats_taken = index + 1;
+      if (index == BEATS - 1 && w.records_left == 0)
+        w.empty_cycle = cycle;
     endfunction
 
     // egress
@@ -315,10 +338,68 @@ package rpk_tb_pkg;
         return;
       end
 
+      if (turns_checked)
+        check_turns(block, position, w, lane);
+      if (w.first_out[lane] < 0)
+        w.first_out[lane] = cycle;
       w.taken[lane][number] = 1'b1;
+      w.records_left--;
+      if (w.records_left == 0)
+        w.empty_cycle = cycle;
       records[e]++;
       last_record_cycle[e] = cycle;
       outstanding--;
+    endfunction
+
+    // Banks of one source slice that ask for the same destination position
+    // are served in turn, by a priority that rotates past the bank last
+    // served. With egress always ready every beat leaves a fixed time after
+    // its grant, so the egress order is the grant order. A thread with some
+    // records out and some to come was asking all along. When a position
+    // passes from bank u to bank v, such a thread of a bank after u and
+    // before v in rotation order, whose first record left before u's turn,
+    // was skipped. The next turn is judged only four cycles on, after the
+    // priority has moved.
+    function void check_turns(int destination, int position, Warp w, int lane);
+      int source = w.block;
+      int bank = lane % 8;
+      int previous = last_bank[source][position];
+      int since = last_cycle[source][position];
+      int thread;
+
+      if (since >= 0 && cycle - since >= 4) begin
+        turns++;
+        for (int i = started[source][destination][position].size() - 1; i >= 0; i--) begin
+          Warp other;
+          int other_lane;
+          int other_bank;
+          int step;
+          thread = started[source][destination][position][i];
+          other = warps[thread / LANES];
+          other_lane = thread % LANES;
+          other_bank = other_lane % 8;
+          step = (other_bank - previous + 8) % 8;
+          if (other.first_out[other_lane] < since && other_bank != bank &&
+              (previous == bank || (step > 0 && step < (bank - previous + 8) % 8))) begin
+            fail($sformatf("pb%0d position %0d: slice %0d passed from bank %0d to bank %0d while bank %0d waited (warp %0d lane %0d)",
+                           destination, position, source, previous, bank, other_bank, other.id, other_lane));
+            started[source][destination][position].delete(i);
+          end
+        end
+      end
+      last_bank[source][position] = bank;
+      last_cycle[source][position] = cycle;
+
+      thread = w.id * LANES + lane;
+      if (w.first_out[lane] < 0) begin
+        started[source][destination][position].push_back(thread);
+      end else if ($countones(w.taken[lane]) == 3) begin
+        foreach (started[source][destination][position][i])
+          if (started[source][destination][position][i] == thread) begin
+            started[source][destination][position].delete(i);
+            break;
+          end
+      end
     endfunction
 
     // ws_done
@@ -395,6 +476,7 @@ package rpk_tb_pkg;
       end
       outstanding = 0;
       latest_reported_record = -1;
+      clear_turns();
       drop_expected = 1'b1;
       if (core_reset)
         completed = 0;
@@ -461,8 +543,21 @@ package rpk_tb_pkg;
     bit [7:0] mask = '0;
     int beats_accepted = 0;
 
+    // warps that may still hold a warp slot
+    Warp resident [$];
+
     function new(int block);
       this.block = block;
+    endfunction
+
+    // A slot frees once the warp has arrived and its records have been read.
+    // Reads come well ahead of egress, so a warp counts until a few cycles
+    // after its last record left, or after its last beat when it has none.
+    function int slots_held();
+      for (int i = resident.size() - 1; i >= 0; i--)
+        if (resident[i].dead || (resident[i].empty_cycle >= 0 && cycle - resident[i].empty_cycle > 4))
+          resident.delete(i);
+      return resident.size();
     endfunction
 
     function bit busy();
@@ -489,6 +584,8 @@ package rpk_tb_pkg;
 
     function void accepted(Board board);
       board.ingress_beat(current, beat);
+      if (beat == 0 && !current.dead)
+        resident.push_back(current);
       beats_accepted++;
       presenting = 1'b0;
       beat++;

@@ -13,13 +13,13 @@ module fakeram_256x128 (
   // fault lookup
   string own_name;
   int unsigned seen_generation = 0;
-  bit faulty = 1'b0;
+  int fault = -1;
 
   initial own_name = rpk_fault_pkg::normalise($sformatf("%m"));
 
   function automatic logic [127:0] stuck(logic [127:0] word, logic [7:0] address);
-    if (faulty && address == rpk_fault_pkg::word_address[7:0])
-      word[rpk_fault_pkg::bit_index % 128] = rpk_fault_pkg::stuck_value;
+    if (fault >= 0 && address == rpk_fault_pkg::word_address[fault][7:0])
+      word[rpk_fault_pkg::bit_index[fault] % 128] = rpk_fault_pkg::stuck_value[fault];
     return word;
   endfunction
 
@@ -27,8 +27,8 @@ module fakeram_256x128 (
   always @(posedge clk) begin
     if (seen_generation != rpk_fault_pkg::generation) begin
       seen_generation = rpk_fault_pkg::generation;
-      faulty = rpk_fault_pkg::names_macro(own_name);
-      if (faulty)
+      fault = rpk_fault_pkg::fault_of(own_name);
+      if (fault >= 0)
         rpk_fault_pkg::hits = rpk_fault_pkg::hits + 1;
     end
     if ($isunknown({ce_in, we_in, addr_in}) && ce_in !== 1'b0) begin

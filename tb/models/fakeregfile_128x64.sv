@@ -16,13 +16,13 @@ module fakeregfile_128x64 (
   // fault lookup
   string own_name;
   int unsigned seen_generation = 0;
-  bit faulty = 1'b0;
+  int fault = -1;
 
   initial own_name = rpk_fault_pkg::normalise($sformatf("%m"));
 
   function automatic logic [63:0] stuck(logic [63:0] word, logic [6:0] address);
-    if (faulty && address == rpk_fault_pkg::word_address[6:0])
-      word[rpk_fault_pkg::bit_index % 64] = rpk_fault_pkg::stuck_value;
+    if (fault >= 0 && address == rpk_fault_pkg::word_address[fault][6:0])
+      word[rpk_fault_pkg::bit_index[fault] % 64] = rpk_fault_pkg::stuck_value[fault];
     return word;
   endfunction
 
@@ -30,8 +30,8 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (seen_generation != rpk_fault_pkg::generation) begin
       seen_generation = rpk_fault_pkg::generation;
-      faulty = rpk_fault_pkg::names_macro(own_name);
-      if (faulty)
+      fault = rpk_fault_pkg::fault_of(own_name);
+      if (fault >= 0)
         rpk_fault_pkg::hits = rpk_fault_pkg::hits + 1;
     end
     if ($isunknown({ren_in, raddr_in}) && ren_in !== 1'b0)

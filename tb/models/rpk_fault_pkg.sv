@@ -1,17 +1,19 @@
-// Stuck-at fault planted into one macro model by the testbench
+// Stuck-at faults planted into macro models by the testbench
 package rpk_fault_pkg;
 
-  // planted fault
-  string macro_name = "";
-  int unsigned word_address = 0;
-  int unsigned bit_index = 0;
-  bit stuck_value = 1'b0;
+  // planted faults, at most one in each macro
+  localparam int MOST = 4;
+  int count = 0;
+  string macro_name [MOST];
+  int unsigned word_address [MOST];
+  int unsigned bit_index [MOST];
+  bit stuck_value [MOST];
 
   // Models compare their own name only when this count moves, so an idle
   // fault costs one integer compare per access.
   int unsigned generation = 0;
 
-  // models that matched the current name
+  // models that matched a planted name
   int unsigned hits = 0;
 
   // Lower case, and every run of characters other than a-z and 0-9 becomes
@@ -36,28 +38,32 @@ package rpk_fault_pkg;
     return result;
   endfunction
 
-  // true when the planted name is a whole-word suffix of the model's own name
-  function automatic bit names_macro(string own_normalised);
-    int offset;
-    if (macro_name.len() == 0 || own_normalised.len() < macro_name.len())
-      return 1'b0;
-    offset = own_normalised.len() - macro_name.len();
-    if (own_normalised.substr(offset, own_normalised.len() - 1) != macro_name)
-      return 1'b0;
-    return offset == 0 || own_normalised[offset - 1] == "_";
+  // the fault whose name is a whole-word suffix of the model's own name, or -1
+  function automatic int fault_of(string own_normalised);
+    for (int i = 0; i < count; i++) begin
+      int offset = own_normalised.len() - macro_name[i].len();
+      if (offset < 0 || own_normalised.substr(offset, own_normalised.len() - 1) != macro_name[i])
+        continue;
+      if (offset == 0 || own_normalised[offset - 1] == "_")
+        return i;
+    end
+    return -1;
   endfunction
 
   function automatic void plant(string name, int unsigned address, int unsigned bit_number, bit value);
-    macro_name = normalise(name);
-    word_address = address;
-    bit_index = bit_number;
-    stuck_value = value;
+    if (count == MOST)
+      return;
+    macro_name[count] = normalise(name);
+    word_address[count] = address;
+    bit_index[count] = bit_number;
+    stuck_value[count] = value;
+    count++;
     hits = 0;
     generation = generation + 1;
   endfunction
 
   function automatic void clear();
-    macro_name = "";
+    count = 0;
     hits = 0;
     generation = generation + 1;
   endfunction
