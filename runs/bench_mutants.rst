@@ -35,7 +35,30 @@ Mutants (sign-off's draw, seed 0):
        ``s_axi_awready``
 
 The priority and request mutants only cost throughput under bank conflicts;
-the completion counter's bit 20 needs a million completions. The inverted AXI
-clock and the restart guard can be caught by checks of output timing against
-the clock edges and of a START during MBIST, which are being added to the
-bench. The top's bar stays open in the pending list until then.
+the completion counter's bit 20 needs a million completions. Commit ddfa31e
+added a check that every output changes only at a rising edge of its own
+clock (aimed at the inverted AXI clock), spread the random traffic over all
+slices, warp slots and lane groups, and tests a START during MBIST. With
+it, in the clean CI run of ddfa31e, the slice keeps four survivors (a request
+bit, ``tk_slot`` while no beat is taken, two MBIST done conditions) and the top
+meets both bars with one survivor, bit 20 of the 32-bit completion counter.
+
+Coverage (sign-off's coverage check on commit f908bc2, not yet part of CI,
+which takes it from RTL freeze on):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - slice
+     - 100% (383 of 383)
+     - 100% (123 of 123)
+     - nothing
+   * - top
+     - 99.4% (1,253 of 1,260)
+     - 99.5% (427 of 429)
+     - a branch of the AXI4-Lite write path (``top_axil``) and one case item
+       of the directory

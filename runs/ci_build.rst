@@ -40,3 +40,12 @@ Scan chains: the slice has 8 of 1,471 to 1,475 flops; the top 8 of 1,506 to
 1,507, with the 103 AXI4-Lite flops at the head of chain 32 behind a lockup
 latch. Not run here: clock trees, detailed routing of the slice, GDS, the
 whole sign-off, coverage, gate-level simulation and equivalence.
+
+A second clean run, of commit ddfa31e, failed only where the list of open
+items still held the top's mutant row: the top now catches its mutants
+(one survivor, bit 20 of the 32-bit completion counter) and sign-off fails a
+row under which nothing fails. The row was removed. The run's other steps
+passed as before, and the placed slack of ddfa31e, run by hand in that build,
+is slice +46.0 ps setup and +16.2 ps hold, top +45.9 ps setup and +4.3 ps hold
+in func and mbist and +589.1 ps in shift. That run stopped before the top's
+trial route and early sign-off, which therefore stand on the 9a516bf run.

@@ -89,6 +89,16 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0
      - 11,318
+   * - Slice routed
+     - f0d7f1c (RTL ddfa31e)
+     - slice
+     - GDS, whole sign-off
+     - +32.4 (FF +126.5)
+     - 0
+     - +7.0 (FF)
+     - 5 tracks
+     - 0
+     - n/a
 
 Records:
 
@@ -97,3 +107,4 @@ Records:
 - Top placement and trial route (``top_trial_route.rst``), runs A to D
 - Bench and mutants (``bench_mutants.rst``)
 - Clean build as CI runs it (``ci_build.rst``)
+- Slice clock tree, routing and first whole sign-off (``slice_route.rst``)

@@ -12,8 +12,9 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Top level after the trial route: slices at the corners, upright key queues and the keep-out in the spine](doc/images/top_trial_route.png)
 
-**Status: not signed off.** Both levels are placed at full size; clock trees,
-routing, GDS and the whole sign-off are still to come. The open items are in
+**Status: not signed off.** Both levels are placed at full size and the
+slice is routed to GDS; the top's clock tree and routing, and the whole
+sign-off of both levels, are still to come. The open items are in
 `signoff/pending`.
 
 ## Targets and results
@@ -24,7 +25,7 @@ placement, before any clock tree, and are not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | placed with ideal clocks: slice +46.0 ps, top +39.8 ps setup; hold +16.2 and +8.3 ps | CI build |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | slice routed: +32.4 ps setup at SS, +7.0 ps hold at FF, all modes (flow extraction); sign-off slack 54 of 54 items pass. Top placed with ideal clocks: +39.8 ps setup, +8.3 ps hold | slice route f0d7f1c; CI build |
 | Modes | func, shift, mbist | SDC for all three at both levels; top shift +485 ps placed | CI build |
 | Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC; sign-off's early sdc and constrained checks pass at both levels | CI build |
 | Grant to destination write | at most 10 cycles | 5 edges by construction; the stage-2 assertion holds in every bench run | bench, every run |
@@ -36,14 +37,17 @@ placement, before any clock tree, and are not sign-off figures.
 | Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | CI build |
 | Process monitor keep-out | 24 x 24 um in the east arm | in place, no cells; trial route keeps signals out | CI build |
 | SLVT share | at most 35% | slice 4.8%, top 3.2% (synthesis) | CI build |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | not run yet | |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 1.19% VDD, 1.11% VSS (miss); top not run | slice route f0d7f1c |
 | Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507 | CI build |
 | Cells | slice about 58,000, top about 32,000 | slice 44,441, top 58,272 (synthesis) | CI build |
 | Flops | at most 12,800 per level | slice 11,796, top 12,055 | CI build |
 
-Open: clock trees, routing, GDS and the whole sign-off of both levels; flat
-timing; coverage; the top's mutant bar (24 of 30 caught, 26 needed). Each miss
-is listed in `signoff/pending`.
+Coverage is 100% of lines and branches in the slice and 99.4% and 99.5% at the
+top (sign-off's coverage check, commit f908bc2). Mutants meet both bars at both
+levels (CI run of ddfa31e). Open: the slice's IR drop, netlist simulation and
+unread `test_mode` (first whole sign-off of the slice); the top's clock tree,
+routing, GDS and sign-off; flat timing; RTL freeze. Each miss of a check that
+has run is listed in `signoff/pending`.
 
 ## Building and testing
 
