@@ -136,9 +136,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach inst [concat $lead_flops [list lockup] $strip] {
         if {$inst eq "lockup"} {
             if {$lead_flops eq {}} continue
-            # The latch is open while the lead domain's clock is low, so the
-            # first flop of the strip takes the lead's last bit whatever the
-            # skew between the two trees.
+            # The latch is open while the first domain's clock is low, so the
+            # first flop of the strip takes that domain's last bit whatever
+            # the skew between the two trees.
             set last [lindex $lead_flops end]
             set latch [odb::dbInst_create $block $latch_master "scan_lockup_$port_index"]
             $latch setLocation {*}[$last getLocation]
