@@ -49,3 +49,8 @@ passed as before, and the placed slack of ddfa31e, run by hand in that build,
 is slice +46.0 ps setup and +16.2 ps hold, top +45.9 ps setup and +4.3 ps hold
 in func and mbist and +589.1 ps in shift. That run stopped before the top's
 trial route and early sign-off, which therefore stand on the 9a516bf run.
+
+A third clean run, of commit 7f2a741, passed in 32 minutes 41 seconds with
+every step, the top's trial route and both early sign-off runs included. The
+top's mutant check met both bars there (one survivor, the completion
+counter's bit 20) and the slice's kept four survivors.
