@@ -25,26 +25,26 @@ placement, before any clock tree, and are not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | slice routed: +32.4 ps setup at SS, +7.0 ps hold at FF, all modes (flow extraction); sign-off slack 54 of 54 items pass. Top placed with ideal clocks: +39.8 ps setup, +8.3 ps hold | slice route f0d7f1c; CI build |
-| Modes | func, shift, mbist | SDC for all three at both levels; top shift +485 ps placed | CI build |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC; sign-off's early sdc and constrained checks pass at both levels | CI build |
-| Grant to destination write | at most 10 cycles | 5 edges by construction; the stage-2 assertion holds in every bench run | bench, every run |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload` |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload` |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles on RTL; not yet run on a routed netlist | bench `mbist` |
-| Slice utilization | 62% at RTL freeze | 62.0% at floorplan, 65.2% placed (RTL not frozen) | CI build |
-| Channels between slices | at most 12 um | 11.976 um | CI build |
-| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | CI build |
-| Process monitor keep-out | 24 x 24 um in the east arm | in place, no cells; trial route keeps signals out | CI build |
-| SLVT share | at most 35% | slice 4.8%, top 3.2% (synthesis) | CI build |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 1.19% VDD, 1.11% VSS (miss); top not run | slice route f0d7f1c |
-| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507 | CI build |
-| Cells | slice about 58,000, top about 32,000 | slice 44,441, top 58,272 (synthesis) | CI build |
-| Flops | at most 12,800 per level | slice 11,796, top 12,055 | CI build |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | slice routed: +32.4 ps setup at SS, +7.0 ps hold at FF, all modes (flow extraction); sign-off slack 54 of 54 items pass. Top placed with ideal clocks: +39.8 ps setup, +8.3 ps hold | slice route f0d7f1c (RTL ddfa31e); top CI build 9a516bf |
+| Modes | func, shift, mbist | SDC for all three at both levels; top shift +485 ps placed | CI build 9a516bf |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC; sign-off's early sdc and constrained checks pass at both levels | CI build 9a516bf |
+| Grant to destination write | at most 10 cycles | 5 edges by construction; the stage-2 assertion holds in every bench run | bench, every run, CI build 7f2a741 |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, CI build 7f2a741 |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, CI build 7f2a741 |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles on RTL; not yet run on a routed netlist | bench `mbist`, CI build 7f2a741 |
+| Slice utilization | 62% at RTL freeze | 62.0% at floorplan, 65.2% placed (RTL not frozen) | CI build 9a516bf |
+| Channels between slices | at most 12 um | 11.976 um | CI build 9a516bf |
+| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | CI build 9a516bf |
+| Process monitor keep-out | 24 x 24 um in the east arm | in place, no cells; trial route keeps signals out | CI build 9a516bf |
+| SLVT share | at most 35% | slice 4.8%, top 3.2% (synthesis) | CI build 9a516bf |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 1.19% VDD, 1.11% VSS (miss); top not run | slice route f0d7f1c (RTL ddfa31e) |
+| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507 | CI build 9a516bf |
+| Cells | slice about 58,000, top about 32,000 | slice 44,441, top 58,272 (synthesis) | CI build 9a516bf |
+| Flops | at most 12,800 per level | slice 11,796, top 12,055 | CI build 9a516bf |
 
 Coverage is 100% of lines and branches in the slice and 99.4% and 99.5% at the
 top (sign-off's coverage check, commit f908bc2). Mutants meet both bars at both
-levels (CI run of ddfa31e). Open: the slice's IR drop, netlist simulation and
+levels (CI builds of ddfa31e and 7f2a741). Open: the slice's IR drop, netlist simulation and
 unread `test_mode` (first whole sign-off of the slice); the top's clock tree,
 routing, GDS and sign-off; flat timing; RTL freeze. Each miss of a check that
 has run is listed in `signoff/pending`.
