@@ -10,6 +10,9 @@ PNR          := laypnr -exit
 
 # Simulation and equivalence
 SIM          := poppy sim
+# Netlists run with the kit's cell models, no timing; threads of a run by $(call SIM_THREADS,N)
+SIM_NETLIST  := -nospecify --timescale 1ns/1ps
+SIM_THREADS   = --threads $(1) --build-threads $(1)
 EQUIV        := eqcheck
 
 # Every tool that the build calls must be installed; the machine provides them.
