@@ -728,12 +728,12 @@ processing-block edge is north.
    * - South, outer third
      - ``key_*``, ``asg_*``, ``perm_*``, ``tk_*``, ``bist_*``
      - 282
-   * - South, at the inner corner
+   * - East, 4 to 12 um above the south edge, at the inner corner
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 20
 
-The inner end of the spine edge is the end nearest the die centre, which is the
-east end in that frame. With the orientations above, the four slice clock pins
+The inner corner is the corner nearest the die centre, which is the south-east
+corner in that frame. With the orientations above, the four slice clock pins
 then lie near the die centre, where the clock from the west mux reaches them
 through branches of equal length, and the stage-2 pins lie nearest the
 crossbar. The north edge takes one pin per 0.155

@@ -1,10 +1,10 @@
-# Floorplan and scan targets of one level, on its placed DEF
+# Floorplan, scan and threshold targets of one level, on its placed or routed DEF
 #
-#   CHECK_LEVEL=top|slice CHECK_DEF=FILE CHECK_SETTINGS=FILE [CHECK_SLICE_LEF=FILE] \
-#       openroad -no_init -exit scripts/check_floorplan.tcl
+#   CHECK_LEVEL=top|slice CHECK_DEF=FILE CHECK_SETTINGS=FILE [CHECK_SLICE_LEF=FILE] [CHECK_NETLIST=FILE]
 #
-# Exits 1 with a line for each failure. The targets are the specification's;
-# the settings file is the layout flow's own, held to the same targets.
+# Each target gets a line with its figure and limit, and a miss exits 1. The
+# limits are the specification's, and the flow's settings are held to them too.
+# CHECK_NETLIST is the slice's synthesized netlist, by default build/slice/synth.v.
 
 source flow/common.tcl
 set level $::env(CHECK_LEVEL)
@@ -14,23 +14,32 @@ source $::env(CHECK_SETTINGS)
 set target_ratio 1.4
 set ratio_tolerance 0.02
 set target_utilization 0.62
+set floorplan_tolerance 0.01
 set utilization_band {0.60 0.68}
 set channel_limit 12.0
 set keepout_target 24.0
 set chain_count 8
 set chain_limit 1600
+set slvt_limit 0.35
 set layer_limit(slice) M5
 set layer_limit(top) M7
 set mesh_layers_allowed {M8 M9}
 set legal_orients {R0 R180 MX MY}
 
 set failures {}
-proc fail {message} {
-    lappend ::failures $message
-    puts "FAIL: $message"
+proc judge {met target figure limit} {
+    if {$met} {
+        puts "ok: $target: $figure (limit: $limit)"
+    } else {
+        lappend ::failures $target
+        puts "FAIL: $target: $figure (limit: $limit)"
+    }
 }
-proc pass {message} {
-    puts "ok: $message"
+proc first_ten {items} {
+    if {[llength $items] > 10} {
+        return "[join [lrange $items 0 9] {, }] and [expr {[llength $items] - 10}] more"
+    }
+    return [join $items {, }]
 }
 
 read_lef $tech_lef
@@ -42,11 +51,15 @@ if {[info exists ::env(CHECK_SLICE_LEF)]} {
 }
 read_def $::env(CHECK_DEF)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
     return [expr {$value / double($::dbu)}]
+}
+proc area_of {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set die [$block getDieArea]
 set die_x0 [$die xMin]
@@ -59,50 +72,98 @@ proc layer_number {name} {
     return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
-# Macro orientation, both levels
+# Routed shapes of a signal net as {layer x0 y0 x1 y1}, each via on both of
+# its metal layers
+set path_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    $::path_iterator begin $wire
+    while {[$::path_iterator getNextPath $::wire_path]} {
+        while {[$::path_iterator getNextShape $::path_shape]} {
+            set shape [$::path_shape cget -shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend shapes [list [$via getBottomLayer] {*}$box] [list [$via getTopLayer] {*}$box]
+            } else {
+                lappend shapes [list [$shape getTechLayer] {*}$box]
+            }
+        }
+    }
+    return $shapes
+}
+
+# Macro orientation
+set macros 0
 set bad_orients {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [$inst getOrient] ni $legal_orients} {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    if {[$inst getOrient] ni $legal_orients} {
         lappend bad_orients "[$inst getName] [$inst getOrient]"
     }
 }
+set figure "[llength $bad_orients] of $macros macros in another orientation"
 if {[llength $bad_orients]} {
-    fail "macros turned off the allowed orientations: [join [lrange $bad_orients 0 9] {, }]"
-} else {
-    pass "macro orientations R0, R180, MX or MY"
+    append figure " ([first_ten $bad_orients])"
 }
+judge [expr {[llength $bad_orients] == 0}] "macro orientation" $figure "R0, R180, MX or MY"
 
-# Routing layers: no signal wire or pin above the level's limit
+# Routing layers: signal wires and pins, and at the top the slice's own pins
+# and obstructions
 set signal_limit [layer_number $layer_limit($level)]
+set highest 0
 set high {}
+set routed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $signal_limit} {
-            lappend high [$net getName]
-            break
-        }
+    set shapes [wire_shapes $net]
+    if {$shapes ne {}} {
+        incr routed
+    }
+    set net_high 0
+    foreach shape $shapes {
+        set number [[lindex $shape 0] getRoutingLevel]
+        set highest [expr {max($highest, $number)}]
+        set net_high [expr {max($net_high, $number)}]
+    }
+    if {$net_high > $signal_limit} {
+        lappend high [$net getName]
     }
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
+    set above 0
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $signal_limit} {
-                lappend high [$bterm getName]
+            set number [[$box getTechLayer] getRoutingLevel]
+            set highest [expr {max($highest, $number)}]
+            if {$number > $signal_limit} {
+                set above 1
             }
         }
     }
+    if {$above} {
+        lappend high "pin [$bterm getName]"
+    }
 }
-set slice_master [[ord::get_db] findMaster rpk_slice]
+set slice_master [$db findMaster rpk_slice]
 if {$level eq "top" && $slice_master ne "NULL"} {
+    set slice_limit [layer_number $layer_limit(slice)]
     foreach mterm [$slice_master getMTerms] {
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getRoutingLevel] > [layer_number $layer_limit(slice)]} {
+                set layer [$box getTechLayer]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $slice_limit} {
                     lappend high "rpk_slice/[$mterm getName]"
                 }
             }
@@ -110,19 +171,20 @@ if {$level eq "top" && $slice_master ne "NULL"} {
     }
     foreach box [$slice_master getObstructions] {
         set layer [$box getTechLayer]
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [layer_number $layer_limit(slice)]} {
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $slice_limit} {
             lappend high "rpk_slice obstruction on [$layer getName]"
         }
     }
 }
 set settings_limit [expr {$level eq "top" ? $top_routing_layer : $slice_routing_layer}]
-if {$settings_limit ne $layer_limit($level)} {
-    fail "settings route the $level to $settings_limit, not $layer_limit($level)"
-} elseif {[llength $high]} {
-    fail "signal wires or pins above $layer_limit($level): [join [lrange [lsort -unique $high] 0 9] {, }]"
-} else {
-    pass "signals within $layer_limit($level)"
+set highest_name [expr {$highest ? [[$tech findRoutingLayer $highest] getName] : "none"}]
+set figure "highest signal layer $highest_name over $routed routed nets and the pins, settings $settings_limit"
+set high [lsort -unique $high]
+if {[llength $high]} {
+    append figure ", [llength $high] above ([first_ten $high])"
 }
+judge [expr {$settings_limit eq $layer_limit($level) && [llength $high] == 0}] "routing layers" $figure \
+    "signals on $layer_limit($level) and below"
 
 # Pins on their edges
 proc edge_of {box} {
@@ -139,15 +201,16 @@ if {$level eq "top"} {
     set edge_rules {
         north {in_* out_*}
         south {key_* asg_* perm_* s2o_* s2i_* tk_* bist_*}
-        west {clk rst_n test_mode scan_en scan_in* scan_out*}
+        east {clk rst_n test_mode scan_en scan_in* scan_out*}
     }
 }
+set pins 0
 set misplaced {}
-set unplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr pins
     set name [$bterm getName]
-    set wanted {}
+    set wanted none
     foreach {edge patterns} $edge_rules {
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
@@ -160,7 +223,7 @@ foreach bterm [$block getBTerms] {
         lappend boxes {*}[$bpin getBoxes]
     }
     if {$boxes eq {}} {
-        lappend unplaced $name
+        lappend misplaced "$name (unplaced)"
         continue
     }
     foreach box $boxes {
@@ -170,11 +233,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-if {[llength $unplaced] || [llength $misplaced]} {
-    fail "pins off their edges: [join [lrange [concat $unplaced $misplaced] 0 9] {, }]"
-} else {
-    pass "every pin on its edge"
+set figure "[llength $misplaced] of $pins pins off their edge"
+if {[llength $misplaced]} {
+    append figure " ([first_ten $misplaced])"
 }
+set rules {}
+foreach {edge patterns} $edge_rules {
+    lappend rules "$edge [join $patterns { }]"
+}
+judge [expr {[llength $misplaced] == 0}] "pin sides" $figure [join $rules {; }]
 
 # Scan chains: from each scan_in through SI and QN, across buffers, to its scan_out
 proc next_scan_flop {net} {
@@ -219,6 +286,7 @@ proc next_scan_flop {net} {
 set first_chain [expr {$level eq "top" ? $scan_first_chain : 0}]
 set chains 0
 set chain_faults {}
+set lengths {}
 set stitched 0
 for {set index $first_chain} {$index < $first_chain + $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -255,11 +323,12 @@ for {set index $first_chain} {$index < $first_chain + $chain_count} {incr index}
         }
     }
     if {$length > $chain_limit} {
-        lappend chain_faults "chain $index holds $length flops, over $chain_limit"
+        lappend chain_faults "chain $index holds $length flops"
     }
     if {$length > 0} {
         incr chains
         incr stitched $length
+        lappend lengths $length
     }
     puts "scan chain $index: $length flops"
 }
@@ -270,7 +339,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$stitched != $scan_flops} {
-    lappend chain_faults "$stitched of $scan_flops scan flops on the chains"
+    lappend chain_faults "[expr {$scan_flops - $stitched}] scan flops off the chains"
 }
 if {$scan_chains != $chain_count || $scan_chain_limit > $chain_limit} {
     lappend chain_faults "settings ask for $scan_chains chains of up to $scan_chain_limit"
@@ -278,14 +347,48 @@ if {$scan_chains != $chain_count || $scan_chain_limit > $chain_limit} {
 if {$chains != $chain_count} {
     lappend chain_faults "$chains chains, not $chain_count"
 }
-if {[llength $chain_faults]} {
-    fail "scan: [join $chain_faults {; }]"
+if {[llength $lengths]} {
+    set figure "$chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
+        $stitched of $scan_flops scan flops stitched"
 } else {
-    pass "$chains scan chains, $stitched flops, none over $chain_limit"
+    set figure "no chain"
 }
+if {[llength $chain_faults]} {
+    append figure " ([join $chain_faults {; }])"
+}
+judge [expr {[llength $chain_faults] == 0}] "scan chains" $figure "$chain_count chains of at most $chain_limit flops"
+
+# SLVT share of the cells, by the flavour that ends the kit's cell names; fill,
+# decap and taps do not count
+set cells 0
+set slvt 0
+set cell_area 0.0
+set slvt_area 0.0
+set unflavoured 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    incr cells
+    set area [area_of $master]
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+        incr unflavoured
+    } elseif {$flavour eq "SL"} {
+        incr slvt
+        set slvt_area [expr {$slvt_area + $area}]
+    }
+}
+set share [expr {$cells ? double($slvt) / $cells : 0.0}]
+set figure [format "%d of %d cells (%.1f%%), %.1f%% of their area" $slvt $cells [expr {100 * $share}] \
+    [expr {$cell_area > 0 ? 100 * $slvt_area / $cell_area : 0.0}]]
+if {$unflavoured} {
+    append figure ", $unflavoured cells of no flavour"
+}
+judge [expr {$share <= $slvt_limit && $cells > 0}] "SLVT share" $figure \
+    [format "%.0f%% of cells" [expr {100 * $slvt_limit}]]
 
 if {$level eq "slice"} {
-    # Utilization: cells, taps and macros over the rows' extent
+    # Core: the rows' extent
     set rows [$block getRows]
     set core_x0 [[[lindex $rows 0] getBBox] xMin]
     set core_y0 [[[lindex $rows 0] getBBox] yMin]
@@ -298,31 +401,67 @@ if {$level eq "slice"} {
         set core_x1 [expr {max($core_x1, [$box xMax])}]
         set core_y1 [expr {max($core_y1, [$box yMax])}]
     }
+    set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
+
+    # Utilization as laid out: cells, taps and macros. The band allows for
+    # placement repair only, so a routed layout, which also carries the clock
+    # tree and the hold buffers, gets its figure printed but not judged.
     set area 0.0
+    set tap_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] in {CORE_SPACER}} continue
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master getType] eq "CORE_SPACER"} continue
+        set area [expr {$area + [area_of $master]}]
+        if {[$master getType] eq "CORE_WELLTAP"} {
+            set tap_area [expr {$tap_area + [area_of $master]}]
+        }
     }
-    set utilization [expr {$area / ([um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]])}]
+    set utilization [expr {$area / $core_area}]
+    set figure [format "%.1f%% of %.1f um2" [expr {100 * $utilization}] $core_area]
     lassign $utilization_band low high
-    if {$utilization < $low || $utilization > $high} {
-        fail [format "slice utilization %.1f%%, outside %.0f to %.0f%% (%.0f%% at freeze plus placement repair)" \
-            [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target_utilization}]]
+    if {$routed} {
+        puts "note: slice utilization as routed: $figure"
     } else {
-        pass [format "slice utilization %.1f%%" [expr {100 * $utilization}]]
+        judge [expr {$utilization >= $low && $utilization <= $high}] "slice utilization as placed" $figure \
+            [format "%.0f to %.0f%%, the %.0f%% of the floorplan plus placement repair" \
+                [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $target_utilization}]]
+    }
+
+    # Utilization at floorplan: the synthesized cells, each flop counted as
+    # its scan twin, with the macros of the netlist and the taps of the layout
+    set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$build_dir/slice/synth.v"}]
+    set limit [format "%.0f%% within %.0f point" [expr {100 * $target_utilization}] [expr {100 * $floorplan_tolerance}]]
+    set synth_area 0.0
+    set synth_cells 0
+    if {[catch {open $netlist} file]} {
+        judge 0 "slice utilization at floorplan" "no netlist at $netlist" $limit
+    } else {
+        while {[gets $file line] >= 0} {
+            if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+\S+\s*\($} $line -> cell]} continue
+            if {[regexp {^(DFF[A-Za-z0-9]+)_ASAP7_75t_([A-Z]+)$} $cell -> plain flavour]
+                && [dict exists $scan_twins $plain]} {
+                set cell [dict get $scan_twins $plain]_ASAP7_75t_$flavour
+            }
+            set master [$db findMaster $cell]
+            if {$master eq "NULL"} continue
+            incr synth_cells
+            set synth_area [expr {$synth_area + [area_of $master]}]
+        }
+        close $file
+        set utilization [expr {($synth_area + $tap_area) / $core_area}]
+        judge [expr {$synth_cells > 0 && abs($utilization - $target_utilization) <= $floorplan_tolerance}] \
+            "slice utilization at floorplan" \
+            [format "%.1f%% (%d cells and macros of the netlist, %.0f um2 with taps)" \
+                [expr {100 * $utilization}] $synth_cells [expr {$synth_area + $tap_area}]] $limit
     }
 }
 
 if {$level eq "top"} {
-    # Die ratio, in the settings and as placed
+    # Die ratio, in the settings and as laid out
     set ratio [expr {$die_width / $die_height}]
-    if {abs($die_ratio - $target_ratio) > 1e-6 || abs($ratio / $target_ratio - 1) > $ratio_tolerance} {
-        fail [format "die %.2f x %.2f um, ratio %.3f against %.1f within %.0f%%" \
-            $die_width $die_height $ratio $target_ratio [expr {100 * $ratio_tolerance}]]
-    } else {
-        pass [format "die %.2f x %.2f um, ratio %.3f" $die_width $die_height $ratio]
-    }
+    judge [expr {abs($die_ratio - $target_ratio) < 1e-6 && abs($ratio / $target_ratio - 1) <= $ratio_tolerance}] \
+        "die ratio" [format "%.2f x %.2f um, ratio %.3f, settings %.2f" $die_width $die_height $ratio $die_ratio] \
+        [format "%.1f within %.0f%%" $target_ratio [expr {100 * $ratio_tolerance}]]
 
     # Slices at their corners, in their orientations, with narrow channels
     set corner_faults {}
@@ -340,20 +479,25 @@ if {$level eq "top"} {
             lappend corner_faults "$name is off the $edge edge"
         }
     }
+    set channels {}
     if {$corner_faults eq {}} {
         foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
             set channel [um [expr {[$slice_box($east) xMin] - [$slice_box($west) xMax]}]]
-            if {$channel > $channel_limit || $channel_max > $channel_limit} {
+            lappend channels [format "%.2f um" $channel]
+            if {$channel > $channel_limit} {
                 lappend corner_faults [format "channel between %s and %s is %.2f um" $west $east $channel]
             }
-            puts [format "channel between %s and %s: %.2f um" $west $east $channel]
         }
     }
-    if {[llength $corner_faults]} {
-        fail "slices: [join $corner_faults {; }]"
-    } else {
-        pass "slices at the corners, channels within $channel_limit um"
+    if {$channel_max > $channel_limit} {
+        lappend corner_faults "settings allow $channel_max um"
     }
+    set figure "channels [join $channels { and }], settings $channel_max um"
+    if {[llength $corner_faults]} {
+        append figure " ([join $corner_faults {; }])"
+    }
+    judge [expr {[llength $corner_faults] == 0}] "slices and channels" $figure \
+        "slices at the corners as [join $slice_orients {, }], channels of at most $channel_limit um"
 
     # Keep-out: a hard placement blockage of 24 x 24 um in the east half,
     # obstructions on M1 to M7 over it, and no cell or signal wire inside
@@ -367,14 +511,16 @@ if {$level eq "top"} {
     }
     set keepout_faults {}
     if {$keepout eq {}} {
-        lappend keepout_faults "no $keepout_target um placement blockage"
+        set figure "no $keepout_target um placement blockage"
     } else {
         set kx0 [$keepout xMin]
         set ky0 [$keepout yMin]
         set kx1 [$keepout xMax]
         set ky1 [$keepout yMax]
+        set figure [format "%.1f x %.1f um at (%.2f, %.2f)" [um [expr {$kx1 - $kx0}]] [um [expr {$ky1 - $ky0}]] \
+            [um $kx0] [um $ky0]]
         if {$kx0 < ($die_x0 + $die_x1) / 2} {
-            lappend keepout_faults "keep-out is not in the east half"
+            lappend keepout_faults "not in the east half"
         }
         set covered {}
         foreach obstruction [$block getObstructions] {
@@ -383,48 +529,61 @@ if {$level eq "top"} {
                 lappend covered [[$box getTechLayer] getName]
             }
         }
-        foreach layer $keepout_layers {
+        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
             if {$layer ni $covered} {
                 lappend keepout_faults "no $layer obstruction over it"
             }
-        }
-        foreach layer {M1 M2 M3 M4 M5 M6 M7} {
             if {$layer ni $keepout_layers} {
                 lappend keepout_faults "settings leave $layer open"
             }
         }
-        proc overlaps {box x0 y0 x1 y1} {
-            return [expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}]
+        proc overlaps {x0 y0 x1 y1} {
+            return [expr {$x1 > $::kx0 && $x0 < $::kx1 && $y1 > $::ky0 && $y0 < $::ky1}]
         }
+        set inside_cells {}
         foreach inst [$block getInsts] {
-            if {[$inst isPlaced] && [overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1]} {
-                lappend keepout_faults "cell [$inst getName] inside"
+            set box [$inst getBBox]
+            if {[$inst isPlaced] && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                lappend inside_cells [$inst getName]
             }
         }
+        set inside_nets {}
         foreach net [$block getNets] {
-            set shapes {}
             if {[$net isSpecial]} {
                 foreach swire [$net getSWires] {
-                    lappend shapes {*}[$swire getWires]
+                    foreach box [$swire getWires] {
+                        if {[$box isVia]} continue
+                        if {[[$box getTechLayer] getName] ni $mesh_layers_allowed
+                            && [overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+                            lappend inside_nets "[$net getName] on [[$box getTechLayer] getName]"
+                            break
+                        }
+                    }
                 }
-            } elseif {[$net getWire] ne "NULL"} {
-                set shapes [[$net getWire] getShapes]
+                continue
             }
-            foreach shape $shapes {
-                if {[$shape isVia]} continue
-                set layer [[$shape getTechLayer] getName]
-                if {$layer ni $mesh_layers_allowed && [overlaps $shape $kx0 $ky0 $kx1 $ky1]} {
-                    lappend keepout_faults "[$net getName] on $layer inside"
+            foreach shape [wire_shapes $net] {
+                lassign $shape layer x0 y0 x1 y1
+                if {[overlaps $x0 $y0 $x1 $y1]} {
+                    lappend inside_nets "[$net getName] on [$layer getName]"
                     break
                 }
             }
         }
+        set inside_nets [lsort -unique $inside_nets]
+        append figure ", cells inside [llength $inside_cells], nets inside [llength $inside_nets]"
+        if {[llength $inside_cells]} {
+            lappend keepout_faults "cells [first_ten $inside_cells]"
+        }
+        if {[llength $inside_nets]} {
+            lappend keepout_faults "nets [first_ten $inside_nets]"
+        }
     }
     if {[llength $keepout_faults]} {
-        fail "keep-out: [join [lrange $keepout_faults 0 9] {; }]"
-    } else {
-        pass "keep-out empty of cells and wires below M8"
+        append figure " ([join $keepout_faults {; }])"
     }
+    judge [expr {$keepout ne {} && [llength $keepout_faults] == 0}] "keep-out" $figure \
+        "$keepout_target x $keepout_target um in the east half, blocked on M1 to M7, only M8 and M9 supply inside"
 }
 
 if {[llength $failures]} {

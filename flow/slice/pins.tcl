@@ -49,19 +49,20 @@ for {set k 0} {$k < 8} {incr k} {
             s2i_valid tk_valid bist_run bist_done
     }
 }
-# Clock, reset and test low on the west edge, beside the top's west arm and
-# its clock muxes
-set west {}
+# Clock, reset and test at the inner corner, low on the east edge: in every
+# orientation that corner lies by the die centre, so the four clock pins are
+# reached through branches of equal length.
+set east {}
 for {set chain 0} {$chain < 4} {incr chain} {
-    lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend west rst_n test_mode clk scan_en
+lappend east rst_n test_mode clk scan_en
 for {set chain 4} {$chain < 8} {incr chain} {
-    lappend west "scan_in\[$chain\]" "scan_out\[$chain\]"
+    lappend east "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 
 # Every port once
-set placed [concat $north $south $west]
+set placed [concat $north $south $east]
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     if {[lsearch -exact $placed [$bterm getName]] < 0} {
@@ -113,10 +114,11 @@ foreach {edge y} [list north [expr {$die_height - 0.096}] south 0.096] {
     }
 }
 
-# West edge, on M4 tracks eight apart from 4 um up
+# East edge, on M4 tracks eight apart from 4 um up
 set y 4.044
-foreach pin $west {
-    place_pin -pin_name $pin -layer M4 -location [list 0.096 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+foreach pin $east {
+    place_pin -pin_name $pin -layer M4 -location [list [expr {$die_width - 0.096}] $y] -pin_size {0.192 0.024} \
+        -force_to_die_boundary
     set y [expr {$y + 0.384}]
 }
 

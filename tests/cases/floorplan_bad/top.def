@@ -36,10 +36,10 @@ BLOCKAGES 7 ;
 END BLOCKAGES
 NETS 6 ;
     - scan_in[32] ( PIN scan_in[32] ) ( flop0 SI ) ;
-    - chain0 ( flop0 QN ) ( flop1 SI ) ;
+    - chain0 ( flop0 QN ) ( flop1 SI ) + ROUTED M3 ( 20000 45000 ) ( 260000 * ) ;
     - scan_out[32] ( PIN scan_out[32] ) ( flop1 QN ) ;
     - scan_en ( PIN scan_en ) ( flop0 SE ) ( flop1 SE ) ;
-    - ws_rel_valid ( PIN ws_rel_valid ) ( buffer0 A ) ;
+    - ws_rel_valid ( PIN ws_rel_valid ) ( buffer0 A ) + ROUTED M8 ( 150016 99000 ) ( 255000 * ) ;
     - tied ( tie0 L ) ( flop0 D ) ( flop1 D ) ;
 END NETS
 END DESIGN
