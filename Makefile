@@ -11,6 +11,8 @@ BENCH := $(call json_list,design.json,["bench"]["files"])
 
 include flow/slice.mk
 include flow/top.mk
+include scripts/targets/targets.mk
+include scripts/scan/scan.mk
 
 SIGNOFF_JOBS ?= 8
 

@@ -145,7 +145,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $previous
             [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-            set previous [odb::dbNet_create $block "scan_lockup_$port_index"]
+            set previous [odb::dbNet_create $block "scan_lockup_${port_index}_q"]
             [$latch findITerm Q] connect $previous
             continue
         }
