@@ -4,6 +4,7 @@ package rpk_fault_pkg;
   // planted faults, at most one in each macro
   localparam int MOST = 4;
   int count = 0;
+  string macro_scope [MOST];
   string macro_name [MOST];
   int unsigned word_address [MOST];
   int unsigned bit_index [MOST];
@@ -38,22 +39,41 @@ package rpk_fault_pkg;
     return result;
   endfunction
 
-  // the fault whose name is a whole-word suffix of the model's own name, or -1
+  // true when word stands in text between underscores or at its ends
+  function automatic bit has_word(string text, string word);
+    for (int i = 0; i + word.len() <= text.len(); i++)
+      if (text.substr(i, i + word.len() - 1) == word && (i == 0 || text[i - 1] == "_") &&
+          (i + word.len() == text.len() || text[i + word.len()] == "_"))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A planted name is split at its first dot. The rest must end the model's
+  // own name as whole words, and the first part must stand somewhere before
+  // it, so a netlist that wraps or renames the levels between them (a slice
+  // netlist placed under u_slice0) still matches.
   function automatic int fault_of(string own_normalised);
     for (int i = 0; i < count; i++) begin
       int offset = own_normalised.len() - macro_name[i].len();
-      if (offset < 0 || own_normalised.substr(offset, own_normalised.len() - 1) != macro_name[i])
+      if (offset < 1 || own_normalised.substr(offset, own_normalised.len() - 1) != macro_name[i] ||
+          own_normalised[offset - 1] != "_")
         continue;
-      if (offset == 0 || own_normalised[offset - 1] == "_")
+      if (macro_scope[i].len() == 0 || has_word(own_normalised.substr(0, offset - 2), macro_scope[i]))
         return i;
     end
     return -1;
   endfunction
 
   function automatic void plant(string name, int unsigned address, int unsigned bit_number, bit value);
+    int dot = 0;
     if (count == MOST)
       return;
-    macro_name[count] = normalise(name);
+    while (dot < name.len() && name[dot] != ".")
+      dot++;
+    if (dot == name.len())
+      dot = -1;
+    macro_scope[count] = dot < 0 ? "" : normalise(name.substr(0, dot - 1));
+    macro_name[count] = normalise(name.substr(dot + 1, name.len() - 1));
     word_address[count] = address;
     bit_index[count] = bit_number;
     stuck_value[count] = value;
