@@ -69,6 +69,11 @@ output_ns = [0.0, 4.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no clock mux, reset bypass or other test-only logic; test_mode stands in its port list so that every slice and the top share one test interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
