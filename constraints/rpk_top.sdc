@@ -24,6 +24,14 @@ if {$mode eq "shift"} {
     set core_clock clk
     set axi_clock axi_clk
 }
+# Ideal clocks before the tree
+# The slice models count the slice's own clock tree, about 235 ps at SS, into
+# every arc, so until the top's tree is built its registers are given that
+# latency and the slice pins none. The propagated clocks replace both.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 235 [all_clocks]
+    set_clock_latency 0 [get_pins u_slice*/clk]
+}
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -79,7 +79,7 @@ $(SLICE)/reports/timing_placed.txt: $(call stamps,$(SLICE)/3_3_placed.odb flow/s
 
 # Abstract for the top: LEF, and Liberty at SS, FF and TT, each corner in a
 # session of its own. ABSTRACT_STAGE=2_5_scan_swap gives one from the floorplan.
-ABSTRACT_STAGE ?= 3_3_placed
+ABSTRACT_STAGE ?= 6_final
 $(SLICE)/rpk_slice.lef $(SLICE)/rpk_slice_ss.lib &: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SETUP))
 	CORNER=SS STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/slice/abstract.tcl > $(SLICE_LOGS)/5_abstract_ss.log 2>&1
 $(SLICE)/rpk_slice_%.lib: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SETUP))

@@ -110,4 +110,58 @@ top-place: $(TOP)/5_placed.odb
 top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_placed_$(mode).txt)
 top-route: $(TOP)/reports/global_route.txt
 top-pictures: $(TOP)/placed.png $(TOP)/congestion.png $(TOP)/route_trial.png
-top: top-timing top-route top-pictures check-floorplan
+top: top-timing $(TOP)/placed.png check-floorplan
+
+# Clock trees, routing and fill, each stage from the database of the one before
+TOP_ROUTE_SETUP := flow/top/corners.tcl flow/clock_tree.tcl $(BUILD)/slice/rpk_slice_ff.lib
+TOP_ROUTE_STAGES := 6_1_cts 6_cts 7_1_grt 7_2_route 8_final
+top_script_6_1_cts := cts
+top_script_6_cts := cts_shift
+top_script_7_1_grt := route_global
+top_script_7_2_route := route_detail
+top_script_8_final := finish
+top_input_6_1_cts := $(TOP)/5_placed.odb
+top_input_6_cts := $(TOP)/6_1_cts.odb
+top_input_7_1_grt := $(TOP)/6_cts.odb
+top_input_7_2_route := $(TOP)/7_1_grt.odb
+top_input_8_final := $(TOP)/7_2_route.odb
+top_extra_8_final := flow/fill.tcl
+
+define top_route_stage
+$(TOP)/$(1).odb: $$(call stamps,$$(top_input_$(1)) flow/top/$$(top_script_$(1)).tcl $$(top_extra_$(1)) $$(TOP_SETUP) $$(TOP_ROUTE_SETUP)) $$(TOP_VIEWS)
+	BUILD=$$(BUILD) $$(PNR) flow/top/$$(top_script_$(1)).tcl > $$(TOP_LOGS)/$(1).log 2>&1
+endef
+$(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(stage))))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/8_final.spef: $(TOP)/8_final.odb
+
+# Timing after routing, one mode a session with SS and FF
+$(TOP)/reports/timing_routed_%_ss.txt $(TOP)/reports/timing_routed_%_ff.txt $(TOP)/rpk_top_%.sdc: \
+  $(call stamps,$(TOP)/8_final.odb $(TOP)/8_final.spef flow/top/timing_routed.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP))
+	MODE=$* BUILD=$(BUILD) $(PNR) flow/top/timing_routed.tcl > $(TOP_LOGS)/9_timing_$*.log 2>&1
+
+# GDS by KLayout: the cells' layout and the slice's merged in
+$(TOP)/final.gds: $(call stamps,$(TOP)/final.def $(BUILD)/slice/final.gds $(BUILD)/slice/rpk_slice.lef flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py $(TOP)/final.def $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --lef $(BUILD)/slice/rpk_slice.lef --block $(BUILD)/slice/final.gds > $(TOP_LOGS)/10_gds.log 2>&1
+
+$(TOP)/routed.png: $(call stamps,$(TOP)/final.def flow/top/image.tcl)
+	BUILD=$(BUILD) IMAGE_DEF=final.def IMAGE_FILE=routed.png $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/11_routed_png.log 2>&1
+
+.PHONY: top-cts top-route-final top-gds top-timing-routed top-routed
+top-cts: $(TOP)/6_cts.odb
+top-route-final: $(TOP)/8_final.odb
+top-gds: $(TOP)/final.gds
+top-timing-routed: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_routed_$(mode)_ss.txt)
+top-routed: top-gds top-timing-routed $(TOP)/routed.png
+
+# Abstract of the routed top: LEF, and Liberty at SS, FF and TT, each corner
+# in a session of its own
+TOP_ABSTRACT_INPUTS := $(call stamps,$(TOP)/8_final.odb $(TOP)/8_final.spef flow/abstract.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP))
+$(TOP)/rpk_top.lef $(TOP)/rpk_top_ss.lib &: $(TOP_ABSTRACT_INPUTS)
+	LEVEL=top CORNER=SS STAGE=8_final BUILD=$(BUILD) $(PNR) flow/abstract.tcl > $(TOP_LOGS)/12_abstract_ss.log 2>&1
+$(TOP)/rpk_top_%.lib: $(TOP_ABSTRACT_INPUTS)
+	LEVEL=top CORNER=$(shell echo $* | tr a-z A-Z) STAGE=8_final BUILD=$(BUILD) $(PNR) flow/abstract.tcl > $(TOP_LOGS)/12_abstract_$*.log 2>&1
+
+.PHONY: top-abstract
+top-abstract: $(TOP)/rpk_top.lef $(TOP)/rpk_top_ss.lib $(TOP)/rpk_top_ff.lib $(TOP)/rpk_top_tt.lib

@@ -76,6 +76,11 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.2]
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_32"]
+reason = "lockup latch in scan chain 32 between the AXI4-Lite flops and the core flops, open while test_clk is low, so that the hand-over between the two clock trees holds in shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -6,7 +6,7 @@ set slice_cell rpk_slice
 set queue_cell fakeram_256x128
 set slice_instances {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_orients {R0 MY MX R180}
-set threads 4
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # floorplan
 set die_ratio 1.4

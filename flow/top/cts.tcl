@@ -1,0 +1,209 @@
+# Top clock trees, key queues on the register tree, then repair in func mode
+
+source flow/top/corners.tcl
+source flow/clock_tree.tcl
+# Clocks propagated from the start: the SDC's ideal latencies before the tree
+# would else stay on the slice pins.
+load_corners $top_dir/5_placed.odb func 1
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set report_file $top_dir/reports/cts.txt
+
+# Key queues off the clock
+# The tree builder would put the queues on a macro tree with the slices and
+# clock them well ahead of the registers that they talk to. They wait
+# outside and join the register tree once it stands. The slices stay on,
+# so that the builder counts their own insertion delay from their models.
+set core_net [mux_net u_core_clock_mux]
+set queues [detach_macros $core_net $queue_cell]
+
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL -apply_ndr none -no_gate_clones
+
+set leaves [lindex [tree_leaves $core_net] 1]
+if {![llength $leaves]} {
+    error "no leaf buffers under the core clock"
+}
+set report [open $report_file w]
+set queue_pins [dict create]
+foreach pair $queues {
+    dict lappend queue_pins [lindex $pair 0] [lindex $pair 1]
+}
+set index 0
+dict for {queue pins} $queue_pins {
+    hang_macro $queue $pins $leaves BUFx12f_ASAP7_75t_SL queue_clock_buffer_$index $report
+    incr index
+}
+close $report
+detailed_placement
+
+estimate_parasitics -placement
+
+# Register clock pins of one clock, macros aside
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {$cell ne $::queue_cell && $cell ne $::slice_cell} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Arrivals by sink group at SS
+proc report_arrivals {title} {
+    global report_file queue_cell slice_cell
+    set core_pins [register_clock_pins clk]
+    set axi_pins [register_clock_pins axi_clk]
+    set queue_pins [get_pins -of_objects [get_cells -filter "ref_name==$queue_cell"] -filter "name==clk"]
+    set slice_pins [get_pins -of_objects [get_cells -filter "ref_name==$slice_cell"] -filter "name==clk"]
+    set report [open $report_file a]
+    puts $report "\n$title, late arrival at SS (ps)"
+    puts $report [format "  core registers %6d  mean %6.1f" [llength $core_pins] [mean_arrival $core_pins]]
+    puts $report [format "  AXI registers  %6d  mean %6.1f" [llength $axi_pins] [mean_arrival $axi_pins]]
+    puts $report [format "  key queues     %6d  mean %6.1f" [llength $queue_pins] [mean_arrival $queue_pins]]
+    foreach pin $slice_pins {
+        puts $report [format "  slice pin %-12s %6.1f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+    close $report
+}
+
+# Register branches behind the slices
+# The slices' own trees scale less from SS to FF than the top's, so a tree
+# balanced at SS clocks the slices' registers some 35 ps after the top's at
+# FF, and 45 ps at SS leave inputs into the slices some 9 ps of hold at FF. Every input that goes straight to a slice pin would then need hold
+# buffers, and the only room for them is in the channel mouths, which the
+# router cannot take. The top's register branches therefore split off the
+# way to the slice pins behind a chain that makes them this much later at SS.
+set register_lag 45.0
+set slice_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $slice_cell} {
+        lappend slice_pins [$inst findITerm clk]
+    }
+}
+set slice_path [nets_above $slice_pins]
+set branches {}
+foreach net $slice_path {
+    set others {}
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $slice_cell} continue
+        if {[string match BUF* $master] && [lsearch -exact $slice_path [[$inst findITerm Y] getNet]] >= 0} continue
+        lappend others $iterm
+    }
+    if {[llength $others]} {
+        lappend branches [list $net $others]
+    }
+}
+set start_mean [mean_arrival [register_clock_pins clk]]
+set step 0.0
+set report [open $report_file a]
+for {set round 0} {$round < 5} {incr round} {
+    set core_mean [mean_arrival [register_clock_pins clk]]
+    set gap [expr {$start_mean + $register_lag - $core_mean}]
+    puts $report [format "register branches, round %d: %d branches, core %.1f ps" $round [llength $branches] $core_mean]
+    if {$gap < 5.0} break
+    set count [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
+    set delayed {}
+    set index 0
+    foreach branch $branches {
+        lassign $branch net loads
+        set prefix register_delay_${round}_$index
+        delay_loads $net $loads BUFx12f_ASAP7_75t_SL $count $prefix
+        lappend delayed [list $net [list [[$block findInst ${prefix}_0] findITerm A]]]
+        incr index
+    }
+    set branches $delayed
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {([mean_arrival [register_clock_pins clk]] - $core_mean) / $count}]
+}
+close $report
+
+# AXI tree delayed to the core tree
+# clk and axi_clk are timed as synchronous, so the small AXI tree waits at
+# its root until its registers are clocked with the core registers. The
+# chain is of the core tree's own buffer, so that it scales with the tree
+# from corner to corner. A first buffer measures the delay of one stage.
+set axi_net [mux_net u_axi_clock_mux]
+set step 0.0
+set report [open $report_file a]
+for {set round 0} {$round < 5} {incr round} {
+    set core_mean [mean_arrival [register_clock_pins clk]]
+    set axi_mean [mean_arrival [register_clock_pins axi_clk]]
+    set gap [expr {$core_mean - $axi_mean}]
+    puts $report [format "AXI tree, round %d: core %.1f ps, AXI %.1f ps" $round $core_mean $axi_mean]
+    if {$gap < 10.0} break
+    set count [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
+    delay_loads $axi_net [net_loads $axi_net] BUFx12f_ASAP7_75t_SL $count axi_delay_$round
+    detailed_placement
+    estimate_parasitics -placement
+    set step [expr {([mean_arrival [register_clock_pins axi_clk]] - $axi_mean) / $count}]
+}
+close $report
+
+report_arrivals "Trees as built, AXI tree delayed"
+report_clock_skew -digits 1 >> $report_file
+
+# test_mode buffer
+# Repair leaves nets under case analysis alone, and test_mode is held in every
+# mode. One buffer by the die centre drives the four slices' pins, and the
+# port keeps the clock muxes beside it.
+set test_net [$block findNet test_mode]
+set slice_test_pins {}
+set x_sum 0
+set y_sum 0
+foreach iterm [$test_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $slice_cell} {
+        lappend slice_test_pins $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr x_sum $x
+        incr y_sum $y
+    }
+}
+set test_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] test_mode_buffer]
+set test_slices [odb::dbNet_create $block test_mode_slices]
+[$test_buffer findITerm A] connect $test_net
+[$test_buffer findITerm Y] connect $test_slices
+[$test_buffer findITerm VDD] connect [$block findNet VDD]
+[$test_buffer findITerm VSS] connect [$block findNet VSS]
+foreach iterm $slice_test_pins {
+    $iterm disconnect
+    $iterm connect $test_slices
+}
+$test_buffer setLocation [expr {$x_sum / [llength $slice_test_pins]}] [expr {$y_sum / [llength $slice_test_pins]}]
+$test_buffer setPlacementStatus PLACED
+detailed_placement
+
+# Processing-block ports straight to the slices
+# Each runs from its die pin to the slice pin in line with it, with no room
+# for a buffer between, so repair leaves them as they are. With the
+# register lag both directions keep some 15 ps of hold at FF.
+foreach bterm [$block getBTerms] {
+    if {![string match pb* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $slice_cell} {
+        $net setDoNotTouch 1
+    }
+}
+
+# Repair
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set report [open $report_file a]
+puts $report "\nAfter repair, func mode"
+puts $report "setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+puts $report "hold WNS [format %.1f [worst_slack -min]] ps, TNS [format %.1f [total_negative_slack -min]] ps"
+close $report
+report_arrivals "After repair"
+report_clock_skew -digits 1 >> $report_file
+
+write_db $top_dir/6_1_cts.odb

@@ -1,0 +1,36 @@
+# Top global route, and repair on its wires
+
+source flow/top/corners.tcl
+load_corners $top_dir/6_cts.odb
+set report_file $top_dir/reports/route_global.txt
+
+proc report_slack {title} {
+    set report [open $::report_file a]
+    puts $report $title
+    puts $report "setup WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+    puts $report "hold WNS [format %.1f [worst_slack -min]] ps, TNS [format %.1f [total_negative_slack -min]] ps"
+    close $report
+}
+
+file delete $report_file
+global_route -congestion_iterations 100 -congestion_report_file $top_dir/reports/congestion_grt.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "func mode at global route, before repair"
+
+# Repair
+# Timing only: the placed design's wires already meet their limits, and
+# buffering by length here put 38,000 buffers on long spine nets that met
+# them and cost 70 ns of negative slack.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repaired.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_slack "\nfunc mode at global route, after repair"
+report_clock_skew -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+write_db $top_dir/7_1_grt.odb
