@@ -13,17 +13,23 @@ include flow/slice.mk
 include flow/top.mk
 include scripts/targets/targets.mk
 include scripts/scan/scan.mk
+include scripts/layout/layout.mk
+include scripts/timing/timing.mk
+include scripts/fourstate/fourstate.mk
 
 SIGNOFF_JOBS ?= 8
 
 .DEFAULT_GOAL := help
 .PHONY: help
 help:
-	@echo "make ci         what CI runs: lock, design and bench at both levels, the flow through placement,"
-	@echo "                the early sign-off runs and the floorplan check"
+	@echo "make ci         what CI runs: lock, design, bench, mutants and coverage at both levels, both flows"
+	@echo "                to GDS, the flow's slack against the open items, the early sign-off runs and the"
+	@echo "                project's checks of the routed levels (routed-checks), each with its bad case"
 	@echo "make bench      the bench at both levels (sign-off's design and bench checks)"
-	@echo "make slice top  the flow of each level"
-	@echo "make signoff    every level to GDS and the whole sign-off"
+	@echo "make slice top  the flow of each level through placement"
+	@echo "make slice-routed top-routed   each level to GDS"
+	@echo "make signoff    every level to GDS, the whole sign-off of both, the target and scan checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, parasitics and SDC of each level in build/handoff"
 
 # Sign-off checks that need only the sources
 .PHONY: lock bench mutants
@@ -44,10 +50,52 @@ early: $(BUILD)/slice/3_3_placed.def $(BUILD)/top/placed.def
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/slice/3_3_placed.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/early_top
 
+# Flow slack against the open items, at placement and after routing
+ROUTED_CORNERS := ss ff
+routed_reports = $(foreach mode,$(2),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(1)/reports/timing_routed_$(mode)_$(corner).txt))
 .PHONY: check-slack
-check-slack: $(BUILD)/slice/reports/timing_placed.txt $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt)
-	tclsh scripts/check_slack.tcl rpk_slice $(BUILD)/slice/reports/timing_placed.txt
-	tclsh scripts/check_slack.tcl rpk_top $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt)
+check-slack: $(BUILD)/slice/reports/timing_placed.txt $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt) \
+    $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,top,$(TOP_MODES))
+	tclsh scripts/check_slack.tcl rpk_slice $(BUILD)/slice/reports/timing_placed.txt $(call routed_reports,slice,$(SLICE_MODES))
+	tclsh scripts/check_slack.tcl rpk_top $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt) \
+	  $(call routed_reports,top,$(TOP_MODES))
+
+# Coverage of the bench at both levels
+.PHONY: coverage
+coverage: bench
+	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_slice
+	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_top
+
+# The project's checks of the routed levels, once both are routed
+ROUTED_CHECKS := check-layout-slice check-layout-top scan-top scan-bad check-layout-bad check-targets-bad flat-timing \
+  fourstate-slice fourstate-top fourstate-bad
+.PHONY: routed-checks
+routed-checks: slice-routed top-routed
+	$(MAKE) $(ROUTED_CHECKS)
 
 .PHONY: ci
-ci: check-tools bench mutants slice top check-slack early check-floorplan-bad
+ci: check-tools bench mutants coverage slice top check-slack early check-floorplan-bad routed-checks
+
+# Whole sign-off, the slice first: the top's levels check reads the slice's
+# run in its default folder.
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: slice-routed
+	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS)
+signoff-top: top-routed signoff-slice
+	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS)
+signoff: signoff-top check-targets scan-top
+
+# Hand-off views of each level: GDS, LEF, Liberty by corner, netlist,
+# parasitics and the constraints of each mode as the timer holds them
+HANDOFF := $(BUILD)/handoff
+CORNER_NAMES := ss ff tt
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(2).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/$(2)_$(corner).lib) \
+  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(3).spef $(foreach mode,$(TOP_MODES),$(BUILD)/$(1)/$(2)_$(mode).sdc)
+.PHONY: handoff
+handoff: $(call handoff_files,slice,rpk_slice,6_final) $(call handoff_files,top,rpk_top,8_final)
+	@mkdir -p $(HANDOFF)/rpk_slice $(HANDOFF)/rpk_top
+	cp $(call handoff_files,slice,rpk_slice,6_final) $(HANDOFF)/rpk_slice/
+	cp $(call handoff_files,top,rpk_top,8_final) $(HANDOFF)/rpk_top/
+	cd $(HANDOFF)/rpk_slice && mv final.gds rpk_slice.gds && mv final.v rpk_slice.v && mv 6_final.spef rpk_slice.spef
+	cd $(HANDOFF)/rpk_top && mv final.gds rpk_top.gds && mv final.v rpk_top.v && mv 8_final.spef rpk_top.spef
+	@ls -l $(HANDOFF)/rpk_slice $(HANDOFF)/rpk_top

@@ -123,7 +123,7 @@ $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
 
 # Timing after routing, one mode a session with SS and FF
 SLICE_MODES := func mbist shift
-$(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt: \
+$(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt $(SLICE)/rpk_slice_%.sdc: \
   $(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing_routed.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP))
 	MODE=$* BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$*.log 2>&1
 

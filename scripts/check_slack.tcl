@@ -1,6 +1,6 @@
 #!/usr/bin/env tclsh
-# Fails on negative placed slack that signoff/pending does not list.
-# Usage: check_slack.tcl LEVEL REPORT...   (each report names its mode on its first line)
+# Fails on negative slack of the flow's reports that signoff/pending does not list.
+# Usage: check_slack.tcl LEVEL REPORT...   (each report names its mode and corner on its first line)
 
 if {[llength $argv] < 2} {
     puts stderr "usage: check_slack.tcl LEVEL REPORT..."
@@ -41,13 +41,18 @@ foreach report $reports {
         incr failures
         continue
     }
+    if {![regexp {(SS|FF|TT) corner} $text -> corner]} {
+        puts "check_slack $level: FAIL no corner named in $report"
+        incr failures
+        continue
+    }
     foreach {check pattern} {setup {(?:setup )?WNS (-?[0-9.]+) ps} hold {hold WNS (-?[0-9.]+) ps}} {
         if {![regexp $pattern $text -> slack]} {
             puts "check_slack $level: FAIL no $check slack in $report"
             incr failures
             continue
         }
-        set item "$check/$mode/SS"
+        set item "$check/$mode/$corner"
         if {$slack >= 0} {
             puts "check_slack $level: $item $slack ps"
             continue

@@ -81,6 +81,11 @@ what = "latch"
 names = ["scan_lockup_32"]
 reason = "lockup latch in scan chain 32 between the AXI4-Lite flops and the core flops, open while test_clk is low, so that the hand-over between the two clock trees holds in shift"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "AXI4-Lite inputs that no register needs: the byte address below the word, the protection type, and the upper half of the write data with its strobes, since no writable register bit lies above bit 15 (interface, AXI4-Lite), and awprot and arprot are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

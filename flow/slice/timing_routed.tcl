@@ -18,3 +18,6 @@ foreach corner {SS FF} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 >> $file
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_routed_${sdc_mode}_ss.txt
+
+# Constraints of the mode as the timer holds them, for the hand-off
+write_sdc -digits 3 $slice_dir/rpk_slice_$sdc_mode.sdc

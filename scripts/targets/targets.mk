@@ -7,8 +7,8 @@ include tools/tools.mk
 endif
 
 TARGETS_REPORTS ?= $(BUILD)/targets
-SLICE_SIGNOFF ?= $(BUILD)/slice/signoff_full
-TOP_SIGNOFF ?= $(BUILD)/top/signoff_full
+SLICE_SIGNOFF ?= $(BUILD)/signoff/rpk_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/rpk_top
 CHECK_LAYOUT := $(PNR) -threads 2 scripts/check_floorplan.tcl
 CHECK_IR := tclsh scripts/targets/check_ir.tcl
 
