@@ -16,6 +16,7 @@ include scripts/scan/scan.mk
 include scripts/layout/layout.mk
 include scripts/timing/timing.mk
 include scripts/fourstate/fourstate.mk
+include tools/equiv.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -68,7 +69,7 @@ coverage: bench
 
 # The project's checks of the routed levels, once both are routed
 ROUTED_CHECKS := check-layout-slice check-layout-top scan-top scan-bad check-layout-bad check-targets-bad flat-timing \
-  fourstate-slice fourstate-top fourstate-bad
+  fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad
 .PHONY: routed-checks
 routed-checks: slice-routed top-routed
 	$(MAKE) $(ROUTED_CHECKS)
