@@ -52,10 +52,69 @@ if {![llength $leaves]} {
 }
 
 # Banks on the register tree
-# Each bank gets a buffer of its own beside its clock pins, fed from the
+# Each bank gets a buffer of its own near its clock pins, fed from the
 # parent of the nearest leaf, so that it sits on the same level as the flops.
 set bank_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 set dbu [$block getDbUnitsPerMicron]
+
+# Strap stacks on the VDD rails, from M2 up (those of VSS stand 0.19 um beside)
+set strap_vias {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia]} continue
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+            set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+            lappend strap_vias [$box getViaXY]
+        }
+    }
+}
+
+# Fixed cells: banks, taps and row ends
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Free site on the row beside the rail at y, towards target_y, that covers x
+# and is as near centred on it as the fixed cells allow
+proc site_under {master x y target_y} {
+    global block fixed
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set bottom [expr {$target_y < $y ? $y - $height : $y}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] != $bottom || [$box xMin] > $x || [$box xMax] < $x} continue
+        set step [$row getSpacing]
+        set origin [lindex [$row getOrigin] 0]
+        set centred [expr {$origin + round(double($x - $width / 2 - $origin) / $step) * $step}]
+        for {set shift 0} {$shift < $width / $step} {incr shift} {
+            foreach left [list [expr {$centred - $shift * $step}] [expr {$centred + $shift * $step}]] {
+                set right [expr {$left + $width}]
+                if {$left < [$box xMin] || $right > [$box xMax] || $left > $x || $right < $x} continue
+                set free 1
+                foreach other $fixed {
+                    lassign $other x0 y0 x1 y1
+                    if {$x0 < $right && $x1 > $left && $y0 < $bottom + $height && $y1 > $bottom} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    return [list $left $bottom [$row getOrient]]
+                }
+            }
+        }
+    }
+    error "no free site over the strap at $x $y"
+}
+
 set report [open $report_dir/cts.txt w]
 set index 0
 foreach bank [lsort -unique [lmap iterm $banks {$iterm getInst}]] {
@@ -80,10 +139,31 @@ foreach bank [lsort -unique [lmap iterm $banks {$iterm getInst}]] {
     [$bank findITerm wclk] connect $net
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    puts $report [format "%s: bank_clock_buffer_%d beside %s, %.1f um from it" \
-        [$bank getName] $index [$leaf getName] [expr {double($nearest_distance) / $dbu}]]
+
+    # The buffer goes onto the nearest strap stack and is held there. It
+    # draws about 70 uA for the 50 fF of the bank's clock pins, and at the
+    # free end of a rail, which stops at the bank halo up to 4.4 um short of
+    # a strap, it gave the slice's worst static drop.
+    set strap_x 0
+    set strap_y 0
+    set strap_distance 1e12
+    foreach point $strap_vias {
+        lassign $point vx vy
+        set distance [expr {abs($vx - $px) + abs($vy - $py)}]
+        if {$distance < $strap_distance} {
+            set strap_distance $distance
+            set strap_x $vx
+            set strap_y $vy
+        }
+    }
+    lassign [site_under $bank_buffer $strap_x $strap_y $py] bx by orient
+    $buffer setOrient $orient
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus FIRM
+    lappend fixed [list $bx $by [expr {$bx + [$bank_buffer getWidth]}] [expr {$by + [$bank_buffer getHeight]}]]
+    puts $report [format "%s: bank_clock_buffer_%d beside %s, %.1f um from it, on the strap at (%.2f, %.2f) um" \
+        [$bank getName] $index [$leaf getName] [expr {double($nearest_distance) / $dbu}] \
+        [expr {double($strap_x) / $dbu}] [expr {double($strap_y) / $dbu}]]
     incr index
 }
 close $report

@@ -4,7 +4,8 @@ source flow/common.tcl
 set slice_dir $build_dir/slice
 set report_dir $slice_dir/reports
 file mkdir $report_dir
-set_thread_count 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count $threads
 
 # Libraries of one corner (SS unless corner is set), the banks after the cells
 proc read_libraries {{corner SS}} {
