@@ -3,6 +3,7 @@
   "files": [
     "rtl/rpk_pkg.sv",
     "rtl/rpk_clock_gate.sv",
+    "rtl/rpk_check_arm.sv",
     "rtl/rpk_regfile.sv",
     "rtl/slice_bank.sv",
     "rtl/slice_bist.sv",

@@ -141,7 +141,17 @@ module slice_egress
     end
   end
 
+  // Checks
+
+  logic checks_armed;
+
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (clear),
+    .armed (checks_armed)
+  );
+
   // the credits keep the buffer from overflowing
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) incoming |-> (count < (POINTER_BITS+1)'(BUFFER_ENTRIES)) || head_free);
+  assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) incoming |-> (count < (POINTER_BITS+1)'(BUFFER_ENTRIES)) || head_free);
 
 endmodule

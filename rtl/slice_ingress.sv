@@ -193,7 +193,17 @@ module slice_ingress
     end
   end
 
+  // Checks
+
+  logic checks_armed;
+
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (clear),
+    .armed (checks_armed)
+  );
+
   // a warp never starts without a free slot
-  assert property (@(posedge clk) disable iff (clear !== 1'b0) warp_start |-> (|(~slot_used)));
+  assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) warp_start |-> (|(~slot_used)));
 
 endmodule

@@ -174,9 +174,19 @@ module slice_match
     end
   end
 
+  // Checks
+
+  logic checks_armed;
+
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (clear),
+    .armed (checks_armed)
+  );
+
   // every position is granted to one bank at most
   for (genvar j = 0; j < LANES; j++) begin : g_check
-    assert property (@(posedge clk) disable iff (clear !== 1'b0) $onehot0(granted_source[j]));
+    assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) $onehot0(granted_source[j]));
   end
 
 endmodule

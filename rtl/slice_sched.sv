@@ -86,6 +86,16 @@ module slice_sched
     assign_dest <= asg_dest;
   end
 
+  // Checks armed after reset, for the tables' assertions
+
+  logic checks_armed;
+
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (clear),
+    .armed (checks_armed)
+  );
+
   // pending-read tables
   for (genvar b = 0; b < LANES; b++) begin : g_table
     logic [TABLE_ENTRIES-1:0]        pending;
@@ -248,11 +258,11 @@ module slice_sched
     end
 
     // one entry per lookup
-    assert property (@(posedge clk) disable iff (clear !== 1'b0) $onehot0(selected) && ((|selected) == (|hit)));
+    assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) $onehot0(selected) && ((|selected) == (|hit)));
 
     // the directory assigns only lanes that were active in their key beat
-    assert property (@(posedge clk) disable iff (clear !== 1'b0) (assign_hit & ~pending) == '0);
-    assert property (@(posedge clk) disable iff (clear !== 1'b0) (assign_hit & assigned) == '0);
+    assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) (assign_hit & ~pending) == '0);
+    assert property (@(posedge clk) disable iff (!checks_armed || clear !== 1'b0) (assign_hit & assigned) == '0);
   end
 
   always_comb begin

@@ -49,12 +49,22 @@ module slice_xbar
     end
   end
 
+  // Checks
+
+  logic checks_armed;
+
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (reset),
+    .armed (checks_armed)
+  );
+
   for (genvar j = 0; j < LANES; j++) begin : g_check
     logic [LANES-1:0] column;
     for (genvar b = 0; b < LANES; b++) begin : g_column
       assign column[b] = select[b][j];
     end
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(column));
+    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) $onehot0(column));
   end
 
 endmodule

@@ -155,20 +155,14 @@ module top_keyq
     end
   end
 
-  // Checks start once a reset has been seen, since registers power up at random. Clear can
-  // start high for an edge or two as well, so the checks arm only after four high cycles in a
-  // row, the shortest reset allowed at the pin. These flags feed only the checks, so their
-  // start values are given here rather than by a reset.
-  logic [2:0] clear_history;
+  // Checks start once a whole reset has been seen.
   logic checks_armed;
 
-  initial clear_history = '0;
-  initial checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    clear_history <= {clear_history[1:0], clear};
-    checks_armed <= checks_armed | (clear && clear_history == 3'b111);
-  end
+  rpk_check_arm u_check_arm (
+    .clk   (clk),
+    .clear (clear),
+    .armed (checks_armed)
+  );
 
   always_ff @(posedge clk) begin
     if (checks_armed && !clear) begin
