@@ -126,17 +126,19 @@ close $report
 # clk and axi_clk are timed as synchronous, so the small AXI tree waits at
 # its root until its registers are clocked with the core registers. The
 # chain is of the core tree's own buffer, so that it scales with the tree
-# from corner to corner. A first buffer measures the delay of one stage.
+# from corner to corner. A first chain of four measures the delay of a
+# stage, and each later round closes most of what is left, so the chain
+# never overshoots by more than a stage or two.
 set axi_net [mux_net u_axi_clock_mux]
 set step 0.0
 set report [open $report_file a]
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     set core_mean [mean_arrival [register_clock_pins clk]]
     set axi_mean [mean_arrival [register_clock_pins axi_clk]]
     set gap [expr {$core_mean - $axi_mean}]
     puts $report [format "AXI tree, round %d: core %.1f ps, AXI %.1f ps" $round $core_mean $axi_mean]
     if {$gap < 10.0} break
-    set count [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
+    set count [expr {$step > 0.0 ? max(1, int(0.8 * $gap / $step)) : 4}]
     delay_loads $axi_net [net_loads $axi_net] BUFx12f_ASAP7_75t_SL $count axi_delay_$round
     detailed_placement
     estimate_parasitics -placement

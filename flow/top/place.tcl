@@ -4,6 +4,58 @@ source flow/top/setup.tcl
 load_stage $top_dir/3_grid.odb
 set block [ord::get_db_block]
 
+# Clock muxes beside their pins
+# Left to the placer they went where their loads pull them, and test_clk,
+# which is only data in func, reached the core mux through 200 um of weak
+# repair buffers: the core tree then started 280 ps after the AXI tree in
+# shift. Each mux and its select inverter stand in the row at its clock pin.
+proc place_at_pin {pin_name cells} {
+    set block [ord::get_db_block]
+    set box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {$y < [$row_box yMin] || $y >= [$row_box yMax]} continue
+        # taps and other cells already in the row
+        set taken {}
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set inst_box [$inst getBBox]
+            if {[$inst_box yMax] > [$row_box yMin] && [$inst_box yMin] < [$row_box yMax]} {
+                lappend taken [list [$inst_box xMin] [$inst_box xMax]]
+            }
+        }
+        set width 0
+        foreach name $cells {
+            incr width [[[$block findInst $name] getMaster] getWidth]
+        }
+        set step [$row getSpacing]
+        set x [$row_box xMin]
+        while {$x + $width <= [$row_box xMax]} {
+            set clash 0
+            foreach span $taken {
+                if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                    set clash 1
+                    break
+                }
+            }
+            if {!$clash} break
+            incr x $step
+        }
+        foreach name $cells {
+            set inst [$block findInst $name]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$row_box yMin]
+            $inst setPlacementStatus FIRM
+            incr x [[$inst getMaster] getWidth]
+        }
+        return
+    }
+    error "no row at the pin $pin_name"
+}
+place_at_pin clk {u_core_clock_mux.u_mux u_core_clock_mux.u_select}
+place_at_pin axi_clk {u_axi_clock_mux.u_mux u_axi_clock_mux.u_select}
+
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $top_dir/4_global.odb
 
