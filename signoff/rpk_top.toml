@@ -1,5 +1,10 @@
 include = "signoff/rpk_top.limits.toml"
 design = "design.json"
+patience = 3
+
+# axi_clk is edge-aligned with every second rising edge of clk, and the SDC
+# times the paths between them as synchronous (specification, Clocks and modes).
+related_clocks = [["axi_clk", "clk"]]
 
 [files]
 synth = "build/top/synth.v"
@@ -85,6 +90,18 @@ reason = "lockup latch in scan chain 32 between the AXI4-Lite flops and the core
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "AXI4-Lite inputs that no register needs: the byte address below the word, the protection type, and the upper half of the write data with its strobes, since no writable register bit lies above bit 15 (interface, AXI4-Lite), and awprot and arprot are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_sync.u_first", "u_core_sync.u_second"]
+reason = "asynchronous core reset pin, asserted at once and released through its two-flop synchronizer on the core clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_sync.u_first", "u_axi_sync.u_second"]
+reason = "asynchronous AXI4-Lite reset pin, asserted at once and released through its two-flop synchronizer on axi_clk"
 
 [[inserted]]
 hold = { scan_en = 0 }
