@@ -51,15 +51,15 @@ early: $(BUILD)/slice/3_3_placed.def $(BUILD)/top/placed.def
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/slice/3_3_placed.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/early_top
 
-# Flow slack against the open items, at placement and after routing
+# Flow slack against the open items, after routing. The placed reports stay
+# for reading only: before the top's tree its ideal clocks cannot stand for
+# the slices' own insertion delay and the port references at once.
 ROUTED_CORNERS := ss ff
 routed_reports = $(foreach mode,$(2),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(1)/reports/timing_routed_$(mode)_$(corner).txt))
 .PHONY: check-slack
-check-slack: $(BUILD)/slice/reports/timing_placed.txt $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt) \
-    $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,top,$(TOP_MODES))
-	tclsh scripts/check_slack.tcl rpk_slice $(BUILD)/slice/reports/timing_placed.txt $(call routed_reports,slice,$(SLICE_MODES))
-	tclsh scripts/check_slack.tcl rpk_top $(foreach mode,$(TOP_MODES),$(BUILD)/top/reports/timing_placed_$(mode).txt) \
-	  $(call routed_reports,top,$(TOP_MODES))
+check-slack: $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,top,$(TOP_MODES))
+	tclsh scripts/check_slack.tcl rpk_slice $(call routed_reports,slice,$(SLICE_MODES))
+	tclsh scripts/check_slack.tcl rpk_top $(call routed_reports,top,$(TOP_MODES))
 
 # Coverage of the bench at both levels
 .PHONY: coverage
