@@ -751,18 +751,21 @@ top.
 Outlines
 ~~~~~~~~
 
-The outlines below rest on a first estimate and are to be replaced by the
-figures of the first synthesis. The cells of a slice take about 8,700 um2 and
-its eight banks 2,247 um2, which at 62% utilization gives a slice of about
-17,660 um2. With two slice rows, an upright bar of 95 um, a 12 um channel and a
-ratio of 1.4, the slice comes to about 190 x 93 um and the die to about 393 x
-281 um. The top logic (32,000 cells at the slice density, about 4,800 um2) and
-the four queues (5,618 um2) fill about 27% of the spine. The bar height is set
-by the queues, not by the top logic, and the spare room goes to the repeaters
-of the slice-to-spine buses (4,624 stage-2 wires in all).
+The plan's outlines rested on a first estimate. The cells of a slice take about
+8,700 um2 and its eight banks 2,247 um2, which at 62% utilization gives a slice
+of about 17,660 um2. With two slice rows, an upright bar of 95 um, a 12 um
+channel and a ratio of 1.4, the slice comes to about 190 x 93 um and the die to
+about 393 x 281 um. The top logic (32,000 cells at the slice density, about
+4,800 um2) and the four queues (5,618 um2) fill about 27% of the spine. The bar
+height is set by the queues, not by the top logic, and the spare room goes to
+the repeaters of the slice-to-spine buses (4,624 stage-2 wires in all).
 
-The right-hand column is filled in from the first synthesis, and the outlines
-are then worked out again the same way.
+At RTL freeze the slice synthesizes to 44,441 cells and 11,796 flops, and
+its cells take 7,562 um2 once every flop is its scan twin. With the eight
+banks and the taps that is 62.0% of a 182.952 x 87.480 um core, so the slice
+outline is 185.160 x 89.688 um. Two slice rows, a bar of 96.552 um and a
+channel of 11.976 um give a die of 386.328 x 275.928 um, ratio 1.4001. The
+figures are from the flow at the freeze commit (``make slice top``).
 
 .. list-table::
    :header-rows: 1
@@ -770,37 +773,34 @@ are then worked out again the same way.
 
    * - Quantity
      - First estimate
-     - First synthesis
+     - At RTL freeze
    * - Slice cells (count)
      - 58,000
-     -
-   * - Slice cell area
+     - 44,441
+   * - Slice cell area, scan flops
      - 8,700 um2
-     -
+     - 7,562 um2
    * - Slice bank area (8 macros)
      - 2,247 um2
-     -
-   * - Slice area at 62% utilization
+     - 2,247 um2
+   * - Slice core at 62% utilization
      - 17,660 um2
-     -
+     - 16,005 um2
    * - Slice outline (w x h)
      - 190 x 93 um
-     -
+     - 185.160 x 89.688 um
    * - Bar height
      - 95 um
-     -
+     - 96.552 um
    * - Channel width
      - 12 um
-     -
+     - 11.976 um
    * - Die (w x h)
      - 393 x 281 um
-     -
+     - 386.328 x 275.928 um
    * - Top cells (count)
      - 32,000
-     -
-   * - Spine utilization
-     - 27%
-     -
+     - 58,157
 
 Budgets
 -------

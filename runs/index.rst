@@ -99,12 +99,44 @@ area without macros. Each record below the table gives the paths and causes.
      - 5 tracks
      - 0
      - n/a
+   * - Slice routed, pins at the inner corner
+     - 4cf1e73
+     - slice
+     - GDS
+     - +21.6 (FF +121.0)
+     - 0
+     - +7.9 (FF)
+     - 19 tracks at global route
+     - 0
+     - n/a
+   * - Top first route
+     - b30bee6
+     - top
+     - GDS, whole sign-off
+     - +22.0 (FF +167.3)
+     - 0
+     - +10.0 (FF)
+     - none
+     - 0
+     - n/a
+   * - Top routed, muxes at their pins
+     - c50ee01
+     - top
+     - GDS
+     - +14.4 (FF +170.9)
+     - 0
+     - +10.3 (FF)
+     - none
+     - 0
+     - n/a
 
 Records:
 
-- First synthesis of both levels (``first_synthesis.rst``)
-- Slice placement (``slice_placement.rst``)
-- Top placement and trial route (``top_trial_route.rst``), runs A to D
-- Bench and mutants (``bench_mutants.rst``)
-- Clean build as CI runs it (``ci_build.rst``)
-- Slice clock tree, routing and first whole sign-off (``slice_route.rst``)
+- First synthesis of both levels
+- Slice placement
+- Top placement and trial route, runs A to D
+- Bench and mutants
+- Clean build as CI runs it
+- Slice clock tree, routing and first whole sign-off
+- Top clock trees and routing
+- First whole sign-off of both levels

@@ -10,44 +10,41 @@ slices to the processing block that owns the destination warp. The block is
 built in ASAP7 for 1.2 GHz as four copies of the hardened slice `rpk_slice`
 and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
-![Top level after the trial route: slices at the corners, upright key queues and the keep-out in the spine](doc/images/top_trial_route.png)
+![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size and the
-slice is routed to GDS; the top's clock tree and routing, and the whole
-sign-off of both levels, are still to come. The open items are in
-`signoff/pending`.
+**Status: not signed off.** Both levels are routed to GDS, with no router
+violation, and each has had a whole sign-off run in every mode. Neither run
+says SIGNOFF PASS yet. The misses that are known are listed with their figures
+in `signoff/pending`, and the runs are recorded in `runs/`.
+
+## RTL freeze
+
+The RTL is frozen at commit a61a03e. At that RTL, 62% utilization gives a
+slice of 185.160 x 89.688 um, and with two slice rows, a 96.552 um bar and
+11.976 um channels the die is 386.328 x 275.928 um (ratio 1.4001); the
+specification, Floorplan, Outlines, gives the derivation. A later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are from the clean CI build of commit 9a516bf (run record *Clean
-build as CI runs it*) unless a row says otherwise. Layout figures are at
-placement, before any clock tree, and are not sign-off figures.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | slice routed: +32.4 ps setup at SS, +7.0 ps hold at FF, all modes (flow extraction); sign-off slack 54 of 54 items pass. Top placed with ideal clocks: +39.8 ps setup, +8.3 ps hold | slice route f0d7f1c (RTL ddfa31e); top CI build 9a516bf |
-| Modes | func, shift, mbist | SDC for all three at both levels; top shift +485 ps placed | CI build 9a516bf |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC; sign-off's early sdc and constrained checks pass at both levels | CI build 9a516bf |
-| Grant to destination write | at most 10 cycles | 5 edges by construction; the stage-2 assertion holds in every bench run | bench, every run, CI build 7f2a741 |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, CI build 7f2a741 |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, CI build 7f2a741 |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles on RTL; not yet run on a routed netlist | bench `mbist`, CI build 7f2a741 |
-| Slice utilization | 62% at RTL freeze | 62.0% at floorplan, 65.2% placed (RTL not frozen) | CI build 9a516bf |
-| Channels between slices | at most 12 um | 11.976 um | CI build 9a516bf |
-| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | CI build 9a516bf |
-| Process monitor keep-out | 24 x 24 um in the east arm | in place, no cells; trial route keeps signals out | CI build 9a516bf |
-| SLVT share | at most 35% | slice 4.8%, top 3.2% (synthesis) | CI build 9a516bf |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice 1.19% VDD, 1.11% VSS (miss); top not run | slice route f0d7f1c (RTL ddfa31e) |
-| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507 | CI build 9a516bf |
-| Cells | slice about 58,000, top about 32,000 | slice 44,441, top 58,272 (synthesis) | CI build 9a516bf |
-| Flops | at most 12,800 per level | slice 11,796, top 12,055 | CI build 9a516bf |
-
-Coverage is 100% of lines and branches in the slice and 99.4% and 99.5% at the
-top (sign-off's coverage check, commit f908bc2). Mutants meet both bars at both
-levels (CI builds of ddfa31e and 7f2a741). Open: the slice's IR drop, netlist simulation and
-unread `test_mode` (first whole sign-off of the slice); the top's clock tree,
-routing, GDS and sign-off; flat timing; RTL freeze. Each miss of a check that
-has run is listed in `signoff/pending`.
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +21.6 ps at SS, hold +7.9 ps at FF; top setup +14.4 ps at SS, hold +10.3 ps at FF, in func and mbist. Flat across both levels: setup -4.7 ps and hold -1.1 ps on two endpoints each (open) | flow and flat timing of c50ee01 |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +477.0 ps setup, +10.3 ps hold | flow of c50ee01 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; no unconstrained endpoint in any mode | layout check of c50ee01 |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`; *First whole sign-off of both levels* |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, 71.3% routed | target check of c50ee01 |
+| Channels between slices | at most 12 um | 11.98 um | target check of c50ee01 |
+| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of c50ee01 |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c50ee01 |
+| SLVT share | at most 35% of cells | slice 3.5%, top 10.3% | target check of c50ee01 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.90%, VSS 1.08% (open); top VDD 8.55%, VSS 6.85% (open) | *First whole sign-off of both levels* |
+| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | target and scan checks of c50ee01 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%; top passes sign-off's coverage check | *First whole sign-off of both levels* |
+| Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of c50ee01 |
+| Cells | slice about 58,000, top about 32,000 (plan) | routed: slice 66,246, top 83,845, with taps and buffers; synthesis: slice 44,441, top 58,157 | netlists of c50ee01 |
 
 ## Building and testing
 
@@ -56,22 +53,40 @@ The test command, which CI runs:
     make -j 2 ci
 
 It needs the machine's design tools and the sign-off command `signoff`, which
-judges what the project builds; the tools and their versions are listed in
-`tools/README.rst`. `make ci` runs `signoff lock`, the design, bench and
-mutant checks of both levels, the flow of both levels through placement and a
-trial route, the placed slack against `signoff/pending`, `signoff run --early`
-on each placed level, and the floorplan and scan target check (with its
-deliberately bad case). Results go to `build/`, which is best made a link to
-a cache folder.
+judges what the project builds. Which tool runs each step, and their versions,
+is in `tools/README.rst`. Results go to `build/`, which is best made a link to
+a cache folder. `make ci` runs, at both levels, `signoff lock` and sign-off's
+design, bench, mutant and coverage checks; the flow to GDS; the flow's slack
+after routing at SS and FF against `signoff/pending`; `signoff run --early` on
+each placed level; and then the project's checks of the routed levels, each
+with a deliberately bad case that must fail.
 
 | Target | What it does |
 |---|---|
-| `make bench` | sign-off's design and bench checks at both levels |
-| `make mutants` | sign-off's mutant check at both levels |
-| `make slice` | slice synthesis, floorplan, placement, timing, abstract, picture |
-| `make top` | top synthesis, floorplan, placement, timing, trial route, pictures, floorplan check |
-| `make check-slack` | placed slack against `signoff/pending` |
+| `make bench`, `make mutants`, `make coverage` | sign-off's bench, mutant and coverage checks at both levels |
+| `make slice`, `make top` | each level through placement, with its timing and pictures |
+| `make slice-routed`, `make top-routed` | each level to GDS, with routed timing in every mode |
+| `make check-slack` | the flow's slack against `signoff/pending` |
 | `make early` | `signoff run --early` on each placed level |
+| `make signoff` | both levels to GDS, then the whole sign-off of the slice and of the top, and the target and scan checks |
+| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, parasitics and per-mode SDC of each level, in `build/handoff` |
+
+The project's own checks of the routed levels (`make routed-checks`):
+
+| Target | What it checks |
+|---|---|
+| `check-layout-slice`, `check-layout-top` | no unconstrained endpoint in any mode, no SDC query that matches nothing, no illegal macro, no supply pin off VDD or VSS, no unrouted net, no router marker |
+| `scan-top` | a shift simulation of the routed netlists through all 40 chains |
+| `fourstate-slice`, `fourstate-top` | no control output unknown after reset, in a four-state netlist simulation |
+| `flat-timing` | both levels flat, each slice's parasitics on its instance, setup and hold in every mode at SS and FF |
+| `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split |
+| `equiv-slice`, `equiv-top` | the last netlist of each level proved equal to the RTL |
+| `clock-report` | skew and insertion delay at each level and across the levels |
+
+## Open items
+
+Each miss of a check that has run stands in `signoff/pending` with its figure
+and cause. The flat timing run's three small misses are listed there too.
 
 ## Repository
 
@@ -81,9 +96,9 @@ a cache folder.
 | `tb/` | testbench, reference model and macro simulation models |
 | `constraints/` | SDC of both levels for `func`, `shift` and `mbist` |
 | `flow/` | layout scripts of each level and their make rules |
-| `tools/` | tool commands, synthesis script, tool versions |
+| `tools/` | tool commands, synthesis and equivalence scripts, tool versions |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, layout pictures |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/cases/` | inputs of the project's own checks |
+| `tests/cases/` | inputs of the project's own checks and the generators of their bad cases |
