@@ -123,8 +123,11 @@ A warp is exactly 16 beats. Beat ``i`` carries record ``i / 4`` of lane group
 are read on beats 0 to 3 and ignored on the others. The records of inactive
 lanes are carried but never leave the block.
 
-``ready`` is low while the core is in reset, while MBIST runs, and at a warp
-boundary when the slice has none of its eight warp slots free. After a core
+``ready`` is low while the core is in reset, while MBIST runs, and near a
+warp boundary when the slice has none of its eight warp slots free. Because
+``ready`` is a register decided a beat ahead, it can already drop for beat 15
+of the warp in flight, and it stays low until a slot is free again; the
+source must then hold beat 15 and send it later. After a core
 reset the slice accepts and drops beats until one with ``first`` set, so a warp
 cut by the reset is dropped whole. A beat with ``first`` set in the middle of a
 warp is taken as the next beat of that warp.
