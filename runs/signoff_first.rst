@@ -5,8 +5,9 @@ First whole sign-off of both levels
 signoff/rpk_top.toml -j 4`` ran side by side on the top's first route (commit
 b30bee6) and the slice under it, whose bank clock buffers already stood on the
 strap stacks (the change that commit c2381c8 records), in every mode, into
-``build/signoff/rpk_slice`` and ``build/signoff/rpk_top``. The runs found four
-faults that were then mended, and left four open items.
+``build/signoff/rpk_slice`` and ``build/signoff/rpk_top``. The runs found five
+faults that were then mended or passed on the rebuilt layout, and left three
+open items.
 
 Slice
 -----
@@ -43,8 +44,11 @@ the rebuilt slice has a buffer on every port. The VSS drop sits at a clock
 tree buffer at the end of a rail that a bank halo cuts 3.6 um past the last
 strap, so the rail is fed from one side only. With the placement of the run
 before the pins moved, the same grid read 0.59% and 0.60%, so the figure
-depends on what lands at those rail ends; straps at the channel edges are the
-lasting cure and are not built yet.
+depends on what lands at those rail ends. On the rebuilt slice of commit
+4cf1e73, ``signoff run --only ir,electrical`` passes both: 0.79% on VDD, 0.82%
+on VSS, and every port buffered (19 of 19). The rail ends by the bank halos
+stay a weak spot; straps at the channel edges would end it and are not built
+yet.
 
 Top
 ---

@@ -40,7 +40,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of c50ee01 |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c50ee01 |
 | SLVT share | at most 35% of cells | slice 3.5%, top 10.3% | target check of c50ee01 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.90%, VSS 1.08% (open); top VDD 8.55%, VSS 6.85% (open) | *First whole sign-off of both levels* |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 8.55%, VSS 6.85% (open) | sign-off's ir check on the slice of 4cf1e73; *First whole sign-off of both levels* |
 | Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | target and scan checks of c50ee01 |
 | Coverage | at least 90% of lines and branches | slice 100% and 100%; top passes sign-off's coverage check | *First whole sign-off of both levels* |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of c50ee01 |
