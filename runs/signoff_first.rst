@@ -21,13 +21,23 @@ Slice
      - lock, design, bench (15 items), coverage (100% of lines and branches),
        mutants, gatesim (24 of 24 netlist runs, MBIST included), size, equiv,
        rtl, structure, crossings, placement, macros, grid, routing, parasitics,
-       slack (54 of 54), corners, power, drc, lvs
+       slack (54 of 54), corners, power, drc, lvs, exceptions, clocks (15 of
+       15, after two hours), constrained (26 of 26), sdc (29 of 29), goals
    * - fail
      - electrical, 18 of 19: ``s2i_valid`` met logic with no port buffer
    * - open
      - ir: VDD passes; VSS 1.08% against 1.0%
+   * - error
+     - record: ``runs/signoff.csv`` has no row for the slice, since the run
+       was not made with ``--record``
    * - not applicable
-     - antenna (the kit has no antenna rules), frozen, rebuilt
+     - antenna (the kit has no antenna rules), frozen, rebuilt, levels (the
+       slice holds no hardened block), faults
+
+The verdict line::
+
+    SIGNOFF FAIL rpk_slice (not signed off): 26 passed; failed: electrical, record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: ... synth_cells=44433 die_area_um2=16607 core_area_um2=16005 cell_area_um2=8958.7 wire_length_um=5.102e+05 power_mw=43.35 period_ns=0.83334 setup_slack_ns=0.020381 hold_slack_ns=0.007128 timed_endpoints=88579
 
 Excerpts::
 
