@@ -6,8 +6,8 @@ signoff/rpk_top.toml -j 4`` ran side by side on the top's first route (commit
 b30bee6) and the slice under it, whose bank clock buffers already stood on the
 strap stacks (the change that commit c2381c8 records), in every mode, into
 ``build/signoff/rpk_slice`` and ``build/signoff/rpk_top``. The runs found five
-faults that were then mended or passed on the rebuilt layout, and left three
-open items.
+faults that were then mended or passed on the rebuilt layouts, and left three
+open items at the top.
 
 Slice
 -----
@@ -115,6 +115,13 @@ Causes and what followed:
   (y 180 to 186 um), 45 to 60 mV, while the rest of the bar stays within
   4 mV. Not diagnosed further yet.
 
-The checks after ``ir`` (clocks, sdc, constrained, exceptions, levels, goals,
-faults, record, and drc at the top) were still running when this record was
-written; their results are added below as they come.
+On the final top of commit c50ee01 (with the slice of 4cf1e73),
+``signoff run --only crossings,electrical,parasitics,gatesim`` passes
+crossings (8 of 8) and gatesim (24 of 24, MBIST included, on both netlists),
+and fails as before on the port buffers (4,946) and the processing-block nets
+without parasitics (4,908). The clock mux's slew is gone, and one repair
+buffer's input (``load_slew26060/A``) reads 0.3275 ns against 0.32 ns.
+
+The top's whole run had not ended when this record was written: after
+routing (6 of 6) it was still in drc and in the clocks check's audits, which
+took two hours at the slice.
