@@ -1,12 +1,15 @@
 # Abstract of a routed level: LEF, and Liberty of one corner
 
-# One corner (SS, FF or TT) in each session: with two loaded, the fast model
-# would get the slow clock-to-output. The LEF comes with the SS run.
 set level $::env(LEVEL)
+source flow/$level/setup.tcl
+
+# One corner (SS, FF or TT) in each session: with two loaded, the fast model
+# would get the slow clock-to-output. The LEF comes with the SS run. The
+# corner is set after the set-up, whose own loop over the corners leaves
+# the same name behind.
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 set name [string tolower $corner]
-source flow/$level/setup.tcl
 set level_dir [expr {$level eq "slice" ? $slice_dir : $top_dir}]
 set design [expr {$level eq "slice" ? "rpk_slice" : "rpk_top"}]
 set out_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $level_dir}]
