@@ -54,3 +54,13 @@ A third clean run, of commit 7f2a741, passed in 32 minutes 41 seconds with
 every step, the top's trial route and both early sign-off runs included. The
 top's mutant check met both bars there (one survivor, the completion
 counter's bit 20) and the slice's kept four survivors.
+
+A clean run of commit c5dfe87, the first with both levels routed in CI,
+passed in 45 minutes (``CI EXIT 0``). It builds both levels to GDS, checks
+their routed slack at SS and FF (slice +21.6 ps setup at SS and +7.9 ps hold
+at FF, top +14.4 and +10.3 ps, shift met at both), and then runs the layout
+checks of both levels, the scan shift through all 40 chains, the four-state
+reset check of both netlists, flat timing (open, four misses listed), the
+target and layout bad cases and the equivalence of both netlists with the
+RTL (slice and top equivalent, the bad netlist not). Every figure equals the
+build of the same commit by hand, so the flow repeats exactly.
