@@ -1,4 +1,4 @@
-# Clock tree helpers shared by both levels
+# Clock tree procedures shared by both levels
 
 # Leaf buffers of a built tree: buffers reached from the root through buffers
 # alone whose output drives register clock pins, each with its input pin
