@@ -12,10 +12,12 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS, with no router
-violation, and each has had a whole sign-off run in every mode. Neither run
-says SIGNOFF PASS yet. The misses that are known are listed with their figures
-in `signoff/pending`, and the runs are recorded in `runs/`.
+**Status: not signed off.** Both levels are routed to GDS with no router
+violation. The slice's whole sign-off in every mode has run to its end, and
+the top's had run through routing, its last checks (drc and the clocks audits)
+still going, when this was written. Neither says SIGNOFF PASS. The misses that
+are known are listed with their figures in `signoff/pending`, and the runs are
+recorded in `runs/` (*First whole sign-off of both levels*).
 
 ## RTL freeze
 
