@@ -64,3 +64,6 @@ reset check of both netlists, flat timing (open, four misses listed), the
 target and layout bad cases and the equivalence of both netlists with the
 RTL (slice and top equivalent, the bad netlist not). Every figure equals the
 build of the same commit by hand, so the flow repeats exactly.
+
+A clean run of commit f6fe99f, with the fixed top abstract and the open items
+of the final layouts, passed as well (``CI EXIT 0``, 42 minutes).
