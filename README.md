@@ -88,7 +88,18 @@ The project's own checks of the routed levels (`make routed-checks`):
 ## Open items
 
 Each miss of a check that has run stands in `signoff/pending` with its figure
-and cause. The flat timing run's three small misses are listed there too.
+and cause:
+
+| Item | Figure | Run |
+|---|---|---|
+| Top ports without a buffer (electrical) | 4,946 ports, 4,916 of them processing-block pins that lie on their slice pins; one slew of 0.3275 ns against 0.32 ns | sign-off of the top of c50ee01, `--only crossings,electrical,parasitics,gatesim` |
+| Top nets without parasitics | 4,908 processing-block nets, no wire between die pin and slice pin | same run |
+| Top static IR drop | 8.55% on VDD, 6.85% on VSS against 2.0%, along the bar's north edge | *First whole sign-off of both levels* (top of b30bee6) |
+| Flat timing across both levels | setup -4.7 ps at SS and hold -1.1 ps at FF in func and mbist, two endpoints each | `make flat-timing` on the layouts of c50ee01 (CI of f6fe99f) |
+| Sign-off record rows | no row in `runs/signoff.csv` for either level | `signoff run --only record`, both levels |
+
+The top's whole run had not finished drc and the clocks check when this was
+written, so those and the checks after them are not judged yet.
 
 ## Repository
 
