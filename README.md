@@ -36,15 +36,15 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; no unconstrained endpoint in any mode | layout check of c50ee01 |
 | Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
 | Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`; *First whole sign-off of both levels* |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`, a61a03e; gate-level runs of the slice of b30bee6 and the top of c50ee01 |
 | Slice utilization | 62% at RTL freeze | 61.9% at floorplan, 71.3% routed | target check of c50ee01 |
 | Channels between slices | at most 12 um | 11.98 um | target check of c50ee01 |
 | Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of c50ee01 |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c50ee01 |
 | SLVT share | at most 35% of cells | slice 3.5%, top 10.3% | target check of c50ee01 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 8.55%, VSS 6.85% (open) | sign-off's ir check on the slice of 4cf1e73; *First whole sign-off of both levels* |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 8.55%, VSS 6.85% (open) | sign-off's ir check on the slice of 4cf1e73; *First whole sign-off of both levels*, top of b30bee6 |
 | Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | target and scan checks of c50ee01 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%; top passes sign-off's coverage check | *First whole sign-off of both levels* |
+| Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of c50ee01 |
 | Cells | slice about 58,000, top about 32,000 (plan) | routed: slice 66,246, top 83,845, with taps and buffers; synthesis: slice 44,441, top 58,157 | netlists of c50ee01 |
 
