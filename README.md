@@ -42,7 +42,7 @@ needs a reason from a report, a review or a failing test, named in its commit.
 | Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of c50ee01 |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c50ee01 |
 | SLVT share | at most 35% of cells | slice 3.5%, top 10.3% | target check of c50ee01 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 8.55%, VSS 6.85% (open) | sign-off's ir check on the slice of 4cf1e73; *First whole sign-off of both levels*, top of b30bee6 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 7.80%, VSS 5.08% (open) | sign-off's ir check on the slice of 4cf1e73 and on the top of c50ee01 |
 | Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | target and scan checks of c50ee01 |
 | Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of c50ee01 |
@@ -94,7 +94,7 @@ and cause:
 |---|---|---|
 | Top ports without a buffer (electrical) | 4,946 ports, 4,916 of them processing-block pins that lie on their slice pins; one slew of 0.3275 ns against 0.32 ns | sign-off of the top of c50ee01, `--only crossings,electrical,parasitics,gatesim` |
 | Top nets without parasitics | 4,908 processing-block nets, no wire between die pin and slice pin | same run |
-| Top static IR drop | 8.55% on VDD, 6.85% on VSS against 2.0%, along the bar's north edge | *First whole sign-off of both levels* (top of b30bee6) |
+| Top static IR drop | 7.80% on VDD, 5.08% on VSS against 2.0%, worst along the bar's edges beside the slices | sign-off's ir check on the top of c50ee01 (8.55% and 6.85% on b30bee6) |
 | Flat timing across both levels | setup -4.7 ps at SS and hold -1.1 ps at FF in func and mbist, two endpoints each | `make flat-timing` on the layouts of c50ee01 (CI of f6fe99f) |
 | Sign-off record rows | no row in `runs/signoff.csv` for either level | `signoff run --only record`, both levels |
 
