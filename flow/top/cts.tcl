@@ -153,7 +153,7 @@ report_clock_skew -digits 1 >> $report_file
 # Repair leaves nets under case analysis alone, and test_mode is held in every
 # mode. One buffer by the die centre drives the four slices' pins, and the
 # port keeps the clock muxes beside it.
-set test_net [$block findNet test_mode]
+set test_net [[[$block findInst [lindex $slice_instances 0]] findITerm test_mode] getNet]
 set slice_test_pins {}
 set x_sum 0
 set y_sum 0

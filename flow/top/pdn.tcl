@@ -16,26 +16,35 @@ foreach layer $rail_layers {
     add_pdn_stripe -grid top -layer $layer -width 0.018 -followpins
 }
 add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
-foreach layer $mesh_layers {
-    add_pdn_stripe -grid top -layer $layer -width $mesh_width -pitch $mesh_pitch -offset 2.0 \
-        -extend_to_boundary
-}
+# The bar's rails reach the mesh only through the thin M5 straps, so the M8
+# straps stand twice as dense as the M9 ones, and half a step off the bar's
+# centre. Both supplies then have a strap within 6 um of either bar edge.
+set block [ord::get_db_block]
+set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
+set m8_step [expr {$mesh_pitch(M8) / 2}]
+set m8_offset [expr {fmod($die_height / 2 + $m8_step / 2, $m8_step) + $m8_step}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch(M8) -offset $m8_offset \
+    -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch(M9) -offset 2.0 \
+    -extend_to_boundary
 add_pdn_connect -grid top -layers [list [lindex $rail_layers 0] [lindex $rail_layers 1]]
 add_pdn_connect -grid top -layers [list [lindex $rail_layers 1] $strap_layer]
 
 # Stacks from M5 to M8 pass V6, whose default arrays stand too close for the
 # kit's rules, and the M8 to M9 arrays need a wider pitch for the same reason.
 # Split cuts are no cure: each cut then gets its own M6 and M7 pad, and
-# those break the end-of-line rules.
-add_pdn_connect -grid top -layers [list $strap_layer [lindex $mesh_layers 0]] -cut_pitch 0.078
-add_pdn_connect -grid top -layers $mesh_layers -cut_pitch 0.114
+# those break the end-of-line rules. A stack across the whole M8 strap leaves
+# an M6 pad 1.5 um tall, over the M6 width limit of 0.64 um, so the arrays
+# take seven rows.
+add_pdn_connect -grid top -layers [list $strap_layer M8] -cut_pitch 0.078 -max_rows $mesh_cut_rows
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Slices join the mesh from their own M5 straps. The halo keeps the spine's
 # M5 straps off the slice edges, where they would stand too close to the
 # slices' own supply shapes.
 define_pdn_grid -macro -name slices -cells $slice_cell -voltage_domains CORE -orient {R0 R180 MX MY} \
     -halo $macro_halo
-add_pdn_connect -grid slices -layers [list $strap_layer [lindex $mesh_layers 0]] -cut_pitch 0.078
+add_pdn_connect -grid slices -layers [list $strap_layer M8] -cut_pitch 0.078 -max_rows $mesh_cut_rows
 
 # key queues join the spine straps from their M4 pins
 define_pdn_grid -macro -name queues -cells $queue_cell -voltage_domains CORE -orient {R0 R180 MX MY} \

@@ -39,7 +39,9 @@ set strap_pitch 10.8
 set strap_offset 1.0
 set mesh_layers {M8 M9}
 set mesh_width 1.6
-set mesh_pitch 21.6
+set mesh_pitch(M8) 10.8
+set mesh_pitch(M9) 21.6
+set mesh_cut_rows 7
 set grid_pin_layer M9
 
 # scan
