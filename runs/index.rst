@@ -129,6 +129,16 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0
      - n/a
+   * - Top routed, new grid and port buffers
+     - 2894893
+     - top
+     - GDS, whole sign-off
+     - +13.2 (FF +171.1)
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0
+     - n/a
 
 Records:
 
@@ -140,3 +150,4 @@ Records:
 - Slice clock tree, routing and first whole sign-off
 - Top clock trees and routing
 - First whole sign-off of both levels
+- Top power grid and port buffers
