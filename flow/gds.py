@@ -75,5 +75,8 @@ for cell in list(layout.each_cell()):
 
 if len([cell for cell in layout.each_cell() if cell.is_top()]) != 1:
     sys.exit("more than one top cell")
-layout.write(args.gds_file)
+# No dates in the header, so that a rebuild gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.gds_file, save_options)
 print(f"wrote {args.gds_file}: top {top.name}, {len(used) - 1} cells")

@@ -80,10 +80,10 @@ $(SLICE)/reports/timing_placed.txt: $(call stamps,$(SLICE)/3_3_placed.odb flow/s
 # Abstract for the top: LEF, and Liberty at SS, FF and TT, each corner in a
 # session of its own. ABSTRACT_STAGE=2_5_scan_swap gives one from the floorplan.
 ABSTRACT_STAGE ?= 6_final
-$(SLICE)/rpk_slice.lef $(SLICE)/rpk_slice_ss.lib &: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SETUP))
-	CORNER=SS STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/slice/abstract.tcl > $(SLICE_LOGS)/5_abstract_ss.log 2>&1
-$(SLICE)/rpk_slice_%.lib: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/slice/abstract.tcl $(SLICE_SETUP))
-	CORNER=$(shell echo $* | tr a-z A-Z) STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/slice/abstract.tcl > $(SLICE_LOGS)/5_abstract_$*.log 2>&1
+$(SLICE)/rpk_slice.lef $(SLICE)/rpk_slice_ss.lib &: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SLICE_SETUP))
+	LEVEL=slice CORNER=SS STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/abstract.tcl > $(SLICE_LOGS)/5_abstract_ss.log 2>&1
+$(SLICE)/rpk_slice_%.lib: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SLICE_SETUP))
+	LEVEL=slice CORNER=$(shell echo $* | tr a-z A-Z) STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/abstract.tcl > $(SLICE_LOGS)/5_abstract_$*.log 2>&1
 
 # Picture of the placed slice
 $(SLICE)/placed.png: $(call stamps,$(SLICE)/3_3_placed.def flow/slice/picture.tcl)
@@ -111,9 +111,11 @@ slice_input_4_cts := $(SLICE)/4_1_cts.odb
 slice_input_5_1_grt := $(SLICE)/4_cts.odb
 slice_input_5_2_route := $(SLICE)/5_1_grt.odb
 slice_input_6_final := $(SLICE)/5_2_route.odb
+slice_extra_4_cts := flow/clock_tree.tcl
+slice_extra_6_final := flow/fill.tcl
 
 define slice_route_stage
-$(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_script_$(1)).tcl $$(SLICE_SETUP) $$(SLICE_ROUTE_SETUP)) $$(SLICE_VIEWS)
+$(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_script_$(1)).tcl $$(slice_extra_$(1)) $$(SLICE_SETUP) $$(SLICE_ROUTE_SETUP)) $$(SLICE_VIEWS)
 	@mkdir -p $$(SLICE_LOGS)
 	BUILD=$$(BUILD) $$(PNR) flow/slice/$$(slice_script_$(1)).tcl > $$(SLICE_LOGS)/$(1).log 2>&1
 endef
@@ -128,8 +130,9 @@ $(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt 
 	MODE=$* BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$*.log 2>&1
 
 # GDS by KLayout, with the cells' layout merged in
-$(SLICE)/final.gds: $(call stamps,$(SLICE)/final.def flow/slice/gds.py)
-	$(PYTHON_EXE) flow/slice/gds.py $(SLICE)/final.def $@ > $(SLICE_LOGS)/8_gds.log 2>&1
+$(SLICE)/final.gds: $(call stamps,$(SLICE)/final.def flow/gds.py)
+	$(PYTHON_EXE) flow/gds.py $(SLICE)/final.def $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  > $(SLICE_LOGS)/8_gds.log 2>&1
 
 # Picture of the routed slice
 $(SLICE)/routed.png: $(call stamps,$(SLICE)/final.def flow/slice/picture_routed.tcl)

@@ -1,30 +1,13 @@
 # Shift mode after the tree: scan_en's buffer tree and hold along the chains
 
 source flow/slice/corners.tcl
+source flow/clock_tree.tcl
 load_corners $slice_dir/4_1_cts.odb shift
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
 # scan_en tree as repair left it: levels, buffers and the widest fanout
-proc enable_tree {net level} {
-    set buffers 0
-    set depth $level
-    set widest 0
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        incr loads
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-            lassign [enable_tree [[$inst findITerm Y] getNet] [expr {$level + 1}]] below_buffers below_depth below_widest
-            incr buffers [expr {$below_buffers + 1}]
-            set depth [expr {max($depth, $below_depth)}]
-            set widest [expr {max($widest, $below_widest)}]
-        }
-    }
-    return [list $buffers $depth [expr {max($widest, $loads)}]]
-}
 proc report_enable_tree {file title} {
     set block [ord::get_db_block]
     lassign [enable_tree [$block findNet scan_en] 0] buffers depth widest
