@@ -706,8 +706,14 @@ Pins
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 199
 
-Each ``pb`` pin sits on the die edge in line with its slice pin, so that the
-top joins the two with a short straight wire.
+Each ``pb`` pin that runs straight to its slice lies on the slice pin at the
+die edge, so the slice's own port buffer is the first cell behind it. The
+ready and valid pins, which the top gates with its reset, stand on M7 beside
+them. Every other top port has a buffer at its pin, except the two clock
+roots, which feed the clock muxes. Sign-off wants a buffer of the top's own
+at each port, and counts the 4,908 straight ``pb`` pins as unbuffered. That
+needs rows between the die edge and the slices, with supply straps of their
+own, and is not built yet.
 
 The slice pins are given in the frame of the slice, in which the
 processing-block edge is north.
@@ -747,6 +753,19 @@ Slices route on M1 to M5, with their supply straps and pins on M5. The top
 routes signals up to M7 and crosses the slices on M6 and M7 only. The top's M8
 and M9 mesh feeds the slices' M5 straps through via stacks and the rows of the
 top.
+
+In the spine the rails reach the mesh through M5 straps of 0.12 um, one for
+each supply every 10.8 um, which stop 2 um short of the slices. The M5 straps
+are thin, so the drop in the bar grows with the square of the distance that
+they carry current. The M8 straps (1.6 um) therefore stand every 10.8 um for
+each supply, 5.4 um between the two, and half a step off the bar's centre.
+Each supply then has an M8 strap within 6 um of either bar edge and within
+5.4 um of any row in the middle. The M9 straps (1.6 um) stand every 21.6 um
+and carry the supply pins. With M8 at 21.6 um the rows along the bar's edges
+were up to 20 um from their supply's strap, and the top dropped 7.8%.
+
+A stack from M5 to M8 takes seven rows of cuts. Across the whole M8 strap its
+M6 pad would be 1.5 um tall, and M6 is limited to 0.64 um in that direction.
 
 Outlines
 ~~~~~~~~
