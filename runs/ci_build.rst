@@ -67,3 +67,11 @@ build of the same commit by hand, so the flow repeats exactly.
 
 A clean run of commit f6fe99f, with the fixed top abstract and the open items
 of the final layouts, passed as well (``CI EXIT 0``, 42 minutes).
+
+A clean run of commit 88b9203, with the top's new grid and port buffers and
+the slice on the shared scripts, passed in 34 minutes (``CI EXIT 0``). Its top
+DEF, netlist and SPEF equal those of the top that the whole sign-off judges,
+and its slice DEF equals the slice of 4cf1e73, byte for byte. Flat timing
+there is open with three misses, all listed: setup -17.4 ps at SS in func and
+mbist, and hold -6.7 ps at FF in shift. Both netlists are equivalent to the
+RTL, and all 40 chains shift.
