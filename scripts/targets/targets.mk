@@ -13,13 +13,11 @@ CHECK_LAYOUT := $(PNR) -threads 2 scripts/check_floorplan.tcl
 CHECK_IR := tclsh scripts/targets/check_ir.tcl
 
 # Layouts, each with its level, DEF and inputs
-# The top has no detailed route yet, so its placed DEF stands in for the routed one.
-TOP_ROUTED_DEF ?= $(BUILD)/top/placed.def
 TARGETS_LAYOUTS := slice_placed slice_routed top_placed top_routed
 targets_def_slice_placed := $(BUILD)/slice/3_3_placed.def
 targets_def_slice_routed := $(BUILD)/slice/final.def
 targets_def_top_placed := $(BUILD)/top/placed.def
-targets_def_top_routed := $(TOP_ROUTED_DEF)
+targets_def_top_routed := $(BUILD)/top/final.def
 targets_env_slice := CHECK_LEVEL=slice CHECK_NETLIST=$(BUILD)/slice/synth.v
 targets_env_top := CHECK_LEVEL=top CHECK_SLICE_LEF=$(BUILD)/slice/rpk_slice.lef
 targets_level = $(firstword $(subst _, ,$(1)))
