@@ -151,3 +151,4 @@ Records:
 - Top clock trees and routing
 - First whole sign-off of both levels
 - Top power grid and port buffers
+- Whole sign-off of the final layouts

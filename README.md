@@ -12,12 +12,14 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router
-violation. The slice's whole sign-off in every mode has run to its end, and
-the top's had run through routing, its last checks (drc and the clocks audits)
-still going, when this was written. Neither says SIGNOFF PASS. The misses that
-are known are listed with their figures in `signoff/pending`, and the runs are
-recorded in `runs/` (*First whole sign-off of both levels*).
+**Status: the slice is signed off; the top is not.** Both levels are routed
+to GDS with no router violation. The slice's whole sign-off in every mode ends
+in SIGNOFF PASS, recorded in `runs/signoff.csv`. The top's whole run passes
+every check that has finished, drc and IR drop included, except the two that
+the processing-block feedthroughs keep open (electrical and parasitics). Its
+clock audits were still running when this was written. The known misses stand
+with their figures in `signoff/pending`, and the runs are recorded in `runs/`
+(*Whole sign-off of the final layouts*).
 
 ## RTL freeze
 
@@ -31,22 +33,22 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +21.6 ps at SS, hold +7.9 ps at FF; top setup +14.4 ps at SS, hold +10.3 ps at FF, in func and mbist. Flat across both levels: setup -4.7 ps and hold -1.1 ps on two endpoints each (open) | flow and flat timing of c50ee01 |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +477.0 ps setup, +10.3 ps hold | flow of c50ee01 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; no unconstrained endpoint in any mode | layout check of c50ee01 |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +21.6 ps at SS, hold +7.9 ps at FF; top setup +13.2 ps at SS, hold +11.5 ps at FF, in func and mbist. Flat across both levels: setup -17.4 ps at SS on four `ws_` outputs in func and mbist, hold -6.7 ps at FF on 86 inputs in shift (open) | flow and flat timing of 88b9203 (CI run) |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +490.8 ps setup, +8.7 ps hold | flow of 88b9203 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; no unconstrained endpoint in any mode | layout check of 88b9203 (CI run) |
 | Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
 | Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`, a61a03e; gate-level runs of the slice of b30bee6 and the top of c50ee01 |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, 71.3% routed | target check of c50ee01 |
-| Channels between slices | at most 12 um | 11.98 um | target check of c50ee01 |
-| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of c50ee01 |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c50ee01 |
-| SLVT share | at most 35% of cells | slice 3.5%, top 10.3% | target check of c50ee01 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82% on the final slice (1.08% on VSS on the slice of the first whole run); top VDD 7.80%, VSS 5.08% (open) | sign-off's ir check on the slice of 4cf1e73 and on the top of c50ee01 |
-| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | target and scan checks of c50ee01 |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`, a61a03e; gate-level runs in the whole sign-off of both levels (slice of 4cf1e73, top of 2894893) |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, 71.3% routed | target check of 2894893 |
+| Channels between slices | at most 12 um | 11.98 um | target check of 2894893 |
+| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of 2894893 |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 2894893 |
+| SLVT share | at most 35% of cells | slice 3.5%, top 11.1% | target check of the slice of 4cf1e73 and the top of 2894893 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82%; top VDD 1.83%, VSS 1.98% (7.80% and 5.08% before the M8 straps were doubled) | sign-off's ir check on the slice of 4cf1e73 and on the top of 2894893 |
+| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | scan check of 88b9203 (CI run) |
 | Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
-| Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of c50ee01 |
-| Cells | slice about 58,000, top about 32,000 (plan) | routed: slice 66,246, top 83,845, with taps and buffers; synthesis: slice 44,441, top 58,157 | netlists of c50ee01 |
+| Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of 88b9203 |
+| Cells | slice about 58,000, top about 32,000 (plan) | routed: slice 66,246, top 84,158, with taps and buffers; synthesis: slice 44,441, top 58,157 | netlists of 88b9203 |
 
 ## Building and testing
 
@@ -92,14 +94,15 @@ and cause:
 
 | Item | Figure | Run |
 |---|---|---|
-| Top ports without a buffer (electrical) | 4,946 ports, 4,916 of them processing-block pins that lie on their slice pins; one slew of 0.3275 ns against 0.32 ns | sign-off of the top of c50ee01, `--only crossings,electrical,parasitics,gatesim` |
-| Top nets without parasitics | 4,908 processing-block nets, no wire between die pin and slice pin | same run |
-| Top static IR drop | 7.80% on VDD, 5.08% on VSS against 2.0%, worst along the bar's edges beside the slices | sign-off's ir check on the top of c50ee01 (8.55% and 6.85% on b30bee6) |
-| Flat timing across both levels | setup -4.7 ps at SS and hold -1.1 ps at FF in func and mbist, two endpoints each | `make flat-timing` on the layouts of c50ee01 (CI of f6fe99f) |
-| Sign-off record rows | no row in `runs/signoff.csv` for either level | `signoff run --only record`, both levels |
+| Top ports without a buffer of the top (electrical) | 4,908 processing-block ports, whose die pins lie on their slice pins; the slice's own port buffer is the first cell behind each | whole sign-off of the top of 2894893 |
+| Top nets without parasitics | the same 4,908 nets, with no wire between die pin and slice pin | same run |
+| Flat timing across both levels | setup -17.4 ps at SS on four `ws_` outputs in func and mbist; hold -6.7 ps at FF on 86 AXI4-Lite and `scan_en` inputs in shift | `make flat-timing` in the CI run of 88b9203 |
+| Top sign-off record | the top's whole run had not written its row when this was written | `signoff run signoff/rpk_top.toml --record` |
 
-The top's whole run had not finished drc and the clocks check when this was
-written, so those and the checks after them are not judged yet.
+Both top items need rows between the die edge and the slices, with supply
+straps of their own, for a buffer on each feedthrough. The flat misses come
+from budgets counted from the mean of all registers, the slices' included;
+the top's own timing meets both.
 
 ## Repository
 
