@@ -75,3 +75,7 @@ and its slice DEF equals the slice of 4cf1e73, byte for byte. Flat timing
 there is open with three misses, all listed: setup -17.4 ps at SS in func and
 mbist, and hold -6.7 ps at FF in shift. Both netlists are equivalent to the
 RTL, and all 40 chains shift.
+
+A clean run of commit ebf5032, the first with the slice's row in
+``runs/signoff.csv`` and the top's record as an open row, passed in 35
+minutes (``CI EXIT 0``).
