@@ -64,12 +64,15 @@ Top
      - lock, size, design, structure, bench (17 items), placement, coverage,
        crossings (8 of 8), equiv, grid, gatesim (24 of 24), rtl, lvs, macros
        (11 of 11), power, slack (63 of 63), corners, ir (2 of 2), routing,
-       mutants, drc (3 of 3)
+       mutants, drc (3 of 3), exceptions, clocks (21 of 21), constrained (26 of
+       26), sdc (31 of 31), goals
+   * - fail
+     - levels (see below)
    * - open
      - electrical (18 of 19) and parasitics (0 of 3), both on the 4,908
        processing-block feedthroughs, under their rows in signoff/pending
    * - not applicable
-     - frozen, antenna, rebuilt
+     - frozen, antenna, rebuilt, faults, record (written with --record)
 
 Excerpts::
 
@@ -87,4 +90,20 @@ VSS.
 
 The clocks, sdc, constrained and exceptions checks audit every port in each
 mode at SS, two modes at a time. On the top, with 5,120 ports, one mode took
-about two hours.
+about two hours, and the whole run four and a half. Its last lines::
+
+    PASS  exceptions   3 of 3 items passed, 15768 s
+    PASS  clocks       21 of 21 items passed, 15770 s
+    PASS  constrained  26 of 26 items passed, 15773 s
+    PASS  sdc          31 of 31 items passed, 15798 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+
+    SIGNOFF FAIL rpk_top (not signed off): 26 passed; failed: levels; open: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are the top's rows in ``runs/signoff.csv``. The levels check
+failed with "no run of its own has judged this GDS". The slice's passing run
+ended three hours after the top's run had started. Run again afterwards, with
+``--only levels`` on the same GDS and RTL, it passes (1 of 1).

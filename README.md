@@ -14,12 +14,13 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 **Status: the slice is signed off; the top is not.** Both levels are routed
 to GDS with no router violation. The slice's whole sign-off in every mode ends
-in SIGNOFF PASS, recorded in `runs/signoff.csv`. The top's whole run passes
-every check that has finished, drc and IR drop included, except the two that
-the processing-block feedthroughs keep open (electrical and parasitics). Its
-clock audits were still running when this was written. The known misses stand
-with their figures in `signoff/pending`, and the runs are recorded in `runs/`
-(*Whole sign-off of the final layouts*).
+in SIGNOFF PASS. The top's whole run in every mode passes 26 checks, drc and IR
+drop included, and leaves open the two that the processing-block feedthroughs
+keep open (electrical and parasitics). Its levels check failed only because it
+started before the slice's run had passed, and passes when run again. Both
+runs are recorded in `runs/signoff.csv`. The known misses stand with their
+figures in `signoff/pending`, and the runs are recorded in `runs/` (*Whole
+sign-off of the final layouts*).
 
 ## RTL freeze
 
@@ -97,7 +98,6 @@ and cause:
 | Top ports without a buffer of the top (electrical) | 4,908 processing-block ports, whose die pins lie on their slice pins; the slice's own port buffer is the first cell behind each | whole sign-off of the top of 2894893 |
 | Top nets without parasitics | the same 4,908 nets, with no wire between die pin and slice pin | same run |
 | Flat timing across both levels | setup -17.4 ps at SS on four `ws_` outputs in func and mbist; hold -6.7 ps at FF on 86 AXI4-Lite and `scan_en` inputs in shift | `make flat-timing` in the CI run of 88b9203 |
-| Top sign-off record | the top's whole run had not written its row when this was written | `signoff run signoff/rpk_top.toml --record` |
 
 Both top items need rows between the die edge and the slices, with supply
 straps of their own, for a buffer on each feedthrough. The flat misses come
