@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_slice_cycles_per_warp"
 max = 16.0
+
+# Outline at RTL freeze: 62% utilization gives a slice of 185.160 x 89.688 um.
+[[goal]]
+figure = "die_area_um2"
+max = 16607

@@ -61,3 +61,10 @@ max = 4.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 11999
+
+# Outline at RTL freeze: two slice rows of 89.688 um, the upright key queue bar,
+# 12 um channels, a row of port buffers along the north and south edges, and a
+# width of 1.4 times the height.
+[[goal]]
+figure = "die_area_um2"
+max = 113000
