@@ -924,6 +924,10 @@ change is made in this table.
 Area
 ~~~~
 
+The plan sized both levels before the RTL was written. The synthesis at RTL
+freeze (commit a61a03e, the flow's counts as in Outlines) replaces its cell
+counts, and the corrected plan below is what later estimates start from.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -932,18 +936,30 @@ Area
      - Slice
      - Top logic
      - Block
-   * - Planned cells
+   * - Planned cells, first estimate
      - 58,000
      - 32,000
      - 264,000
-   * - Cell ceiling (twice planned)
+   * - Synthesized cells at RTL freeze
+     - 44,441
+     - 58,157
+     - 235,921
+   * - Planned cells, corrected
+     - 44,500
+     - 58,200
+     - 236,000
+   * - Cell ceiling (twice the first estimate)
      - 116,000
      - 64,000
      -
-   * - Planned flops
+   * - Planned flops, first estimate
      - about 11,400
      - about 9,800
      -
+   * - Flops at RTL freeze
+     - 11,796
+     - 12,055
+     - 59,239
    * - Flop bound (8 chains x 1,600)
      - 12,800
      - 12,800
@@ -1002,6 +1018,218 @@ the tag FIFOs (4 x 32 x 13 = 1,664) and the directory (about 1,000). With the
 key beat and assignment registers, the credit counters, the AXI4-Lite
 registers, the BIST controller and the warp scheduler interface they come to
 about 9,800, which leaves 3,000 below the bound.
+
+At the freeze the slice came out 23% under its plan and the top 82% over it.
+The flops came close to the plan in the slice (11,796, 3.5% over) and 23% over
+it at the top (12,055), and both levels stay below the bound. The rest of the
+difference is combinational logic.
+
+To see where the cells go, each unit was synthesized alone, as its own top,
+with the settings of the level's synthesis script (the SS libraries, the same
+cells left out, registers kept in their own polarity, hierarchy kept, high
+effort). The runs read the RTL of a61a03e and the synthesis settings of commit
+640250e, and are kept in ``build/h_area``. The units take no parameter of their
+own, and ``BANKS`` = 8 only sets the number of bank instances. Each unit is
+timed on ``clk`` at 833.34 ps with 300 ps outside every data port, and
+``top_axil`` also on ``axi_clk`` at 1,666.68 ps. The logic of the level module
+itself (reset registers, clock muxes, synchronizers and the gates that close
+the ports in reset) comes from the level synthesized with every unit as a black
+box, under the level's own constraints. The last column gives the same units in
+the synthesis of the whole level, from its report by instance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 12 14 22
+
+   * - Unit
+     - Cells alone
+     - Flops
+     - Logic cells
+     - Cell area (um2)
+     - Cells in the level run
+   * - ``slice_sched``
+     - 27,903
+     - 4,566
+     - 23,337
+     - 3,695.0
+     - 22,347
+   * - ``slice_egress``
+     - 9,436
+     - 5,228
+     - 4,208
+     - 1,943.7
+     - 8,820
+   * - ``slice_xbar``
+     - 3,450
+     - 579
+     - 2,871
+     - 494.3
+     - 3,446
+   * - ``slice_ingress``
+     - 2,063
+     - 881
+     - 1,182
+     - 334.1
+     - 1,460
+   * - ``slice_bank`` x 8, with the banks
+     - 2,048
+     - 520
+     - 1,520
+     - 275.2
+     - 1,834
+   * - ``slice_bist``
+     - 116
+     - 19
+     - 97
+     - 14.1
+     - 91
+   * - ``rpk_slice`` itself, and across unit borders in the level run
+     - 17
+     - 3
+     - 14
+     - 1.6
+     - 6,443
+   * - Slice, sum of the units
+     - 45,033
+     - 11,796
+     - 33,229
+     - 6,758.0
+     - 44,441
+   * - Slice, level run
+     - 44,441
+     - 11,796
+     - 32,637
+     - 6,701.5
+     -
+   * - ``top_dir``
+     - 26,880
+     - 4,152
+     - 22,728
+     - 3,719.0
+     - 27,343
+   * - ``top_keyq`` x 4, with the queues
+     - 15,840
+     - 4,468
+     - 11,368
+     - 2,300.8
+     - 15,379
+   * - ``top_xbar``
+     - 9,467
+     - 2,378
+     - 7,089
+     - 1,417.0
+     - 7,136
+   * - ``top_ws``
+     - 4,342
+     - 867
+     - 3,475
+     - 612.7
+     - 4,449
+   * - ``top_axil``
+     - 395
+     - 104
+     - 291
+     - 56.8
+     - 396
+   * - ``top_bist``
+     - 293
+     - 77
+     - 216
+     - 41.3
+     - 267
+   * - ``rpk_top`` itself, and across unit borders in the level run
+     - 50
+     - 9
+     - 41
+     - 6.0
+     - 3,215
+   * - Top, sum of the units
+     - 57,267
+     - 12,055
+     - 45,208
+     - 8,153.6
+     - 58,185
+   * - Top, level run
+     - 58,185
+     - 12,055
+     - 46,126
+     - 8,261.5
+     -
+
+Logic cells are the cells less the flops and the macros, and the cell area
+leaves the macros out. The level run of the slice gives the freeze's 44,441
+cells exactly. The level run of the top reads the slice timing view of the
+current build and gives 58,185 cells besides the four slice instances, 32 more
+than the freeze's count, which was made on an earlier view of the slice.
+
+The units add up to the level runs within 2% in cells and 1.3% in cell area,
+the slice 1.3% over its level run and the top 1.6% under it. In the level run
+logic is optimized across unit borders, and what is built there is reported
+under the level module itself. That is 6,443 cells in the slice and 3,207 at
+the top, most of them inverters behind flops (3,339 and 3,082). The flops have
+only an inverted output, and where a register is read in another unit its
+inverter is built at the border. The level run also times each unit against its
+real neighbours instead of a fixed 300 ps, which sizes some units up (the
+directory by 463 cells) and others down. Alone, ``slice_sched`` misses its own
+timing estimate by 68 ps on a path from ``slot_arrived`` to a bank address,
+which in place starts at a register, and it is sized up for that.
+
+The plan put about 46,600 cells of logic beside the slice's 11,400 flops, about
+four for each flop. The slice has 32,637, or 2.8 for each flop, because most of
+its flops are storage that is loaded whole. The egress buffer (5,184), the
+ingress beat and key beat registers (792) and the bank read data registers
+(512) are 55% of the flops. The buffer entries, the head register and the
+ingress beat register sit behind clock gates and take their data straight from
+the port, so they need no load mux. ``slice_egress`` thus has 0.8 logic cells
+for each flop, most of them in the nine-to-one mux that loads the head
+register. The logic is in ``slice_sched``, with 70% of the slice's logic cells.
+For each of the eight banks and its 32 entries it gathers the requests by
+destination slice and position into registers, and on the grant edge it
+compares the destination of each entry, picks the oldest warp and then the
+lowest lane group, and muxes the address and metadata of that entry to the
+macro. The match itself is 2,722 cells. The pending-read tables hold 14 bits an
+entry as planned (3,584 flops). The flops beyond the plan's lines are mostly
+the registered requests (256) and the match's offers and priorities (418),
+while the BIST controller and the collars have 27 flops against the 250
+planned. The stage-1 crossbar turns eight 64-bit records and their metadata
+through one-hot selects into its 576-bit register, about five logic cells for
+each bit of it.
+
+At the top the plan left about 22,000 cells of logic beside 9,800 flops. The
+top has 46,126, and the directory alone has 22,728 of them and 4,152 flops
+against the plan's 1,000. Its flops are the 32 entries (1,280, each with its
+key, a 16-bit idle timer, the lane count and the state), a four-beat input FIFO
+(828, with the same-key matrix of the lanes in each beat), the three 217-bit
+pass registers of the compare and assignment stages (651), the registered
+compare results (about 580) and the four assignment ports (376). The compare of
+the eight keys of a beat with the 32 entry keys and with the keys of the two
+beats ahead (``top_dir_match``) is 8,910 cells alone, a third of the unit. The
+rest assigns the lanes in lane order against the counts of all entries,
+forwards the entries changed by the beats ahead, chooses the fullest entry to
+close, compares 32 idle timers with ``IDLE_LIMIT``, and chooses the free entry
+and moves the pointer of each source.
+
+The key queues have 4,468 flops against 3,920 planned. Their write buffers hold
+the keys only (2,048), because the tags go into the tag FIFO on arrival (1,664,
+as planned), and each queue has a 128-bit read data register behind its macro
+(512 in all) that the plan left out. Their logic is mostly the 32-to-1 read of
+the tag FIFO, the drain mux of the write buffer, the load muxes of the buffer
+and FIFO flops, and the muxes and 128-bit comparator of the collar. The stage-2
+crossbar has the planned 2,304 stage-2 register bits, each loaded from one of
+the four slices through a 4-to-1 mux, besides the credit counters and the
+permission logic. ``top_ws`` counts for each of the 32 entries the records
+taken at the four egress ports, up to 32 in a cycle, compares the count with
+four times its lanes and keeps the order of completion with a 6-bit number for
+each entry.
+
+``BANKS`` stays at 8, the top of its range, because the slice is already under
+its plan and fewer banks would take it further away. The corrected plan is the
+synthesis at the freeze, rounded: 44,500 cells and 11,800 flops a slice, 58,200
+cells and 12,100 flops for the top logic, and about 236,000 cells and 59,200
+flops for the block, its 36 macros among the cells. The ceilings stay at
+116,000 and 64,000 cells. The top therefore has about 5,800 cells (9%) left
+below its ceiling and 745 flops below the scan bound, and a change to its RTL
+must fit in both.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
