@@ -1158,9 +1158,10 @@ the synthesis of the whole level, from its report by instance.
 
 Logic cells are the cells less the flops and the macros, and the cell area
 leaves the macros out. The level run of the slice gives the freeze's 44,441
-cells exactly. The level run of the top reads the slice timing view of the
-current build and gives 58,185 cells besides the four slice instances, 32 more
-than the freeze's count, which was made on an earlier view of the slice.
+cells exactly. The level run of the top reads the timing view of the slice of
+commit 4cf1e73 and gives 58,189 cells with the four slice instances, 32 more
+than the count given for the freeze, which came from an earlier run on an
+earlier view of the slice. The table leaves the slice instances out.
 
 The units add up to the level runs within 2% in cells and 1.3% in cell area,
 the slice 1.3% over its level run and the top 1.6% under it. In the level run
