@@ -1197,8 +1197,8 @@ through one-hot selects into its 576-bit register, about five logic cells for
 each bit of it.
 
 At the top the plan left about 22,000 cells of logic beside 9,800 flops. The
-top has 46,126, and the directory alone has 22,728 of them and 4,152 flops
-against the plan's 1,000. Its flops are the 32 entries (1,280, each with its
+top has 46,126, and the directory synthesized by itself has 22,728 and 4,152
+flops against the plan's 1,000. Its flops are the 32 entries (1,280, each with its
 key, a 16-bit idle timer, the lane count and the state), a four-beat input FIFO
 (828, with the same-key matrix of the lanes in each beat), the three 217-bit
 pass registers of the compare and assignment stages (651), the registered
