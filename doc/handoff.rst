@@ -464,7 +464,8 @@ Besides these, the block has known limits:
 
 * The memories are the kit's example macros, with a typical Liberty view only
   (timed with a 10% derate) and behavioural models. Timing into and out of
-  them, MBIST results, power and IR drop rest on these models.
+  them, MBIST results, power and IR drop rest on these models. They ship no
+  layout, so the 36 memory cells of the GDS are empty.
 * The kit has no antenna rules, so antennas are not checked.
 * ``pbN_in_ready`` is decided a beat ahead and can drop for beat 15 of a warp
   when no warp slot is free. The source must then hold beat 15 and send it
