@@ -201,8 +201,8 @@ the test enable of the clock gates, so that registers behind a gate shift too.
 It has its own buffer tree at each level (657 buffers in 12 levels in the top
 of commit c50ee01, run record *Top clock trees and routing*, and 641 in the
 slice of commit f0d7f1c, run record *Slice clock tree, routing and first whole
-sign-off*). In ``func`` and
-``mbist`` it must be held at 0, which is how those modes are timed.
+sign-off*). In ``func`` and ``mbist`` it must be held at 0, which is how those
+modes are timed.
 
 Scan chains
 -----------
@@ -302,7 +302,7 @@ Each run reports every macro as expected.
    * - Macros
      - Fail bits
      - Run with no fault
-     - Planted faults, each reported alone
+     - Planted faults, all found with no other bit set
    * - Slice 0, banks 0 to 7
      - ``MBIST_FAIL_BANKS`` 0 to 7
      - all pass
