@@ -522,7 +522,13 @@ because the ASAP7 scan flop (``SDFHx1``) has no asynchronous reset.
 The asynchronous output of the synchronizer has one use. It forces all ready
 and valid outputs of its domain low from the moment the pin falls, so that no
 port takes a transfer while the logic behind it is in reset. It reaches no
-register. An asynchronous assertion that reached synchronous-reset flops
+register but one. The warp scheduler port lies about 216 um from the
+synchronizer, which stands by the bar's centre, and a gate driven from there
+missed the cycle by 17.4 ps at SS (flat timing of 2894893). That port is
+therefore closed by a flop of its own beside the east pins (``u_ws_gate``),
+which ``rst_n`` clears at once like the synchronizer, and which takes the
+synchronizer's output one edge later. It opens while the registers behind the
+port are still in reset, so the port behaves exactly as before. An asynchronous assertion that reached synchronous-reset flops
 directly would break their setup or hold while the other domain keeps running.
 Bits of one register could then reset on different edges or go metastable, and
 the running domain reads them over paths that are timed as synchronous.

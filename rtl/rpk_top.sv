@@ -117,6 +117,7 @@ module rpk_top (
   logic                               axi_reset_first;
   logic                               axi_reset;
   logic                               core_open;
+  logic                               ws_closed;
   logic                               axi_open;
   logic                               clear;
   logic                               clear_xbar;
@@ -594,10 +595,22 @@ module rpk_top (
     .completed      (completed)
   );
 
-  assign ws_rel_ready = ws_rel_ready_reg & core_open;
-  assign ws_flush_ready = ws_flush_ready_reg & core_open;
-  assign ws_done_valid = ws_done_valid_reg & core_open;
-  assign ws_drop_valid = ws_drop_valid_reg & core_open;
+  // The synchronizer by the bar's centre is too far from the east pins to gate these outputs
+  // within the cycle, so the port has a stage of its own beside them. The pin clears it at
+  // once, and it opens one edge after the synchronizer, while the registers behind the port
+  // are still in reset. The kit flop stores the inverse of D, so QN is the closed state.
+  DFFASRHQNx1_ASAP7_75t_R u_ws_gate (
+    .CLK    (core_clk),
+    .D      (core_open),
+    .RESETN (rst_n),
+    .SETN   (1'b1),
+    .QN     (ws_closed)
+  );
+
+  assign ws_rel_ready = ws_rel_ready_reg & ~ws_closed;
+  assign ws_flush_ready = ws_flush_ready_reg & ~ws_closed;
+  assign ws_done_valid = ws_done_valid_reg & ~ws_closed;
+  assign ws_drop_valid = ws_drop_valid_reg & ~ws_closed;
 
   // ------------------------------------------------------------------
   // stage-2 rotation
