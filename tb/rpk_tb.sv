@@ -201,6 +201,63 @@ module rpk_tb;
     .s_axi_rresp       (s_axi_rresp)
   );
 
+  // A slice of its own, for the slice's MBIST port. The top waits for the key
+  // queues, which take twice as long as the banks, so bist_done of a slice in
+  // the block is never seen on its own.
+  logic alone_clock_on = 1'b0;
+  logic alone_clk;
+  logic alone_rst_n = 1'b0;
+  logic alone_bist_run = 1'b0;
+  logic alone_bist_done;
+  logic [7:0] alone_bist_fail;
+
+  assign alone_clk = clk & alone_clock_on;
+
+  rpk_slice slice_alone (
+    .clk           (alone_clk),
+    .rst_n         (alone_rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (),
+    .in_valid      (1'b0),
+    .in_ready      (),
+    .in_first      (1'b0),
+    .in_data       (512'd0),
+    .in_key        (128'd0),
+    .in_mask       (8'd0),
+    .out_valid     (),
+    .out_ready     (1'b0),
+    .out_data      (),
+    .out_lane_valid(),
+    .out_slot      (),
+    .out_group     (),
+    .out_record    (),
+    .key_valid     (),
+    .key_keys      (),
+    .key_mask      (),
+    .key_slot      (),
+    .key_group     (),
+    .asg_valid     (1'b0),
+    .asg_slot      (3'd0),
+    .asg_group     (2'd0),
+    .asg_mask      (8'd0),
+    .asg_dest      (80'd0),
+    .perm_valid    (1'b0),
+    .perm_dest     (2'd0),
+    .s2o_sent      (),
+    .s2o_dest      (),
+    .s2o_data      (),
+    .s2i_valid     (1'b0),
+    .s2i_data      (576'd0),
+    .tk_valid      (),
+    .tk_lane_valid (),
+    .tk_slot       (),
+    .bist_run      (alone_bist_run),
+    .bist_done     (alone_bist_done),
+    .bist_fail     (alone_bist_fail)
+  );
+
   // bench state
   string test_name = "workload";
   int unsigned seed = 1;
@@ -971,6 +1028,54 @@ module rpk_tb;
       fail($sformatf("MBIST_STATUS %h, any-failed bit wrong", status));
   endtask
 
+  // MBIST of the slice alone. March C- makes ten operations on each of the 128
+  // words of a bank, one a cycle, so bist_done cannot come before 1,280
+  // cycles, and start, compare pipeline and handshake add about 20 more. It
+  // then stays high until bist_run falls.
+  localparam int SLICE_MARCH_CYCLES = 1280;
+  localparam int SLICE_MBIST_MARGIN = 20;
+
+  task automatic check_slice_mbist();
+    int rise = 0;
+
+    alone_clock_on = 1'b1;
+    alone_rst_n = 1'b0;
+    alone_bist_run = 1'b0;
+    wait_cycles(8);
+    alone_rst_n = 1'b1;
+    wait_cycles(2);
+    if (alone_bist_done !== 1'b0)
+      fail("slice alone: bist_done high before bist_run rose");
+
+    alone_bist_run = 1'b1;
+    while (rise <= SLICE_MARCH_CYCLES + SLICE_MBIST_MARGIN) begin
+      wait_cycles(1);
+      rise++;
+      if (alone_bist_done !== 1'b0)
+        break;
+    end
+    if (alone_bist_done !== 1'b1)
+      fail($sformatf("slice alone: no bist_done within %0d cycles of bist_run", rise));
+    else if (rise <= SLICE_MARCH_CYCLES)
+      fail($sformatf("slice alone: bist_done after %0d cycles, before the %0d of the March", rise, SLICE_MARCH_CYCLES));
+    else
+      note($sformatf("slice alone: bist_done %0d cycles after bist_run", rise));
+
+    for (int held = 0; held < 16 && alone_bist_done === 1'b1; held++) begin
+      wait_cycles(1);
+      if (alone_bist_done !== 1'b1)
+        fail("slice alone: bist_done fell while bist_run stayed high");
+    end
+    if (alone_bist_fail !== 8'd0)
+      fail($sformatf("slice alone: bist_fail %b with no fault planted", alone_bist_fail));
+
+    alone_bist_run = 1'b0;
+    wait_cycles(4);
+    if (alone_bist_done !== 1'b0)
+      fail("slice alone: bist_done still high after bist_run fell");
+    alone_clock_on = 1'b0;
+  endtask
+
   // Runs
 
   task automatic test_workload();
@@ -1480,6 +1585,7 @@ module rpk_tb;
     bit [31:0] status;
 
     start();
+    check_slice_mbist();
     foreach (source[b])
       repeat (3)
         void'(mixed_warp(b, 6, 80));
@@ -1619,6 +1725,56 @@ module rpk_tb;
     drain(8000);
     fill_behind_directory();
     drain(8000);
+    land_in_turn();
+    drain(8000);
+  endtask
+
+  // A block fills its warp slots while no landing slot is held, and then one
+  // landing slot is released. Its eight warps have one active lane each and
+  // one key, so they join one destination warp in that slice and land at its
+  // positions 0 to 7 in the order of their warp slots. Only one block sends at
+  // a time, since the slice that an opening goes to would otherwise depend on
+  // the order of the releases. The lane moves on by one bank a round, so that
+  // each destination slice takes the lane of every bank from every warp slot.
+  task automatic land_in_turn();
+    int waited;
+    int slice;
+    int offset;
+    int block;
+    bit [15:0] key;
+
+    scheduler.auto_release = 1'b0;
+    foreach (scheduler.withheld[e])
+      scheduler.withheld[e] = 1'b1;
+    core_reset(6);
+    wait_drop(40);
+
+    for (int round = 0; round < ENTRIES; round++) begin
+      slice = round / SLOTS;
+      offset = round % SLOTS;
+      block = round % BLOCKS;
+      key = fresh_key();
+      for (int slot = 0; slot < SLOTS; slot++)
+        void'(send(block, warp_of(block, 32'h1 << ((slot + offset) % 8), key)));
+      wait_sources_idle(SLOTS * BEATS + 100);
+
+      scheduler.release_entry(SLOTS * slice + offset);
+      waited = 0;
+      while (board.outstanding > 0 && waited < 600) begin
+        wait_cycles(1);
+        waited++;
+      end
+      scheduler.flush_request = 1'b1;
+      while (!board.idle() && waited < 800) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!board.idle()) begin
+        fail($sformatf("pb%0d, warps landing in turn in slice %0d: %0d records outstanding, %0d completions missing",
+                       block, slice, board.outstanding, board.unreported()));
+        break;
+      end
+    end
   endtask
 
   // With no landing slot held no record can leave, so every slice must take
