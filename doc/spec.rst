@@ -1238,6 +1238,13 @@ flops for the block, its 36 macros among the cells. The ceilings stay at
 below its ceiling and 745 flops below the scan bound, and a change to its RTL
 must fit in both.
 
+Commit 7912b4c adds the gate flop of the warp scheduler port. With it the top
+synthesizes to 57,866 cells and 12,056 flops (level run with the same settings
+and the same slice view, in ``build/h_area``), 323 cells fewer than the RTL of
+the freeze. The directory accounts for 268 of them, though the change does not
+touch it, so a small change elsewhere can move the count by about 0.5%. The
+corrected plan stays as it is.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
