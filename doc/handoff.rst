@@ -213,7 +213,9 @@ The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
 and all 40 shift in a simulation of the routed netlists (scan check in the CI
 run of commit 88b9203). Chain 32 starts with the 103 flops on the AXI4-Lite
 clock, followed by a lockup latch that is open while ``test_clk`` is low and
-then by core flops. The flops of the two reset synchronizers are on no chain.
+then by core flops. The flops of the two reset synchronizers are on no chain,
+and from commit 7912b4c on neither is the gate flop of the warp scheduler port
+(``u_ws_gate``), which ``rst_n`` clears asynchronously.
 
 Each scan flop (``SDFHx1``) has only an inverted output, so every stage of a
 chain inverts. A chain passes its input inverted when its count of inversions
@@ -458,7 +460,9 @@ Known limits and open items
 The two sign-off items need rows of the top between the die edge and the
 slices, with a buffer on each feedthrough. The flat misses come from budgets
 counted from the mean arrival over all registers, the slices' included, while
-the top's own timing meets both.
+the top's own timing meets both. Commit 7912b4c closes the ``ws_`` port with a
+flop of its own beside the east pins, for the setup miss, and has not yet been
+through a routed layout.
 
 Besides these, the block has known limits:
 
