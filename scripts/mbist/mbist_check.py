@@ -2,6 +2,7 @@
 """MBIST of the whole routed netlist, the top with four slices, and traffic after it."""
 
 import argparse
+import hashlib
 import pathlib
 import re
 import shlex
@@ -31,15 +32,27 @@ def has_module(path, name):
         return any(pattern.search(line) for line in handle)
 
 
+def written(path):
+    return time.strftime("%Y-%m-%d %H:%M", time.gmtime(pathlib.Path(path).stat().st_mtime))
+
+
+def identity(path):
+    """Path, time and short hash of an input, so that a report names what it ran on."""
+    digest = hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()[:12]
+    return f"{path} ({written(path)} UTC, sha256 {digest})"
+
+
 def simulate(args, out):
     """Exit status (None on a time-out), log text and seconds of the run."""
     cell_file = out / "cells.v"
     cell_models.write(args.kit, cell_file)
     files = [cell_file, *args.models, BENCH_PACKAGE, args.slice_netlist, args.top_netlist, BENCH]
     file_list = out / "files.f"
-    file_list.write_text("".join(f"{pathlib.Path(path).resolve()}\n" for path in files)
-                         + "".join(f"{arg}\n" for arg in args.extra))
+    file_list.write_text("".join(f"{pathlib.Path(path).resolve()}\n" for path in files))
     plusargs = [f"+stop_after={args.stop_after}"] if args.stop_after else []
+    if args.sdf:
+        plusargs.append(f"+sdf={pathlib.Path(args.sdf).resolve()}")
+    plusargs += args.plusargs
     command = shlex.split(args.sim) + ["-f", str(file_list)] + plusargs
     (out / "sim.cmd").write_text(shlex.join(command) + "\n")
 
@@ -56,7 +69,7 @@ def simulate(args, out):
     return status, log_path.read_text(errors="replace"), time.time() - start
 
 
-def judge(log_text, runs):
+def judge(log_text, runs, timed):
     """Result table, figure and failures read from the bench's log."""
     results = {}
     for match in re.finditer(r"^MBIST result (\S+) (\S+) (\S+) expected (\S+)$", log_text, re.M):
@@ -90,6 +103,14 @@ def judge(log_text, runs):
             failures.append("no traffic summary after MBIST")
 
     failures += [line.strip() for line in log_text.splitlines() if line.startswith("MBIST ERROR")]
+
+    # With delays, every failed setup or hold check of a cell is a failure.
+    if timed:
+        if not re.search(r"^MBIST NOTE cycle 0: delays from ", log_text, re.M):
+            failures.append("the bench did not annotate the delays")
+        violations = re.findall(r"^.*timing check \S+ failed.*$", log_text, re.M)
+        if violations:
+            failures.append(f"{len(violations)} timing check failures, first: {violations[0].strip()}")
     if not re.search(r"^MBIST PASS$", log_text, re.M):
         failures.append("no MBIST PASS line")
     return results, figure, failures
@@ -104,11 +125,14 @@ def main():
     parser.add_argument("--sim", required=True, help="simulator command, to which the file list is added")
     parser.add_argument("--out", required=True)
     parser.add_argument("--stop-after", choices=RUNS[:1], help="end the bench after this run")
-    parser.add_argument("--extra", nargs="*", default=[], help="more lines of the file list")
+    parser.add_argument("--sdf", help="delays to annotate, with timing checks")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="plusargs of the bench")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
     inputs = [args.slice_netlist, args.top_netlist, *args.models, BENCH, BENCH_PACKAGE]
+    if args.sdf:
+        inputs.append(args.sdf)
     missing = [str(path) for path in inputs if not pathlib.Path(path).is_file()]
     if missing:
         fail("missing " + ", ".join(missing))
@@ -121,7 +145,7 @@ def main():
 
     runs = RUNS[:RUNS.index(args.stop_after) + 1] if args.stop_after else RUNS
     status, log_text, seconds = simulate(args, out)
-    results, figure, failures = judge(log_text, runs)
+    results, figure, failures = judge(log_text, runs, bool(args.sdf))
     if status is None:
         failures.append(f"simulator timed out after {args.timeout} s")
     elif status != 0:
@@ -132,7 +156,10 @@ def main():
     rows = [(macro, *(" / ".join(results.get((run, macro), ("missing", "?"))) for run in runs)) for macro in MACROS]
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     table = [" | ".join(str(value).ljust(width) for value, width in zip(row, widths)) for row in [header] + rows]
-    lines = [f"mbist_check: {args.top_netlist} with {args.slice_netlist}", "",
+    lines = [f"mbist_check: top {identity(args.top_netlist)}",
+             f"mbist_check: slice {identity(args.slice_netlist)}",
+             f"mbist_check: delays from {args.sdf} (written {written(args.sdf)} UTC)" if args.sdf
+             else "mbist_check: no delays", "",
              "Each cell: read / expected", ""] + table + [""]
     lines += [line for line in log_text.splitlines() if line.startswith(("MBIST NOTE", "MBIST traffic", "FIGURE"))]
     lines += [""] + failures

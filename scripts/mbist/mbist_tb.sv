@@ -27,7 +27,11 @@ module mbist_tb;
   localparam int CYCLE_LIMIT = 60000;
   localparam int BANKS = 8;
 
-  // clocks
+  // Clocks
+  //
+  // The first edge comes 10 ns in. With delays, the inputs set at time 0
+  // take up to a nanosecond to pass the buffers, and an edge in that time
+  // fails the cells' timing checks on values that the reset then clears.
   real period_ns = 0.83333;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -35,6 +39,7 @@ module mbist_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    #10.0;
     forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
@@ -261,14 +266,68 @@ module mbist_tb;
 
   // Cycle loop
   //
-  // Inputs change on the falling edge of clk, and the handshakes of the
-  // next rising edge are read a picosecond later. The netlist moves only on
-  // rising edges, so this is free of races.
+  // Without delays, inputs change on the falling edge of clk and the
+  // handshakes of the next rising edge are read a picosecond later. The
+  // netlist moves only on rising edges, so this is free of races. With
+  // delays, the loop follows a copy of the clocks late by the registers'
+  // clock latency, and drives and reads at the port budgets within the cycle.
+  real latency_ns = 0.0;
+  real drive_ns;
+  real sample_ns;
+  logic bench_clk = 1'b0;
+  logic bench_axi_clk = 1'b0;
+  bit axi_edge_next;
+  bit annotated = 1'b0;
+
+  always @(clk) bench_clk <= #(latency_ns) clk;
+  always @(axi_clk) bench_axi_clk <= #(latency_ns) axi_clk;
+
+  initial begin
+    string sdf_file;
+    void'($value$plusargs("latency_ns=%f", latency_ns));
+    drive_ns = period_ns / 2.0;
+    sample_ns = drive_ns + 0.001;
+    void'($value$plusargs("drive_ns=%f", drive_ns));
+    void'($value$plusargs("sample_ns=%f", sample_ns));
+    if ($value$plusargs("sdf=%s", sdf_file)) begin
+      $sdf_annotate(sdf_file, dut);
+      annotated = 1'b1;
+      note($sformatf("delays from %s, clock latency %.3f ns, inputs driven at %.3f ns and outputs read at %.3f ns",
+                     sdf_file, latency_ns, drive_ns, sample_ns));
+    end
+    if (sample_ns <= drive_ns || sample_ns >= period_ns) begin
+      error($sformatf("outputs read at %.3f ns, not between the drive at %.3f ns and the period", sample_ns, drive_ns));
+      finish_run();
+    end
+  end
+
+  // Output delay from the clk port, the least and most seen on the core's
+  // handshake outputs. With delays annotated it must not be 0.
+  realtime clk_rise = 0.0;
+  realtime output_delay_least = 1.0e9;
+  realtime output_delay_most = 0.0;
+  wire [15:0] handshakes = {in_ready[0], in_ready[1], in_ready[2], in_ready[3], out_valid[0], out_valid[1],
+                            out_valid[2], out_valid[3], ws_rel_ready, ws_flush_ready, ws_done_valid, ws_drop_valid,
+                            4'h0};
+
+  always @(posedge clk) clk_rise = $realtime;
+  initial forever begin
+    @(handshakes);
+    if (rst_n === 1'b1 && !$isunknown(handshakes)) begin
+      if ($realtime - clk_rise < output_delay_least)
+        output_delay_least = $realtime - clk_rise;
+      if ($realtime - clk_rise > output_delay_most)
+        output_delay_most = $realtime - clk_rise;
+    end
+  end
+
   initial
     forever begin
-      @(negedge clk);
+      @(posedge bench_clk);
+      axi_edge_next = bench_axi_clk == 1'b0;
+      #(drive_ns);
       drive();
-      #0.001;
+      #(sample_ns - drive_ns);
       sample();
       cycle++;
       if (cycle > CYCLE_LIMIT) begin
@@ -304,7 +363,7 @@ module mbist_tb;
     ws_done_ready = rst_n && !done_hold;
     ws_drop_ready = rst_n;
 
-    if (axi_clk == 1'b0)
+    if (axi_edge_next)
       drive_axi();
   endfunction
 
@@ -405,7 +464,7 @@ module mbist_tb;
       release_all();
     end
 
-    if (axi_clk == 1'b0)
+    if (axi_edge_next)
       sample_axi();
   endfunction
 
@@ -584,6 +643,10 @@ module mbist_tb;
   endtask
 
   task automatic finish_run();
+    note($sformatf("handshake outputs changed %.3f to %.3f ns after the rising edge of clk",
+                   output_delay_least, output_delay_most));
+    if (annotated && output_delay_most == 0.0)
+      error("delays were annotated, but every output changed with the clock edge");
     if (errors == 0)
       $display("MBIST PASS");
     else
@@ -837,7 +900,7 @@ module mbist_tb;
   initial begin
     int cycles;
     logic [31:0] status;
-    string stop_after = "";
+    string stop_after;
     void'($value$plusargs("stop_after=%s", stop_after));
 
     reset_both();
