@@ -510,6 +510,19 @@ AXI4-Lite reset must not turn into a request.
 held at 1 passes no clock edge in the timer, and the registers behind it would
 go untimed.
 
+The top's tree takes the four slice clock pins as sinks, with the insertion
+delay that the slice's Liberty view gives (about 235 ps at SS), so the slices'
+registers and the top's are clocked together. Port budgets count from the mean
+arrival at the registers, which is the top's registers alone in the top's own
+timing and all registers in flat timing, so the two only agree when the levels
+are aligned. In flat timing of the layout with the port buffer bands, the
+slices' registers lie 4.9 ps after the top's at SS and 11.3 ps after at FF. An
+earlier tree clocked the top's registers 45 ps after the slices' to give hold
+margin at slice inputs that had no cell of the top. The flat mean then lay 34
+ps before the top's own at SS and 16 ps before at FF, and flat timing missed
+setup by 17.4 ps and hold by 6.7 ps at ports that the top's own timing passed.
+Each slice input now has a port buffer in the band, and hold is repaired there.
+
 Resets
 ------
 
@@ -632,8 +645,9 @@ Floorplan
 ---------
 
 The die is a rectangle whose width is 1.4 times its height. The slices sit at
-the four corners, each with its processing-block edge on the north or south
-edge of the die and its spine edge facing the centre.
+the four corners, each with its spine edge facing the centre and its
+processing-block edge facing the north or south edge of the die across a band
+of port buffer rows 4.05 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -712,14 +726,14 @@ Pins
        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 199
 
-Each ``pb`` pin that runs straight to its slice lies on the slice pin at the
-die edge, so the slice's own port buffer is the first cell behind it. The
-ready and valid pins, which the top gates with its reset, stand on M7 beside
-them. Every other top port has a buffer at its pin, except the two clock
-roots, which feed the clock muxes. Sign-off wants a buffer of the top's own
-at each port, and counts the 4,908 straight ``pb`` pins as unbuffered. That
-needs rows between the die edge and the slices, with supply straps of their
-own, and is not built yet.
+Each ``pb`` pin stands on M5 at the die edge, on the free track nearest its
+slice pin, and a ``BUFx2`` in the band between the die edge and the slice
+drives it or is driven by it, so the wire from pin to slice runs straight
+across the band. Tracks within 0.18 um of an M5 strap are skipped. Every other
+top port also has a buffer at its pin, except the two clock roots, which feed
+the clock muxes. That makes 5,153 port buffers, 4,908 of them in the two
+bands. The net between each port and its buffer is held, so that repair keeps
+the buffer at the pin.
 
 The slice pins are given in the frame of the slice, in which the
 processing-block edge is north.
@@ -773,6 +787,15 @@ were up to 20 um from their supply's strap, and the top dropped 7.8%.
 A stack from M5 to M8 takes seven rows of cuts. Across the whole M8 strap its
 M6 pad would be 1.5 um tall, and M6 is limited to 0.64 um in that direction.
 
+The band rows along the north and south edges lie between the die edge and
+the slices' 2 um halo, six rows (1.62 um) at each edge, with the outermost row
+left out because its outer rail would get no vias beside the pins. The
+spine's M5 straps run through the bands to the die edge, and the mesh has no
+M8 strap over them. Each band therefore has an M8 pair of its own, 0.5 um
+wide and 1.0 um apart (VDD nearer the die edge), which the M5 straps reach
+through stacks and the M9 straps cross. With the two straps closer than 1.0
+um, the grid generator trimmed the second one to part of the die width.
+
 Outlines
 ~~~~~~~~
 
@@ -792,40 +815,68 @@ outline is 185.160 x 89.688 um. Two slice rows, a bar of 96.552 um and a
 channel of 11.976 um give a die of 386.328 x 275.928 um, ratio 1.4001. The
 figures are from the flow at the freeze commit (``make slice top``).
 
+The bands of port buffer rows add 4.05 um at the north and south edges, 15
+rows each, of which the slices' halo takes the inner 2 um. The bar is trimmed
+from 96.552 to 96.024 um, the nearest height on the M4 track phase at which
+the die is a whole number of rows (1,050), so that the band rows end on the die
+edge. Two slice rows, two bands and the bar give a height of 283.500 um. The
+width follows from the ratio with an 11.976 um channel and side margins of
+7.236 um, for a die of 396.768 x 283.500 um (ratio 1.3995, 112,484 um2, below
+the 113,000 um2 goal). The figures are from the floorplan log of the top flow
+at the commit that added the bands.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
      - First estimate
      - At RTL freeze
+     - With port buffer bands
    * - Slice cells (count)
      - 58,000
+     - 44,441
      - 44,441
    * - Slice cell area, scan flops
      - 8,700 um2
      - 7,562 um2
+     - 7,562 um2
    * - Slice bank area (8 macros)
+     - 2,247 um2
      - 2,247 um2
      - 2,247 um2
    * - Slice core at 62% utilization
      - 17,660 um2
      - 16,005 um2
+     - 16,005 um2
    * - Slice outline (w x h)
      - 190 x 93 um
+     - 185.160 x 89.688 um
      - 185.160 x 89.688 um
    * - Bar height
      - 95 um
      - 96.552 um
+     - 96.024 um
    * - Channel width
      - 12 um
+     - 11.976 um
      - 11.976 um
    * - Die (w x h)
      - 393 x 281 um
      - 386.328 x 275.928 um
+     - 396.768 x 283.500 um
+   * - Die area
+     - 110,433 um2
+     - 106,597 um2
+     - 112,484 um2
+   * - Port buffer band at each edge
+     - none
+     - none
+     - 4.05 um
    * - Top cells (count)
      - 32,000
      - 58,157
+     - 57,866
 
 Budgets
 -------

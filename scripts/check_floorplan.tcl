@@ -187,12 +187,12 @@ judge [expr {$settings_limit eq $layer_limit($level) && [llength $high] == 0}] "
     "signals on $layer_limit($level) and below"
 
 # Pins on their edges
-proc edge_of {box} {
+proc edge_of {box {band 0}} {
     set edges {}
-    if {[$box yMax] >= $::die_y1} { lappend edges north }
-    if {[$box yMin] <= $::die_y0} { lappend edges south }
-    if {[$box xMax] >= $::die_x1} { lappend edges east }
-    if {[$box xMin] <= $::die_x0} { lappend edges west }
+    if {[$box yMax] >= $::die_y1 - $band} { lappend edges north }
+    if {[$box yMin] <= $::die_y0 + $band} { lappend edges south }
+    if {[$box xMax] >= $::die_x1 - $band} { lappend edges east }
+    if {[$box xMin] <= $::die_x0 + $band} { lappend edges west }
     return $edges
 }
 if {$level eq "top"} {
@@ -463,7 +463,10 @@ if {$level eq "top"} {
         "die ratio" [format "%.2f x %.2f um, ratio %.3f, settings %.2f" $die_width $die_height $ratio $die_ratio] \
         [format "%.1f within %.0f%%" $target_ratio [expr {100 * $ratio_tolerance}]]
 
-    # Slices at their corners, in their orientations, with narrow channels
+    # Slices at their corners, in their orientations, with narrow channels.
+    # A slice's processing-block edge may stand off the die edge by the band
+    # of port buffer rows.
+    set band [expr {[info exists edge_band] ? round($edge_band * $dbu) : 0}]
     set corner_faults {}
     foreach name $slice_instances orient $slice_orients edge {north north south south} {
         set inst [$block findInst $name]
@@ -475,7 +478,7 @@ if {$level eq "top"} {
         if {[$inst getOrient] ne $orient} {
             lappend corner_faults "$name is [$inst getOrient], not $orient"
         }
-        if {$edge ni [edge_of $slice_box($name)]} {
+        if {$edge ni [edge_of $slice_box($name) $band]} {
             lappend corner_faults "$name is off the $edge edge"
         }
     }

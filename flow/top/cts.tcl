@@ -68,67 +68,14 @@ proc report_arrivals {title} {
     close $report
 }
 
-# Register branches behind the slices
-# The slices' own trees scale less from SS to FF than the top's, so a tree
-# balanced at SS clocks the slices' registers some 35 ps after the top's at
-# FF, and 45 ps at SS leave inputs into the slices some 9 ps of hold at FF. Every input that goes straight to a slice pin would then need hold
-# buffers, and the only room for them is in the channel mouths, which the
-# router cannot take. The top's register branches therefore split off the
-# way to the slice pins behind a chain that makes them this much later at SS.
-set register_lag 45.0
-set slice_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $slice_cell} {
-        lappend slice_pins [$inst findITerm clk]
-    }
-}
-set slice_path [nets_above $slice_pins]
-set branches {}
-foreach net $slice_path {
-    set others {}
-    foreach iterm [net_loads $net] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {$master eq $slice_cell} continue
-        if {[string match BUF* $master] && [lsearch -exact $slice_path [[$inst findITerm Y] getNet]] >= 0} continue
-        lappend others $iterm
-    }
-    if {[llength $others]} {
-        lappend branches [list $net $others]
-    }
-}
-set start_mean [mean_arrival [register_clock_pins clk]]
-set step 0.0
-set report [open $report_file a]
-for {set round 0} {$round < 5} {incr round} {
-    set core_mean [mean_arrival [register_clock_pins clk]]
-    set gap [expr {$start_mean + $register_lag - $core_mean}]
-    puts $report [format "register branches, round %d: %d branches, core %.1f ps" $round [llength $branches] $core_mean]
-    if {$gap < 5.0} break
-    set count [expr {$step > 0.0 ? max(1, int($gap / $step)) : 1}]
-    set delayed {}
-    set index 0
-    foreach branch $branches {
-        lassign $branch net loads
-        set prefix register_delay_${round}_$index
-        delay_loads $net $loads BUFx12f_ASAP7_75t_SL $count $prefix
-        lappend delayed [list $net [list [[$block findInst ${prefix}_0] findITerm A]]]
-        incr index
-    }
-    set branches $delayed
-    detailed_placement
-    estimate_parasitics -placement
-    set step [expr {([mean_arrival [register_clock_pins clk]] - $core_mean) / $count}]
-}
-close $report
-
 # AXI tree delayed to the core tree
 # clk and axi_clk are timed as synchronous, so the small AXI tree waits at
 # its root until its registers are clocked with the core registers. The
 # chain is of the core tree's own buffer, so that it scales with the tree
 # from corner to corner. A first chain of four measures the delay of a
-# stage, and each later round closes most of what is left, so the chain
-# never overshoots by more than a stage or two.
+# stage, and each later round closes half of what is left. The first stages
+# drive the whole tree and measure short, so a round that closed more
+# overshot by 50 ps.
 set axi_net [mux_net u_axi_clock_mux]
 set step 0.0
 set report [open $report_file a]
@@ -138,7 +85,7 @@ for {set round 0} {$round < 8} {incr round} {
     set gap [expr {$core_mean - $axi_mean}]
     puts $report [format "AXI tree, round %d: core %.1f ps, AXI %.1f ps" $round $core_mean $axi_mean]
     if {$gap < 10.0} break
-    set count [expr {$step > 0.0 ? max(1, int(0.8 * $gap / $step)) : 4}]
+    set count [expr {$step > 0.0 ? max(1, int(0.5 * $gap / $step)) : 4}]
     delay_loads $axi_net [net_loads $axi_net] BUFx12f_ASAP7_75t_SL $count axi_delay_$round
     detailed_placement
     estimate_parasitics -placement
@@ -178,19 +125,6 @@ foreach iterm $slice_test_pins {
 $test_buffer setLocation [expr {$x_sum / [llength $slice_test_pins]}] [expr {$y_sum / [llength $slice_test_pins]}]
 $test_buffer setPlacementStatus PLACED
 detailed_placement
-
-# Processing-block ports straight to the slices
-# Each runs from its die pin to the slice pin in line with it, with no room
-# for a buffer between, so repair leaves them as they are. With the
-# register lag both directions keep some 15 ps of hold at FF.
-foreach bterm [$block getBTerms] {
-    if {![string match pb* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq $slice_cell} {
-        $net setDoNotTouch 1
-    }
-}
 
 # Repair
 repair_design

@@ -54,40 +54,47 @@ proc most_common {values} {
     }
     return [um $best]
 }
-set m5_phase [expr {fmod($slice_side_margin + [most_common $phases(M5)], $m5_pitch)}]
 set m4_phase [most_common $phases(M4)]
 
-# Die width from the two slices, the channel and the side margins, which
-# leave the top room to reach the clock and scan pins on the slices' short
-# edges. A mirrored slice puts its pins at width - x, so the die width is
+# Die from the height: two slice rows, the bar and a band of port buffer rows
+# along the north and south edges, at the ratio. The bar is trimmed so that
+# mirrored M4 pins also meet their tracks.
+set bar [snap [expr {max($bar_min, $bar_height)}] $m4_pitch [expr {fmod(10 * $m4_pitch - 2 * $m4_phase, $m4_pitch)}]]
+set die_height [expr {2 * ($slice_height + $edge_band) + $bar}]
+
+# The side margins take what the ratio leaves beside the slices and the
+# channel. A mirrored slice puts its pins at width - x, so the width is
 # trimmed until those land on the same M5 tracks as the unmirrored ones.
+set site_width 0.054
+set slice_side_margin [expr {floor((($die_ratio * $die_height - $channel_max) / 2 - $slice_width) / $site_width) * $site_width}]
+set m5_phase [expr {fmod($slice_side_margin + [most_common $phases(M5)], $m5_pitch)}]
 set die_width [expr {2 * ($slice_width + $slice_side_margin) + $channel_max}]
 set die_width [expr {floor(($die_width - 2 * $m5_phase) / $m5_pitch) * $m5_pitch + 2 * $m5_phase}]
 set channel [expr {$die_width - 2 * ($slice_width + $slice_side_margin)}]
-
-# Height from the die ratio, the bar never lower than the upright queues
-# need. The bar is trimmed so that mirrored M4 pins also meet their tracks.
-set bar [expr {$die_width / $die_ratio - 2 * $slice_height}]
-if {$bar < $bar_min} {
-    puts "WARNING: the die ratio leaves a bar of [format %.2f $bar] um, below $bar_min um"
-    set bar $bar_min
-}
-set bar [snap $bar $m4_pitch [expr {fmod(10 * $m4_pitch - 2 * $m4_phase, $m4_pitch)}]]
-set die_height [expr {2 * $slice_height + $bar}]
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]
-puts [format "die %.3f x %.3f um, ratio %.4f, slices %.3f x %.3f um, channel %.3f um, bar %.3f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height $channel $bar]
+puts [format "die %.3f x %.3f um, ratio %.4f, area %.0f um2, slices %.3f x %.3f um, side margin %.3f um, channel %.3f um, bar %.3f um, edge band %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] $slice_width $slice_height \
+    $slice_side_margin $channel $bar $edge_band]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site $site
+
+# The rows on the die edge are dropped, since the grid cannot place vias on
+# their outer rails beside the processing-block pins.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] >= round($die_height * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # tracks, M4 and M5 in step with the slice pins
 source $platform_dir/openRoad/make_tracks.tcl
 foreach layer {M4 M5} {
     odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
 }
-set m4_offset [expr {fmod($slice_height - $m4_phase + 10 * $m4_pitch, $m4_pitch)}]
+set m4_offset [expr {fmod($edge_band + $slice_height - $m4_phase + 10 * $m4_pitch, $m4_pitch)}]
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_offset -y_pitch $m4_pitch
 make_tracks M5 -x_offset $m5_phase -x_pitch $m5_pitch -y_offset 0.012 -y_pitch 0.048
 read_constraints
@@ -104,7 +111,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set out [open $top_dir/reports/floorplan.txt w]
 puts $out "die $die_width x $die_height um"
 puts $out "slice $slice_width x $slice_height um"
-puts $out [format "channel %.3f um, bar %.3f um" $channel $bar]
+puts $out [format "channel %.3f um, bar %.3f um, side margin %.3f um, edge band %.3f um" $channel $bar $slice_side_margin $edge_band]
 puts $out "keep-out [lmap value $keepout {format %.3f $value}]"
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -1,13 +1,13 @@
 # Slices at the corners and key queues in the bar
 
-# Each slice keeps its processing-block edge on the die edge and its spine
-# edge on the bar.
-set north_y [expr {$die_height - $slice_height}]
+# Each slice keeps its processing-block edge on the band of port buffers
+# along the die edge and its spine edge on the bar.
+set north_y [expr {$die_height - $edge_band - $slice_height}]
 set east_x [expr {$die_width - $slice_side_margin - $slice_width}]
 set slice_origin(u_slice0) [list $slice_side_margin $north_y]
 set slice_origin(u_slice1) [list $east_x $north_y]
-set slice_origin(u_slice2) [list $slice_side_margin 0]
-set slice_origin(u_slice3) [list $east_x 0]
+set slice_origin(u_slice2) [list $slice_side_margin $edge_band]
+set slice_origin(u_slice3) [list $east_x $edge_band]
 foreach name $slice_instances orient $slice_orients {
     place_inst -name $name -location $slice_origin($name) -orientation $orient -status FIRM
 }
@@ -16,7 +16,7 @@ foreach name $slice_instances orient $slice_orients {
 # stage-2 buses meet at the crossbar between the pairs. The two of a pair
 # turn their pins (left edge, M4) to a common gap, where their write buffers
 # and tag FIFOs go. y keeps those pins on the M4 tracks.
-set bar_bottom $slice_height
+set bar_bottom [expr {$edge_band + $slice_height}]
 set queue_y [expr {$bar_bottom + ($bar - $queue_height) / 2}]
 set queue_y [snap $queue_y $m4_pitch [expr {fmod($m4_offset - 0.012 + $m4_pitch, $m4_pitch)}]]
 set pair_width [expr {2 * $queue_width + $queue_gap}]

@@ -27,6 +27,16 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch(M8) -of
     -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch(M9) -offset 2.0 \
     -extend_to_boundary
+# The rows of port buffers along the north and south edges are only 2 um
+# deep, between the die edge and the slices' halo, where the mesh above has
+# no strap. Each band gets a narrow M8 pair of its own over its rows, which
+# its M5 straps and the M9 straps join.
+set band_offset(VDD) [expr {$band_strap_inset + $band_strap_width / 2}]
+set band_offset(VSS) [expr {$band_offset(VDD) + $band_strap_width + $band_strap_spacing}]
+foreach net {VDD VSS} {
+    add_pdn_stripe -grid top -layer M8 -nets $net -width $band_strap_width -offset $band_offset($net) \
+        -pitch [expr {$die_height - 2 * $band_offset($net)}] -number_of_straps 2 -extend_to_boundary
+}
 add_pdn_connect -grid top -layers [list [lindex $rail_layers 0] [lindex $rail_layers 1]]
 add_pdn_connect -grid top -layers [list [lindex $rail_layers 1] $strap_layer]
 

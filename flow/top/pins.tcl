@@ -1,13 +1,25 @@
-# Top pins: processing-block ports over the slice pins, the rest on the bar's ends
+# Top pins: processing-block ports on the north and south edges, the rest on the bar's ends
 
-set m7_pitch 0.064
-set m7_offset 0.016
-set used_m7 {}
-
-# A processing-block port that wires straight to its slice pin takes the
-# same shape, so the two meet at the die edge. One that passes through top
-# logic (the ready and valid gated by reset) goes on M7 beside it, above the
-# slice's own layers.
+# Processing-block pins on M5 at the die edge, each on the track nearest its
+# slice pin, so that the way through its port buffer in the band is straight.
+# Tracks beside the M5 straps, which run through the band up to the die
+# edge, are skipped.
+set strap_step [expr {$strap_pitch / 2}]
+set strap_clearance [expr {$strap_width / 2 + 0.12}]
+set used_tracks {}
+proc free_track {x} {
+    global m5_phase m5_pitch strap_offset strap_step strap_clearance used_tracks
+    set track [expr {round(($x - $m5_phase) / $m5_pitch)}]
+    for {set step 0} {1} {incr step} {
+        set track [expr {$track + ($step % 2 ? $step : -$step)}]
+        set track_x [expr {$track * $m5_pitch + $m5_phase}]
+        set strap_gap [expr {abs(fmod($track_x - $strap_offset + 100 * $strap_step, $strap_step))}]
+        set strap_gap [expr {min($strap_gap, $strap_step - $strap_gap)}]
+        if {$strap_gap > $strap_clearance && ![dict exists $used_tracks $track]} break
+    }
+    dict set used_tracks $track 1
+    return [expr {$track * $m5_pitch + $m5_phase}]
+}
 foreach slice_index {0 1 2 3} {
     set slice [$block findInst u_slice$slice_index]
     set edge [expr {$slice_index < 2 ? "north" : "south"}]
@@ -19,29 +31,16 @@ foreach slice_index {0 1 2 3} {
             error "$port has no pin on u_slice$slice_index"
         }
         set box [$iterm getBBox]
-        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-        if {[$iterm getNet] eq [$bterm getNet]} {
-            set mpin [lindex [[$iterm getMTerm] getMPins] 0]
-            set layer [[[lindex [$mpin getGeometry] 0] getTechLayer] getName]
-            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-            place_pin -pin_name $port -layer $layer -location [list $x $y] \
-                -pin_size [list [um [$box getDX]] [um [$box getDY]]]
-        } else {
-            set track [expr {round(($x - $m7_offset) / $m7_pitch)}]
-            for {set step 0} {[lsearch -exact $used_m7 $track] >= 0} {incr step} {
-                set track [expr {$track + ($step % 2 ? $step : -$step)}]
-            }
-            lappend used_m7 $track
-            set y [expr {$edge eq "north" ? $die_height : 0}]
-            place_pin -pin_name $port -layer M7 -location [list [expr {$track * $m7_pitch + $m7_offset}] $y] \
-                -force_to_die_boundary
-        }
+        set x [free_track [um [expr {([$box xMin] + [$box xMax]) / 2}]]]
+        set y [expr {$edge eq "north" ? $die_height : 0}]
+        place_pin -pin_name $port -layer M5 -location [list $x $y] \
+            -pin_size [list [um [$box getDX]] [um [$box getDY]]] -force_to_die_boundary
     }
 }
 
 # Warp scheduler on the east end of the bar, AXI4-Lite, test, clocks and
 # resets on the west end, kept clear of the slice edges.
-set bar_range "[expr {$slice_height + 2}]-[expr {$die_height - $slice_height - 2}]"
+set bar_range "[expr {$edge_band + $slice_height + 2}]-[expr {$die_height - $edge_band - $slice_height - 2}]"
 foreach {edge patterns} $pin_edges {
     if {$edge ni {east west}} continue
     set names {}

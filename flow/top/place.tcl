@@ -62,32 +62,31 @@ write_db $top_dir/4_global.odb
 source flow/top/scan_stitch.tcl
 
 # Port buffers
-# A processing-block port wired straight to its slice pin meets the slice's
-# own port buffer at the die edge and gets none here. Every other port gets
-# one at its pin, and the short net between the two is held so that repair
-# keeps the buffer. The clock roots are left to the tree.
+# Every port but the two clock roots gets a buffer at its pin, and the short
+# net between the two is held so that repair keeps the buffer. Those of the
+# processing blocks stand in the band of rows between the die edge and the
+# slices, the rest at the bar's ends.
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set die_width [um [[$block getDieArea] dx]]
 set die_height [um [[$block getDieArea] dy]]
 set slice_height [um [[[ord::get_db] findMaster $slice_cell] getHeight]]
-set bar_low [expr {$slice_height + 2.5}]
-set bar_high [expr {$die_height - $slice_height - 2.5}]
+set bar_low [expr {$edge_band + $slice_height + 2.5}]
+set bar_high [expr {$die_height - $edge_band - $slice_height - 2.5}]
+set band_middle [expr {($edge_band - $macro_halo) / 2}]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
     if {[$bterm getName] in {clk axi_clk}} continue
-    set iterms [$net getITerms]
-    set masters [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
-    if {[string match pb* [$bterm getName]] && $masters eq $slice_cell} {
-        $net setDoNotTouch 1
-        continue
-    }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     set x [expr {min(max($x, 1.0), $die_width - 2.0)}]
-    set y [expr {min(max($y, $bar_low), $bar_high)}]
+    if {[string match pb* [$bterm getName]]} {
+        set y [expr {$y > $die_height / 2 ? $die_height - $band_middle : $band_middle}]
+    } else {
+        set y [expr {min(max($y, $bar_low), $bar_high)}]
+    }
     if {[$bterm getIoType] eq "INPUT"} {
         set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
             -location [list $x $y] -buffer_name port_buffer -net_name port]

@@ -12,7 +12,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set die_ratio 1.4
 set channel_max 12.0
 set bar_min 95.0
-set slice_side_margin 2.016
+set bar_height 96.024
+set edge_band 4.05
 set macro_halo 2.0
 set queue_gap 14.0
 set queue_pair_offset 0.7
@@ -42,6 +43,9 @@ set mesh_width 1.6
 set mesh_pitch(M8) 10.8
 set mesh_pitch(M9) 21.6
 set mesh_cut_rows 7
+set band_strap_width 0.5
+set band_strap_spacing 1.0
+set band_strap_inset 0.15
 set grid_pin_layer M9
 
 # scan
