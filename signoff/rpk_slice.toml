@@ -79,3 +79,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Bad cases of the project's own checks, each planted in the copy's build.
+# The placed DEFs are marked old, so that make never starts a layout run.
+
+# Floorplan and scan targets
+[[fault]]
+name = "floorplan_slice"
+build = "cp tests/cases/floorplan_bad/slice.def build/slice/3_3_placed.def && cp tests/cases/floorplan_bad/slice.v build/slice/synth.v"
+command = "make -o build/slice/3_3_placed.def -o build/top/placed.def check-floorplan"
+says = "FAIL: SLVT share: 14 of 24 cells"
+needs = ["build/slice/3_3_placed.def", "build/slice/synth.v", "build/top/placed.def", "build/slice/rpk_slice.lef"]
+
+# Routed layout: supply pin, wire, macro and constraints
+[[fault]]
+name = "layout_slice"
+build = "mkdir -p build/slice/bad && make --eval 'plant: ; BAD_SOURCE=build/slice/6_final.odb BAD_OUT=build/slice/bad $(PNR) tests/cases/layout_bad/make_bad.tcl > build/slice/bad/make_bad.log 2>&1' plant && mv build/slice/bad/rpk_slice_bad.odb build/slice/6_final.odb && cp build/slice/bad/rpk_slice_bad.sdc constraints/rpk_slice.sdc"
+command = "make -o build/slice/6_final.odb check-layout-slice"
+says = "check_layout rpk_slice: 6 failures (unconstrained, unmatched, macros, supply, routing, drc)"
+needs = ["build/slice/6_final.odb", "build/slice/6_final.spef", "build/slice/reports/finish.txt"]
+
+# Scan shift through every chain: one cut, one pair swapped
+[[fault]]
+name = "scan_cut"
+build = "python3 tests/cases/scan_bad/make_bad.py --mode cut --netlist build/slice/final.v --out build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
+command = "make scan-slice"
+says = "scan chain 3: no match"
+needs = ["build/slice/final.v", "build/slice/reports/scan_chains.txt"]
+
+[[fault]]
+name = "scan_swap"
+build = "python3 tests/cases/scan_bad/make_bad.py --mode swap --netlist build/slice/final.v --out build/slice/final_swap.v && mv build/slice/final_swap.v build/slice/final.v"
+command = "make scan-slice"
+says = "scan chain 5: measured 1375, stitch report 1475"
+needs = ["build/slice/final.v", "build/slice/reports/scan_chains.txt"]
+
+# Four-state reset: in_ready left unknown
+[[fault]]
+name = "fourstate_in_ready"
+build = "python3 tests/cases/fourstate_bad/cut_driver.py build/slice/final.v in_ready build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
+command = "make fourstate-slice"
+says = "FOURSTATE FAIL: control outputs unknown after reset, first in_ready"
+needs = ["build/slice/final.v"]
