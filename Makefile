@@ -86,17 +86,5 @@ signoff-top: top-routed signoff-slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS)
 signoff: signoff-top check-targets scan-top
 
-# Hand-off views of each level: GDS, LEF, Liberty by corner, netlist,
-# parasitics and the constraints of each mode as the timer holds them
-HANDOFF := $(BUILD)/handoff
-CORNER_NAMES := ss ff tt
-handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(2).lef $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/$(2)_$(corner).lib) \
-  $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(3).spef $(foreach mode,$(TOP_MODES),$(BUILD)/$(1)/$(2)_$(mode).sdc)
-.PHONY: handoff
-handoff: $(call handoff_files,slice,rpk_slice,6_final) $(call handoff_files,top,rpk_top,8_final)
-	@mkdir -p $(HANDOFF)/rpk_slice $(HANDOFF)/rpk_top
-	cp $(call handoff_files,slice,rpk_slice,6_final) $(HANDOFF)/rpk_slice/
-	cp $(call handoff_files,top,rpk_top,8_final) $(HANDOFF)/rpk_top/
-	cd $(HANDOFF)/rpk_slice && mv final.gds rpk_slice.gds && mv final.v rpk_slice.v && mv 6_final.spef rpk_slice.spef
-	cd $(HANDOFF)/rpk_top && mv final.gds rpk_top.gds && mv final.v rpk_top.v && mv 8_final.spef rpk_top.spef
-	@ls -l $(HANDOFF)/rpk_slice $(HANDOFF)/rpk_top
+# Hand-off views of each level
+include scripts/handoff/handoff.mk
