@@ -20,11 +20,13 @@ MBIST_CHECK = python3 scripts/mbist/mbist_check.py \
 mbist-routed:
 	$(MBIST_CHECK) --slice-netlist $(MBIST_SLICE_NETLIST) --top-netlist $(MBIST_TOP_NETLIST) --out $(MBIST)/routed
 
-# The bad case ties the fail bit of bank 5 at u_slice2 to 0 in a copy of the
-# top netlist. The run with a fault in each slice must then fail on that bank
-# alone, where the planted fault goes unreported.
+# Two bad cases, each in a copy of the top netlist. One ties the fail bit of
+# bank 5 at u_slice2 to 0, so that the run with a fault in each slice must fail
+# on that bank alone, where the planted fault goes unreported. The other ties
+# bit 40 of pb0_out_data, in the header of position 0's record, so that the
+# first error must be such a record failing its hash.
 mbist-routed-bad:
-	python3 scripts/mbist/tie_fail_bit.py --netlist $(MBIST_TOP_NETLIST) --slice 2 --bank 5 --out $(MBIST)/bad/top.v
+	python3 scripts/mbist/tie_net.py --netlist $(MBIST_TOP_NETLIST) --fail-bit 2 5 --out $(MBIST)/bad/top.v
 	@if $(MBIST_CHECK) --slice-netlist $(MBIST_SLICE_NETLIST) --top-netlist $(MBIST)/bad/top.v \
 	    --stop-after slices --out $(MBIST)/bad > $(MBIST)/bad/check.txt 2>&1; then \
 	  echo "MBIST check passed a netlist with a tied fail bit"; exit 1; \
@@ -33,9 +35,18 @@ mbist-routed-bad:
 	  test "$$(grep -c ': reads ' $(MBIST)/bad/check.txt)" = 1 && \
 	  test "$$(grep -c '^MBIST ERROR' $(MBIST)/bad/check.txt)" = 1 && \
 	  test "$$(grep -c 'FAIL / FAIL' $(MBIST)/bad/check.txt)" = 3 || \
-	  { echo "MBIST check failed the bad case otherwise than expected"; cat $(MBIST)/bad/check.txt; exit 1; }
+	  { echo "MBIST check failed the tied fail bit otherwise than expected"; cat $(MBIST)/bad/check.txt; exit 1; }
 	@grep "slices slice2.bank5" $(MBIST)/bad/check.txt
-	@echo "MBIST check fails the bad case as expected"
+	python3 scripts/mbist/tie_net.py --netlist $(MBIST_TOP_NETLIST) --output "pb0_out_data[40]" --out $(MBIST)/bad_record/top.v
+	@if $(MBIST_CHECK) --slice-netlist $(MBIST_SLICE_NETLIST) --top-netlist $(MBIST)/bad_record/top.v \
+	    --out $(MBIST)/bad_record > $(MBIST)/bad_record/check.txt 2>&1; then \
+	  echo "MBIST check passed a netlist with a tied egress data bit"; exit 1; \
+	fi
+	@grep -m1 "^MBIST ERROR" $(MBIST)/bad_record/check.txt | grep -q "pb0_out position 0 .*is not one that was sent" && \
+	  ! grep -q ': reads ' $(MBIST)/bad_record/check.txt || \
+	  { echo "MBIST check failed the tied egress data bit otherwise than expected"; head -60 $(MBIST)/bad_record/check.txt; exit 1; }
+	@grep -m1 "^MBIST ERROR" $(MBIST)/bad_record/check.txt
+	@echo "MBIST check fails both bad cases as expected"
 
 # Delays
 # Each corner's SDF is written from the routed parasitics of both levels, and

@@ -102,7 +102,11 @@ def judge(log_text, runs, timed):
         if not re.search(r"^MBIST traffic: ", log_text, re.M):
             failures.append("no traffic summary after MBIST")
 
-    failures += [line.strip() for line in log_text.splitlines() if line.startswith("MBIST ERROR")]
+    shown = [line.strip() for line in log_text.splitlines() if line.startswith("MBIST ERROR")]
+    failures += shown
+    match = re.search(r"MBIST FAIL: (\d+) errors", log_text)
+    if match and int(match.group(1)) > len(shown):
+        failures.append(f"{match.group(1)} errors in the bench, the first {len(shown)} shown")
 
     # With delays, every failed setup or hold check of a cell is a failure.
     if timed:

@@ -212,6 +212,7 @@ module mbist_tb;
   int entry_warp [ENTRIES];
   int entry_records [ENTRIES];
   int records_out = 0;
+  int records_correct = 0;
   int dones = 0;
   int dones_since_reset = 0;
   bit drop_expected = 1'b0;
@@ -556,6 +557,7 @@ module mbist_tb;
       entry_records[e]++;
       w.taken[lane][number] = 1'b1;
       w.records_left--;
+      records_correct++;
     end
   endfunction
 
@@ -876,6 +878,7 @@ module mbist_tb;
   task automatic traffic_after(int warps_per_block);
     int first_id = warps.size();
     int records_before = records_out;
+    int correct_before = records_correct;
     int dones_before = dones;
     int expected = 0;
     for (int b = 0; b < BLOCKS; b++)
@@ -887,11 +890,12 @@ module mbist_tb;
     foreach (warps[i])
       if (i >= first_id && warps[i].records_left != 0)
         error($sformatf("warp %0d of pb%0d: %0d records never left", i, warps[i].block, warps[i].records_left));
-    $display("MBIST traffic: %0d warps, %0d records out of %0d expected, %0d completions", warps.size() - first_id,
-             records_out - records_before, expected, dones - dones_before);
-    if (records_out - records_before != expected)
-      error($sformatf("%0d records left the block after MBIST, %0d expected", records_out - records_before,
-                      expected));
+    $display("MBIST traffic: %0d warps, %0d records out, %0d of them correct, of %0d expected, %0d completions",
+             warps.size() - first_id, records_out - records_before, records_correct - correct_before, expected,
+             dones - dones_before);
+    if (records_out - records_before != expected || records_correct - correct_before != expected)
+      error($sformatf("%0d records left the block after MBIST, %0d of them correct, %0d expected",
+                      records_out - records_before, records_correct - correct_before, expected));
     if (dones - dones_before != warps.size() - first_id)
       error($sformatf("%0d completions after MBIST, %0d expected", dones - dones_before, warps.size() - first_id));
   endtask
