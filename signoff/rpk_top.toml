@@ -108,3 +108,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Bad cases of the project's own checks, each planted in the copy's build.
+# The placed DEFs are marked old, so that make never starts a layout run.
+
+# Floorplan and scan targets
+[[fault]]
+name = "floorplan_top"
+build = "cp tests/cases/floorplan_bad/top.def build/top/placed.def && cp tests/cases/floorplan_bad/rpk_slice.lef build/slice/rpk_slice.lef"
+command = "make -o build/slice/3_3_placed.def -o build/top/placed.def check-floorplan"
+says = "FAIL: keep-out: 24.0 x 24.0 um at (250.00, 42.00), cells inside 1, nets inside 1"
+needs = ["build/slice/3_3_placed.def", "build/slice/synth.v", "build/top/placed.def", "build/slice/rpk_slice.lef"]
+
+# MBIST of the routed netlist: a bank's fail bit tied low, and an egress data bit
+[[fault]]
+name = "mbist_fail_bit"
+build = "python3 scripts/mbist/tie_net.py --netlist build/top/final.v --fail-bit 2 5 --out build/top/final_tied.v && mv build/top/final_tied.v build/top/final.v"
+command = "make -f scripts/mbist/mbist.mk mbist-routed"
+says = "slices slice2.bank5: reads pass, expected FAIL"
+needs = ["build/slice/final.v", "build/top/final.v"]
+
+[[fault]]
+name = "mbist_record_bit"
+build = "python3 scripts/mbist/tie_net.py --netlist build/top/final.v --output 'pb0_out_data[40]' --out build/top/final_tied.v && mv build/top/final_tied.v build/top/final.v"
+command = "make -f scripts/mbist/mbist.mk mbist-routed"
+says = "pb0_out position 0 (entry 1 lane 0 record 0)"
+needs = ["build/slice/final.v", "build/top/final.v"]
+
+# Scan shift through all 40 chains, with chain 3 of the slice cut
+[[fault]]
+name = "scan_cut"
+build = "python3 tests/cases/scan_bad/make_bad.py --mode cut --netlist build/slice/final.v --out build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
+command = "make scan-top"
+says = "scan chain 27: no match"
+needs = ["build/slice/final.v", "build/slice/reports/scan_chains.txt", "build/top/final.v", "build/top/reports/scan_chains.txt"]
+
+# Four-state reset, with in_ready of the slice left unknown
+[[fault]]
+name = "fourstate_in_ready"
+build = "python3 tests/cases/fourstate_bad/cut_driver.py build/slice/final.v in_ready build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
+command = "make fourstate-top"
+says = "FOURSTATE FAIL: control outputs unknown after reset, first pb0_in_ready"
+needs = ["build/slice/final.v", "build/top/final.v"]
