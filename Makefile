@@ -17,6 +17,7 @@ include scripts/layout/layout.mk
 include scripts/timing/timing.mk
 include scripts/fourstate/fourstate.mk
 include tools/equiv.mk
+include scripts/mbist/mbist.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -69,7 +70,7 @@ coverage: bench
 
 # The project's checks of the routed levels, once both are routed
 ROUTED_CHECKS := check-layout-slice check-layout-top scan-top scan-bad check-layout-bad check-targets-bad flat-timing \
-  fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad
+  fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad mbist-routed mbist-routed-bad
 .PHONY: routed-checks
 routed-checks: slice-routed top-routed
 	$(MAKE) $(ROUTED_CHECKS)
@@ -78,13 +79,17 @@ routed-checks: slice-routed top-routed
 ci: check-tools bench mutants coverage slice top check-slack early check-floorplan-bad routed-checks
 
 # Whole sign-off, the slice first: the top's levels check reads the slice's
-# run in its default folder.
-.PHONY: signoff signoff-slice signoff-top
-signoff-slice: slice-routed
+# run in its default folder. Both runs compare the committed views with the
+# hand-off's, which needs flat timing of the routed levels.
+.PHONY: signoff signoff-views signoff-slice signoff-top
+signoff-views: slice-routed top-routed
+	$(MAKE) flat-timing
+	$(MAKE) handoff
+signoff-slice: signoff-views
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS)
-signoff-top: top-routed signoff-slice
+signoff-top: signoff-slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS)
-signoff: signoff-top check-targets scan-top
+signoff: signoff-top check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad
 
 # Hand-off views of each level
 include scripts/handoff/handoff.mk
