@@ -930,9 +930,15 @@ Minimum delays are 0 at all ports of both levels.
      - 4 ns
      - 5.975 ns
 
-The slice budgets follow from the top's. The ``pb`` ports pass straight through
-the top, where the path gains a short wire and the gate that forces ready and
-valid low in reset. The slice therefore sees the top's 330 ps plus 50 ps. Each
+The slice budgets follow from the top's. Each ``pb`` port passes the top through
+its port buffer in the band, and an input also through the hold buffers that
+the top adds at FF, since the slice's input registers are clocked some 250 ps
+after its pin. The top's routed timing at SS took up to 55.1 ps of an input
+path and 47.7 ps of an output path (hand-off budgets of 69b1a1e), against the
+50 ps that the first split left it. The slice therefore sees the top's 330 ps
+plus 70 ps at its inputs and plus 65 ps at its outputs. Routed on the first
+split, the slice had 37.5 ps of setup slack on its input paths and 40.4 ps on
+its output paths at SS, which covers the move. Each
 spine port meets a top register, with at most a mux in between, across up to
 about 250 um of repeated wire from the far end of the spine edge to the centre
 of the bar. A slice output comes straight from a register, while a slice input
@@ -951,10 +957,14 @@ the top.
      - Clock
      - Outside the slice
      - Inside the slice
-   * - ``in_*``, ``out_*``
+   * - ``in_*``, ``out_ready``
      - ``clk``
-     - 380 ps
-     - 428 ps
+     - 400 ps
+     - 408 ps
+   * - ``out_*``, ``in_ready``
+     - ``clk``
+     - 395 ps
+     - 413 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 450 ps
@@ -1370,8 +1380,12 @@ stand, inside the top. Each run checks these rules:
        core-side access during a core reset
      - Values and responses of the register map
    * - ``mbist``
-     - MBIST over all 36 macros
-     - All pass, ``FIGURE mbist_cycles`` below 12,000
+     - MBIST over all 36 macros, then the BIST of a slice of its own outside the
+       block
+     - All pass, ``FIGURE mbist_cycles`` below 12,000. The lone slice raises
+       ``bist_done`` between 1,280 and 1,300 cycles after ``bist_run`` (March C-
+       on 128 words, plus about 20), holds it while ``bist_run`` is high and drops
+       it after
    * - ``mbist_fault``
      - A fault planted in one bank, then in one key queue
      - Only that macro's fail bit is set
@@ -1380,8 +1394,11 @@ stand, inside the top. Each run checks these rules:
      - Traffic discarded, ``ws_drop`` raised, normal traffic after the test
    * - ``keyq_backlog``
      - The directory stalled for lack of landing slots while one block keeps sending,
-       then slots released while new key beats arrive
-     - No key beat lost, all threads come out
+       then slots released while new key beats arrive. Then 32 rounds in which one
+       block fills its eight warp slots with one-lane warps of one key, landing at
+       positions 0 to 7 in warp-slot order
+     - No key beat lost, all threads come out, every bank of each destination
+       slice is read from every warp slot
    * - ``empty_warps``
      - Many warps with no active lane during a directory stall, then normal traffic
      - Nothing lost or mismatched
@@ -1404,6 +1421,11 @@ Scripts of the project cover what the sign-off command does not:
   the inversion of each chain. A broken chain must make it fail.
 * A short four-state simulation in which no control output is unknown after
   reset.
+* MBIST of the whole routed netlist (the top's and four copies of the slice's),
+  started and read only through AXI4-Lite, with each macro's result checked,
+  faults planted in each slice and in the key queues, and traffic after the
+  test. It also runs with delays from the routed parasitics at SS and FF. A
+  tied fail bit, a tied data bit and too short a clock must make it fail.
 * Flat timing across both levels with extracted parasitics, in ``func``,
   ``mbist`` and ``shift`` at the slow and fast corners. The ``shift`` report is
   checked for the registers behind clock gates.
@@ -1413,6 +1435,16 @@ Scripts of the project cover what the sign-off command does not:
   R0, R180, MX and MY only, eight chains of at most 1,600 flops per level,
   routing layers and the SLVT share. It runs in CI, and a bad case kept with
   the tests must make it fail.
+
+Two mutants of sign-off's draw survive the testbench, and we keep them as
+they are. In the slice, an inverted bit of ``tk_slot`` in an idle cycle is not
+seen, because ``tk_slot`` is defined only for the lanes that ``tk_lane_valid``
+marks in a cycle with ``tk_valid``, and the top reads it only there. In the top,
+bit 20 of ``COMPLETED`` first rises after 1,048,576 reported warps, which at one
+warp every 4 cycles would take one run over 800 s of simulation against about
+40 s for all runs together. The ``registers`` run compares the low bits that the
+runs reach with the reference count. Both come from the mutant runs of commit
+84df611.
 
 The sign-off command checks both levels for the testbench on RTL and netlists,
 coverage, mutants, equivalence, clock-domain crossings, timing in all modes at
