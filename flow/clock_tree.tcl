@@ -1,7 +1,10 @@
 # Clock tree procedures shared by both levels
 
 # Leaf buffers of a built tree: buffers reached from the root through buffers
-# alone whose output drives register clock pins, each with its input pin
+# alone whose output drives register clock pins, each with its input pin.
+# A clock gate is no register here. The tree builder balances the gate's
+# own pin early, to make up for the tree behind it, so a buffer that feeds
+# only gates can sit several levels nearer the root than the others.
 proc tree_leaves {net} {
     set leaves {}
     set registers 0
@@ -16,11 +19,21 @@ proc tree_leaves {net} {
                 lappend leaves [list $inst $iterm]
             }
             lappend leaves {*}[lindex $below 1]
-        } elseif {[$master isSequential]} {
+        } elseif {[$master isSequential] && ![drives_clock $inst]} {
             incr registers
         }
     }
     return [list $registers $leaves]
+}
+
+# Whether an instance drives a clock net, as a clock gate does
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # A macro joins the register tree: its own buffer beside the first of its

@@ -1,6 +1,7 @@
 # Clock tree with the banks on the register tree, then repair in func mode
 
 source flow/slice/corners.tcl
+source flow/clock_tree.tcl
 load_corners $slice_dir/3_3_placed.odb func 0
 estimate_parasitics -placement
 
@@ -24,28 +25,6 @@ foreach iterm $banks {
 
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list BUFx12f_ASAP7_75t_SL -apply_ndr none
 
-# Leaf buffers of the free tree: buffers reached from clk through buffers
-# alone, whose output drives flop clock pins
-proc tree_leaves {net} {
-    set leaves {}
-    set flops 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match BUF* $master]} {
-            set out [[$inst findITerm Y] getNet]
-            set below [tree_leaves $out]
-            if {[lindex $below 0]} {
-                lappend leaves [list $inst $iterm]
-            }
-            lappend leaves {*}[lindex $below 1]
-        } elseif {[string match SDFH* $master]} {
-            incr flops
-        }
-    }
-    return [list $flops $leaves]
-}
 set leaves [lindex [tree_leaves $clock_net] 1]
 if {![llength $leaves]} {
     error "no leaf buffers under clk"
@@ -140,10 +119,8 @@ foreach bank [lsort -unique [lmap iterm $banks {$iterm getInst}]] {
     [$buffer findITerm VDD] connect [$block findNet VDD]
     [$buffer findITerm VSS] connect [$block findNet VSS]
 
-    # The buffer goes onto the nearest strap stack and is held there. It
-    # draws about 70 uA for the 50 fF of the bank's clock pins, and at the
-    # free end of a rail, which stops at the bank halo up to 4.4 um short of
-    # a strap, it gave the slice's worst static drop.
+    # The buffer goes onto the nearest strap stack and is held there, since
+    # it draws about 70 uA for the 50 fF of the bank's clock pins.
     set strap_x 0
     set strap_y 0
     set strap_distance 1e12
