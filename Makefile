@@ -18,6 +18,7 @@ include scripts/timing/timing.mk
 include scripts/fourstate/fourstate.mk
 include tools/equiv.mk
 include scripts/mbist/mbist.mk
+include scripts/layout/rails.mk
 
 SIGNOFF_JOBS ?= 8
 
@@ -70,7 +71,7 @@ coverage: bench
 
 # The project's checks of the routed levels, once both are routed
 ROUTED_CHECKS := check-layout-slice check-layout-top scan-top scan-bad check-layout-bad check-targets-bad flat-timing \
-  fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad mbist-routed mbist-routed-bad
+  fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad mbist-routed mbist-routed-bad check-rails
 .PHONY: routed-checks
 routed-checks: slice-routed top-routed
 	$(MAKE) $(ROUTED_CHECKS)
