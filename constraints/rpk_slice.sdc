@@ -44,12 +44,12 @@ set_load 4 [all_outputs]
 # count from the mean clock arrival at the slice's registers.
 set outside [at_mean_arrival clk]
 
-# Processing block, through the top's port buffers
+# Processing block, passed straight through the top
 set pb_inputs [get_ports {in_valid in_first in_data* in_key* in_mask* out_ready}]
 set pb_outputs [get_ports {in_ready out_valid out_data* out_lane_valid* out_slot* out_group* out_record*}]
-set_input_delay {*}$outside -max 400 $pb_inputs
+set_input_delay {*}$outside -max 380 $pb_inputs
 set_input_delay {*}$outside -min 0 $pb_inputs
-set_output_delay {*}$outside -max 395 $pb_outputs
+set_output_delay {*}$outside -max 380 $pb_outputs
 set_output_delay {*}$outside -min 0 $pb_outputs
 
 # Spine, from top registers

@@ -33,8 +33,8 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["in_valid", "in_first", "in_data*", "in_key*", "in_mask*", "out_ready", "in_ready", "out_valid", "out_data*", "out_lane_valid*", "out_slot*", "out_group*", "out_record*"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.395]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
