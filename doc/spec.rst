@@ -935,10 +935,12 @@ its port buffer in the band, and an input also through the hold buffers that
 the top adds at FF, since the slice's input registers are clocked some 250 ps
 after its pin. The top's routed timing at SS took up to 55.1 ps of an input
 path and 47.7 ps of an output path (hand-off budgets of 69b1a1e), against the
-50 ps that the first split left it. The slice therefore sees the top's 330 ps
-plus 70 ps at its inputs and plus 65 ps at its outputs. Routed on the first
-split, the slice had 37.5 ps of setup slack on its input paths and 40.4 ps on
-its output paths at SS, which covers the move. Each
+50 ps that the first split left it. The slice keeps its budget of the top's
+330 ps plus 50 ps, so the top's inputs run 5.1 ps over their share. Routed,
+the slice has 37.5 ps of setup slack on those input paths and 40.4 ps on its
+output paths at SS, which covers the overrun, and flat timing of both levels
+passes. A split of 400 and 395 ps gave a slice netlist whose route left 663
+markers, so the split stands as it was. Each
 spine port meets a top register, with at most a mux in between, across up to
 about 250 um of repeated wire from the far end of the spine edge to the centre
 of the bar. A slice output comes straight from a register, while a slice input
@@ -957,14 +959,10 @@ the top.
      - Clock
      - Outside the slice
      - Inside the slice
-   * - ``in_*``, ``out_ready``
+   * - ``in_*``, ``out_*``
      - ``clk``
-     - 400 ps
-     - 408 ps
-   * - ``out_*``, ``in_ready``
-     - ``clk``
-     - 395 ps
-     - 413 ps
+     - 380 ps
+     - 428 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 450 ps
