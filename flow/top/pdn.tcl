@@ -16,23 +16,30 @@ foreach layer $rail_layers {
     add_pdn_stripe -grid top -layer $layer -width 0.018 -followpins
 }
 add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
-# The bar's rails reach the mesh only through the thin M5 straps, so the M8
-# straps stand twice as dense as the M9 ones, and half a step off the bar's
-# centre. Both supplies then have a strap within 6 um of either bar edge.
+# The bar's rails reach the mesh only through the thin M5 straps, and the
+# slices draw their whole current through the stacks under the M8 straps, so
+# M8 stands at half the M9 pitch, one strap on the die's centre line. The
+# lowest and highest straps are VDD, 1 um from the bands' inner VDD straps,
+# since the generator drops a band strap of the other net beside them.
 set block [ord::get_db_block]
 set die_height [expr {[[$block getDieArea] dy] / double([$block getDbUnitsPerMicron])}]
 set m8_step [expr {$mesh_pitch(M8) / 2}]
-set m8_offset [expr {fmod($die_height / 2 + $m8_step / 2, $m8_step) + $m8_step}]
+set band_top [expr {$band_strap_inset + 2 * $band_strap_width + $band_strap_spacing}]
+set m8_offset [expr {fmod($die_height / 2, $m8_step)}]
+while {$m8_offset - $mesh_width / 2 < $band_top + $band_strap_spacing} {
+    set m8_offset [expr {$m8_offset + $m8_step}]
+}
+set m8_count [expr {int(($die_height - 2 * $m8_offset) / $mesh_pitch(M8))}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch(M8) -offset $m8_offset \
-    -extend_to_boundary
+    -number_of_straps $m8_count -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch(M9) -offset 2.0 \
     -extend_to_boundary
 # The rows of port buffers along the north and south edges are only 2 um
 # deep, between the die edge and the slices' halo, where the mesh above has
 # no strap. Each band gets a narrow M8 pair of its own over its rows, which
 # its M5 straps and the M9 straps join.
-set band_offset(VDD) [expr {$band_strap_inset + $band_strap_width / 2}]
-set band_offset(VSS) [expr {$band_offset(VDD) + $band_strap_width + $band_strap_spacing}]
+set band_offset(VSS) [expr {$band_strap_inset + $band_strap_width / 2}]
+set band_offset(VDD) [expr {$band_offset(VSS) + $band_strap_width + $band_strap_spacing}]
 foreach net {VDD VSS} {
     add_pdn_stripe -grid top -layer M8 -nets $net -width $band_strap_width -offset $band_offset($net) \
         -pitch [expr {$die_height - 2 * $band_offset($net)}] -number_of_straps 2 -extend_to_boundary

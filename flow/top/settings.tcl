@@ -36,12 +36,12 @@ set pin_edges {
 set rail_layers {M1 M2}
 set strap_layer M5
 set strap_width 0.12
-set strap_pitch 10.8
+set strap_pitch 5.4
 set strap_offset 1.0
 set mesh_layers {M8 M9}
 set mesh_width 1.6
-set mesh_pitch(M8) 10.8
-set mesh_pitch(M9) 21.6
+set mesh_pitch(M8) 5.4
+set mesh_pitch(M9) 10.8
 set mesh_cut_rows 7
 set band_strap_width 0.5
 set band_strap_spacing 1.0
