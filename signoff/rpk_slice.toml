@@ -121,3 +121,16 @@ build = "python3 tests/cases/fourstate_bad/cut_driver.py build/slice/final.v in_
 command = "make fourstate-slice"
 says = "FOURSTATE FAIL: control outputs unknown after reset, first in_ready"
 needs = ["build/slice/final.v"]
+
+# Hand-off views in views/rpk_slice against those that make handoff writes
+[[rebuilt]]
+committed = "views/rpk_slice/rpk_slice.lef"
+built = "build/handoff/rpk_slice/rpk_slice.lef"
+
+[[rebuilt]]
+committed = "views/rpk_slice/rpk_slice_*.sdc"
+built = "build/handoff/rpk_slice/rpk_slice_*.sdc"
+
+[[rebuilt]]
+committed = "views/rpk_slice/rpk_slice_chains.txt"
+built = "build/handoff/rpk_slice/rpk_slice_chains.txt"

@@ -150,3 +150,21 @@ build = "python3 tests/cases/fourstate_bad/cut_driver.py build/slice/final.v in_
 command = "make fourstate-top"
 says = "FOURSTATE FAIL: control outputs unknown after reset, first pb0_in_ready"
 needs = ["build/slice/final.v", "build/top/final.v"]
+
+# Hand-off views in views/rpk_top, and the slices' port budgets that the top
+# gives, against those that make handoff writes
+[[rebuilt]]
+committed = "views/rpk_top/rpk_top.lef"
+built = "build/handoff/rpk_top/rpk_top.lef"
+
+[[rebuilt]]
+committed = "views/rpk_top/rpk_top_*.sdc"
+built = "build/handoff/rpk_top/rpk_top_*.sdc"
+
+[[rebuilt]]
+committed = "views/rpk_top/rpk_top_chains.txt"
+built = "build/handoff/rpk_top/rpk_top_chains.txt"
+
+[[rebuilt]]
+committed = "views/rpk_slice/budgets/*"
+built = "build/handoff/rpk_slice/budgets/*"
