@@ -15,19 +15,23 @@ This note is for the team that places the block in the shader core. The views
 come from ``make handoff``, for each level: GDS, LEF, Liberty at SS, FF and TT,
 the netlist, the parasitics and the constraints of each mode. The top's GDS
 holds the slices, and its netlist instantiates ``rpk_slice``, whose netlist
-comes with the slice's views.
+comes with the slice's views. The LEF, the constraints of each mode, the scan
+chain maps and the slice budgets are committed with the project, and
+sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
+levels (commit c7c66b7).
 
-The slice is signed off and the top is not. The top's whole sign-off passes 26
-checks, timing in every mode, DRC, LVS and IR drop among them, and leaves the
-electrical and parasitics checks open on the processing-block feedthroughs
-(whole sign-off of the top of commit 2894893 on the slice of commit 4cf1e73,
-run record *Whole sign-off of the final layouts*). Its levels check failed
-only because the run started before the slice's own run had passed, and it
-passed when run again. The open items are listed at the end.
+This note describes the top of commit 5f8cbb4 with the slice of commit
+0688956, and neither is signed off yet. The slice's whole sign-off is running
+on its layout, and the top's has not run on its own. Routed timing of each
+level, flat timing across both, equivalence, and the project's scan,
+four-state, MBIST and floorplan checks pass on these layouts, and the list of
+pending sign-off misses is empty. The top's IR drop with the slices' current
+has not been measured on its present grid. The open items are listed at the
+end.
 
-Figures that depend on the top's layout (its die, pin positions, clock
-arrival and IR drop) stand together in the last section, for the layout that
-sign-off judged. Every other figure names its run where it is given.
+Figures that depend on the top's layout (its die, pin positions and clock
+arrival) stand together in the last section. Every other figure names its run
+where it is given.
 
 Pins
 ----
@@ -35,7 +39,7 @@ Pins
 The processing-block ports lie on the north edge (PB0 and PB1) and the south
 edge (PB2 and PB3), each over the slice that serves it. The warp scheduler port
 is on the east edge, and AXI4-Lite, clocks, resets and test on the west edge.
-The counts are those of the routed top of commit 2894893.
+The counts are those of the routed top of commit 5f8cbb4.
 
 .. list-table::
    :header-rows: 1
@@ -46,52 +50,47 @@ The counts are those of the routed top of commit 2894893.
      - Layer
      - Pins
    * - North
-     - ``pb0_*``, ``pb1_*``, straight to the slices
+     - ``pb0_*``, ``pb1_*``
      - M5
-     - 2,454
-   * - North
-     - ``pb0_in_ready``, ``pb0_out_valid``, ``pb1_in_ready``, ``pb1_out_valid``
-     - M7
-     - 4
+     - 2,458
    * - South
-     - ``pb2_*``, ``pb3_*``, straight to the slices
+     - ``pb2_*``, ``pb3_*``
      - M5
-     - 2,454
-   * - South
-     - ``pb2_in_ready``, ``pb2_out_valid``, ``pb3_in_ready``, ``pb3_out_valid``
-     - M7
-     - 4
+     - 2,458
    * - East
      - ``ws_*``
-     - M4 (25), M6 (15)
+     - M4 (27), M6 (13)
      - 40
    * - West
      - ``s_axi_*``
-     - M4 (63), M6 (49)
+     - M4 (64), M6 (48)
      - 112
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
-     - M4 (46), M6 (35)
+     - M4 (45), M6 (36)
      - 81
    * - West
-     - ``clk``, ``test_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``
+     - ``clk``, ``axi_rst_n``, ``test_mode``
      - M4
-     - 5
+     - 3
    * - West
-     - ``axi_clk``
+     - ``axi_clk``, ``test_clk``, ``rst_n``
      - M6
-     - 1
+     - 3
    * - Top face
      - ``VDD``, ``VSS``
      - M9
-     - 18 straps each
+     - 36 (``VDD``) and 37 (``VSS``) straps
 
-A processing-block pin that runs straight to its slice lies on the slice's own
-pin at the die edge, so the first cell behind it is the slice's port buffer.
-The ready and valid outputs pass a gate of the top that closes them in reset,
-and stand on M7 beside the other pins of their block. Every other port has a
-buffer of the top at its pin, except ``clk`` and ``axi_clk``, which go straight
-to the clock muxes. The bit order along each edge is in the LEF.
+Each processing-block pin stands on M5 at the die edge, on the free track
+nearest its slice pin. A ``BUFx2`` of the top in the band of rows between the
+die edge and the slice (4.05 um deep) drives the pin or is driven by it, so
+the wire runs straight across the band. The ready and valid outputs also pass
+a gate of the top that closes them in reset, and lie among the other pins of
+their block. Every other port has a buffer of the top at its pin, except
+``clk`` and ``axi_clk``, which go straight to the clock muxes. That makes 5,153
+port buffers, 4,908 of them in the two bands. The bit order along each edge is
+in the LEF.
 
 Clocks
 ------
@@ -131,11 +130,13 @@ these interfaces together with the block's port registers, and drive ``clk``
 and ``axi_clk`` early by the block's insertion delay. The top's Liberty views
 count the insertion delay into every arc, so a tree builder that reads the
 delay of a macro pin from its view balances the pin correctly, as the top does
-with the slices. The insertion delays and the arrival at the slice registers,
-which sit behind the processing-block ports, are in the figures of the top at
-the end. The delay can shrink from SS to FF by another factor inside the
-block than in the parent's tree, so hold on the processing-block ports must be
-checked at FF with the block's FF view.
+with the slices. The top's tree clocks the slices' registers together with its
+own, on average 6.0 ps later at SS and 11.6 ps later at FF, so the budgets hold
+in the top's own timing and in flat timing alike. The insertion delays and the
+arrival at the slice registers, which sit behind the processing-block ports,
+are in the figures of the top at the end. The delay can shrink from SS to FF
+by another factor inside the block than in the parent's tree, so hold on the
+processing-block ports must be checked at FF with the block's FF view.
 
 Resets
 ------
@@ -145,11 +146,13 @@ active low, asserted asynchronously and released synchronously. Each must stay
 low for at least four cycles of its own clock, with that clock running. From
 the moment a pin falls, every ready and valid output of its domain is low:
 ``pbN_in_ready``, ``pbN_out_valid`` and the ``ws_`` ready and valid outputs for
-``rst_n``, and the ``s_axi_`` ready and valid outputs for ``axi_rst_n``. After
-the pin rises, a synchronizer of two flops and two more plain flops pass the
-release, and the top's registers run from the fifth edge. The slices follow one
-edge later. The first transfer can be accepted on the edge at which a ready
-output is first high again.
+``rst_n``, and the ``s_axi_`` ready and valid outputs for ``axi_rst_n``. The
+``ws_`` outputs are closed by a flop of their own beside the east pins
+(``u_ws_gate``), which ``rst_n`` clears at once. After the pin rises, a
+synchronizer of two flops and two more plain flops pass the release, and the
+top's registers run from the fifth edge. The slices follow one edge later. The
+first transfer can be accepted on the edge at which a ready output is first
+high again.
 
 The two resets are independent, and neither needs the other first. At power-up
 the parent holds ``test_mode`` and ``scan_en`` at 0, starts ``clk`` and
@@ -198,11 +201,10 @@ Modes
 ``test_mode`` is static. The clock muxes have no glitch protection, so it must
 change only while the clocks are stopped. ``scan_en`` drives the scan flops and
 the test enable of the clock gates, so that registers behind a gate shift too.
-It has its own buffer tree at each level (657 buffers in 12 levels in the top
-of commit c50ee01, run record *Top clock trees and routing*, and 641 in the
-slice of commit f0d7f1c, run record *Slice clock tree, routing and first whole
-sign-off*). In ``func`` and ``mbist`` it must be held at 0, which is how those
-modes are timed.
+It has its own buffer tree at each level, with 657 buffers and inverters in 14
+levels in the top of commit 5f8cbb4 and 684 in 22 levels in the slice of
+commit 0688956 (clock tree reports of each level's flow). In ``func`` and
+``mbist`` it must be held at 0, which is how those modes are timed.
 
 Scan chains
 -----------
@@ -210,12 +212,12 @@ Scan chains
 Scan is full scan with 40 chains from ``scan_in[39:0]`` to ``scan_out[39:0]``.
 Chains 8s to 8s+7 run through slice ``s`` and chains 32 to 39 stay at the top.
 The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
-and all 40 shift in a simulation of the routed netlists (scan check in the CI
-run of commit 88b9203). Chain 32 starts with the 103 flops on the AXI4-Lite
-clock, followed by a lockup latch that is open while ``test_clk`` is low and
-then by core flops. The flops of the two reset synchronizers are on no chain,
-and from commit 7912b4c on neither is the gate flop of the warp scheduler port
-(``u_ws_gate``), which ``rst_n`` clears asynchronously.
+and all 40 shift in a simulation of the routed netlists (scan check on the top
+of commit 5f8cbb4 with the slice of commit 0688956). Chain 32 starts with the
+103 flops on the AXI4-Lite clock, followed by a lockup latch that is open
+while ``test_clk`` is low and then by core flops. Five flops are on no chain,
+the four of the two reset synchronizers and the gate flop of the warp
+scheduler port (``u_ws_gate``), which ``rst_n`` clears asynchronously.
 
 Each scan flop (``SDFHx1``) has only an inverted output, so every stage of a
 chain inverts. A chain passes its input inverted when its count of inversions
@@ -291,11 +293,12 @@ netlists below), against a limit of 12,000.
      - 0
      - ``q``: key queue ``q`` failed
 
-The MBIST check of the routed netlists (scripts of commit f988118, on the top
-of commit 2894893 with four copies of the slice of commit 4cf1e73) runs the
-test three times through AXI4-Lite: with no fault, with a fault planted in one
-bank of each slice, and with faults in three key queues and one more bank.
-Each run reports every macro as expected.
+The MBIST check of the routed netlists (the top of commit 5f8cbb4 with four
+copies of the slice of commit 0688956) runs the test three times through
+AXI4-Lite: with no fault, with a fault planted in one bank of each slice, and
+with faults in three key queues and one more bank. Each run reports every
+macro as expected, and traffic after the test delivers all 3,760 records
+correctly.
 
 .. list-table::
    :header-rows: 1
@@ -335,33 +338,38 @@ Supplies and IR drop
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domain or
 switch, at the kit's nominal 0.7 V. Timing is checked at SS (0.63 V, 100 C), TT
 and FF, and power at TT. The supply pins are the top's M9 straps, 1.6 um wide,
-running the full height of the die, one of each supply every 21.6 um and
-10.8 um apart. The parent connects to these straps. Their positions are in the
-figures of the top at the end.
+running the full height of the die, one of each supply every 10.8 um and the
+two supplies 5.4 um apart. The parent connects to these straps. Their
+positions are in the figures of the top at the end.
 
-Below the M9 straps, M8 straps of 1.6 um stand every 10.8 um for each supply.
-In the spine the rails reach them through M5 straps of 0.12 um, and each slice
-through its own M5 straps (0.12 um, every 5.4 um), which are the slice's
-supply pins. The derivation is in *Maconel-RPK specification*, Layers and
-power.
+Below the M9 straps, M8 straps of 1.6 um stand every 5.4 um for each supply,
+2.7 um apart. In the spine the rails reach them through M5 straps of 0.12 um,
+also every 5.4 um for each supply. Each slice joins them through its own M5
+straps (0.12 um, every 5.4 um, with an extra pair at each rail end beside the
+bank halos), which are the slice's supply pins, 44 pin shapes for each
+supply. Each band of port buffer rows has an M8 pair of its own, 0.5 um wide,
+with VSS nearer the die edge. The derivation is in *Maconel-RPK
+specification*, Layers and power.
 
 The static IR drop is limited to 3% per rail for the block as a whole, split
 into 1.0% for a slice and 2.0% for the top, because the two levels' drops add.
 Both levels were analysed with ideal supplies at their pins, so the parent's
 own drop up to the M9 straps comes on top of the 3% and belongs to the
-parent's budget. The slice drops 0.79% on VDD and 0.82% on VSS (whole sign-off
-of the slice of commit 4cf1e73). The top's figures are at the end.
+parent's budget. The slice drops 0.31% on VDD and 0.35% on VSS (sign-off ir
+check on the slice layout of 0688956). The top's drop on its present grid has
+not been measured with the slices' current, as explained under the open items.
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
 macros carry a placeholder clock energy (about 6.5 mW a bank and 3.2 mW a
 queue at 1.2 GHz), which the flow removes from its copies of the views. On
 the ``workload`` bench run at TT, sign-off reads 43.8 mW for a slice, 12.1 mW
-of it in its banks, and 70.0 mW for the top's own cells and queues, 10.0 mW of
-it in the queues (whole sign-off of the slice of 4cf1e73 and of the top of
-2894893). The top's view of the slices carries no power, so the block takes
-about 245 mW in all. The activity comes from a run without cell delays, so
-glitch power is left out, and all these power figures are estimates.
+of it in its banks (whole sign-off of the slice of 4cf1e73). With each slice
+at that figure it reads 249.2 mW for the block, of which 74.1 mW are the top's
+own cells and queues and 10.0 mW the queues alone (sign-off power check on the
+top of 69b1a1e). The power check has not run on the layouts of 5f8cbb4 and
+0688956. The activity comes from a run without cell delays, so glitch power is
+left out, and all these power figures are estimates.
 
 Keep-out and layers
 -------------------
@@ -370,7 +378,7 @@ A 24 x 24 um keep-out for the process monitor sits off centre in the east arm
 of the spine. It holds no cells and no rows, and no wire of the block on M1 to
 M7. Only the M8 and M9 supply straps cross it. Its position is in the figures
 of the top at the end, and the routed top has no cell and no signal wire
-inside it (target check of commit 2894893).
+inside it (the project's target check on the routed top of 5f8cbb4).
 
 The top's LEF blocks M1 to M9 over the whole die, and the parent routes
 nothing across the block. Inside, the slices route on M1 to M5 and the top on
@@ -421,11 +429,14 @@ input and a load of 4 fF on each output.
      - ``shift``
 
 Both levels meet timing with these budgets in every mode. The routed top of
-commit 2894893 has +13.2 ps of setup slack at SS and +11.5 ps of hold slack
-at FF in ``func`` and ``mbist``, and +8.7 ps of hold in ``shift`` (run record
-*Top power grid and port buffers*). The slice of commit 4cf1e73 has +28.5 ps
-and +7.1 ps (whole sign-off of that slice). Flat timing across both levels
-still misses on a few ports, as listed below.
+commit 5f8cbb4 has +38.5 ps of setup slack at SS and +9.0 ps of hold slack at
+FF in ``func`` and ``mbist``, and +9.5 ps of hold at FF in ``shift``. The slice
+of commit 0688956 has +31.4 ps and +6.3 ps (routed timing of each level's
+flow). Flat timing across both levels passes in every mode at SS and FF, with
++31.4 ps of setup and +6.3 ps of hold, both on paths inside a slice (flat
+timing on the layouts of 5f8cbb4 and 0688956). Inside the block the top takes
+more than its share of some slice port budgets, and the slice's own slack
+covers the excess, as listed below.
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
@@ -434,35 +445,39 @@ ready (``workload`` bench run on the RTL of a61a03e).
 Known limits and open items
 ---------------------------
 
+The list of pending sign-off misses is empty. These items stay open on the
+layouts of this note.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 36 24
+   :widths: 30 46 24
 
    * - Item
      - Figure
      - Run
-   * - Processing-block ports without a buffer of the top (sign-off's
-       electrical check)
-     - 4,908 ports, whose die pin lies on the slice pin with the slice's port
-       buffer behind it
-     - whole sign-off of the top of 2894893
-   * - Nets without parasitics (sign-off's parasitics check)
-     - the same 4,908 nets, with no wire between die pin and slice pin
-     - same run
-   * - Flat setup at SS in ``func`` and ``mbist``
-     - -17.4 ps on ``ws_rel_ready`` and three more ``ws_`` outputs, from the
-       core reset synchronizer to the east pins
-     - flat timing in the CI run of 88b9203
-   * - Flat hold at FF in ``shift``
-     - -6.7 ps on 86 AXI4-Lite and ``scan_en`` inputs
-     - same run
-
-The two sign-off items need rows of the top between the die edge and the
-slices, with a buffer on each feedthrough. The flat misses come from budgets
-counted from the mean arrival over all registers, the slices' included, while
-the top's own timing meets both. Commit 7912b4c closes the ``ws_`` port with a
-flop of its own beside the east pins, for the setup miss, and has not yet been
-through a routed layout.
+   * - Whole sign-off
+     - The slice's run is in progress, and the top's has not run on its layout
+     -
+   * - The top's static IR drop with the slices' current
+     - Not measured on the present grid. The ir check read 1.086% on VDD and
+       1.087% on VSS, but with the four slices at no power, since no report of
+       the slice's run was there to read, so it covers only the top's own
+       73.2 mW. With the slices counted, the same grid with the bar's M5
+       straps still at 10.8 um read 2.19% and 2.06%, against 2.0%
+     - sign-off ir checks on the top of 5f8cbb4 and on its grid before the
+       bar's straps were doubled
+   * - The top's share of the slice port budgets
+     - Processing-block inputs take up to 67.2 ps of their 50 ps
+       (``u_slice1/in_data[481]``). Spine inputs and outputs run 5.2 ps and
+       9.5 ps over, and ``scan_en`` 684 ps over in ``shift``. Flat timing
+       passes with these paths
+     - hand-off slice budgets of 5f8cbb4
+   * - Power
+     - The power check has not run on these layouts
+     -
+   * - Surviving mutants
+     - Two, kept as they are (*Maconel-RPK specification*, Verification)
+     - mutant runs of 84df611
 
 Besides these, the block has known limits:
 
@@ -480,56 +495,54 @@ Besides these, the block has known limits:
 Figures of the top
 ------------------
 
-These figures belong to the layout of the top that sign-off judged: commit
-2894893 on the slice of commit 4cf1e73, rebuilt byte for byte by the CI run
-of 88b9203. Positions are in um from the lower left corner of the die, in the
-orientation of the LEF. The IR drop is sign-off's static analysis with ideal
-supplies at the M9 straps (whole sign-off of the top of 2894893).
+These figures belong to the routed top of commit 5f8cbb4 with the slice of
+commit 0688956. Positions are in um from the lower left corner of the die, in
+the orientation of the LEF, and give the centres of the pins (the LEF and the
+routed layout).
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 56
+   :widths: 40 60
 
    * - Figure
      - Value
    * - Die
-     - 386.328 x 275.928 um
+     - 396.768 x 283.500 um
+   * - Slices, lower left corners (each 185.160 x 89.688 um)
+     - ``u_slice0`` (R0) at 7.236, 189.762, ``u_slice1`` (MY) at 204.372,
+       189.762, ``u_slice2`` (MX) at 7.236, 4.050, ``u_slice3`` (R180) at
+       204.372, 4.050
    * - North pins of PB0 and PB1 (M5)
-     - x 4.092 to 185.100 and 201.228 to 382.236
-   * - North ready and valid pins (M7)
-     - PB0 at x 94.544 to 94.736, PB1 at x 291.600 to 291.728
+     - x 9.312 to 190.320 and 206.448 to 387.456
    * - South pins of PB2 and PB3 (M5)
-     - x 4.092 to 185.100 and 201.228 to 382.236
-   * - South ready and valid pins (M7)
-     - PB2 at x 94.608 to 94.800, PB3 at x 291.664 to 291.792
+     - x 9.360 to 190.464 and 206.496 to 387.552
    * - East pins, ``ws_*``
-     - y 91.728 to 183.132
+     - y 95.790 to 187.758
    * - West pins, ``s_axi_*``
-     - y 93.468 to 179.676
-   * - West pins, ``scan_in``, ``scan_out``
-     - y 91.728 to 184.188
+     - y 97.616 to 104.912
+   * - West pins, ``scan_in`` and ``scan_out``
+     - Chains 0 to 15 at y 186.064 to 187.758, chains 16 to 31 and
+       ``scan_in`` of 32 to 39 at y 95.790 to 98.000, ``scan_out`` of 32 to
+       39 at y 132.176 to 145.902
    * - West pins, clocks and resets
-     - ``rst_n`` at y 101.916, ``test_clk`` 102.012, ``axi_clk`` 102.096,
-       ``clk`` 102.108, ``axi_rst_n`` 102.204
+     - ``test_clk`` at y 121.168, ``clk`` 121.230, ``axi_clk`` 121.296,
+       ``axi_rst_n`` 169.902, ``rst_n`` 175.440
    * - West pins, ``test_mode`` and ``scan_en``
-     - y 115.740 and 179.004
+     - y 119.214 and 119.248
    * - M9 straps, ``VSS``
-     - 18, centred at x 2.0 + 21.6k (k = 0 to 17)
+     - 37, centred at x 2.0 + 10.8k (k = 0 to 36)
    * - M9 straps, ``VDD``
-     - 18, centred at x 12.8 + 21.6k (k = 0 to 17)
+     - 36, centred at x 7.4 + 10.8k (k = 0 to 35)
+   * - M8 pairs of the bands (0.5 um)
+     - ``VSS`` at y 0.4 and 283.1, ``VDD`` at y 1.9 and 281.6
    * - Process monitor keep-out
-     - x 358.668 to 382.668, y 126.090 to 150.090
-   * - Static IR drop, ``VDD``
-     - 1.83% (12.8 mV)
-   * - Static IR drop, ``VSS``
-     - 1.98% (13.9 mV)
+     - x 365.904 to 389.904, y 129.870 to 153.870
 
-Clock arrival is the late arrival of the rising edge after the clock pin.
-The figures of sign-off's clock check are the mean over the registers behind
-the ports, from which the budgets count (whole sign-off of the top of
-2894893). Those of the flat clock report are over all registers, with the 5%
-late derate (``make clock-report`` on the same layouts, kept in
-``build/h_area/flat``).
+Clock arrival is the late arrival of the rising edge after the clock pin. The
+flat figures are over all registers, with the 5% late derate (``make
+clock-report`` on the layouts of 5f8cbb4 and 0688956). The Liberty rows are
+the clock tree paths that the top's hand-off Liberty views give for a 20 ps
+transition at the pin, which is what a tree builder of the parent reads.
 
 .. list-table::
    :header-rows: 1
@@ -539,31 +552,31 @@ late derate (``make clock-report`` on the same layouts, kept in
      - SS
      - TT
      - FF
-   * - ``clk`` to the top's port registers, mean (sign-off)
-     - 460.9 ps
-     - 357.6 ps
-     - 303.3 ps
-   * - ``axi_clk`` to the AXI4-Lite port registers, mean (sign-off)
-     - 464.9 ps
-     - 359.0 ps
-     - 305.1 ps
-   * - ``test_clk`` to the port registers in ``shift``, mean (sign-off)
-     - 463.1 ps
-     - 357.0 ps
-     - 300.5 ps
-   * - ``clk`` to the top's 11,954 registers, mean and range (flat)
-     - 490.4 ps (477.5 to 504.7)
+   * - ``clk``, min and max clock tree path (Liberty)
+     - 400.2 to 461.2 ps
+     - 313.3 to 366.6 ps
+     - 265.5 to 317.0 ps
+   * - ``axi_clk``, min and max clock tree path (Liberty)
+     - 401.4 to 434.2 ps
+     - 311.9 to 337.8 ps
+     - 265.6 to 287.7 ps
+   * - ``clk`` to the top's 11,955 registers, mean and range (flat)
+     - 457.9 ps (447.3 to 473.3)
      -
-     - 318.9 ps (310.5 to 331.0)
+     - 297.8 ps (289.4 to 309.3)
    * - ``axi_clk`` to the top's 105 registers, mean (flat)
-     - 497.2 ps
+     - 453.4 ps
      -
-     - 324.9 ps
+     - 295.8 ps
    * - ``clk`` to the four slice clock pins (flat)
-     - 196.6 to 205.1 ps
+     - 198.9 to 207.1 ps
      -
-     - 127.7 to 135.9 ps
+     - 128.9 to 136.9 ps
    * - ``clk`` to the 47,184 slice registers, mean and range (flat)
-     - 445.8 ps (430.7 to 464.3)
+     - 463.9 ps (445.5 to 480.7)
      -
-     - 298.5 ps (282.7 to 318.5)
+     - 309.4 ps (294.5 to 323.5)
+   * - Slice registers after the top's, mean (flat)
+     - 6.0 ps
+     -
+     - 11.6 ps
