@@ -5,8 +5,9 @@ Before any design work, the plan of Maconel-RPK was reviewed by readers who had
 only the requirements and the plan, and who worked concrete cases through it to
 find faults they could show. Each row below is such a case, with the fix that
 the specification now carries. Rows 1 to 12 come from the first review and rows
-13 to 17 from a second one. Later changes to the architecture get the same
-review.
+13 to 17 from a second one. Rows 18 to 23 come from reading the sign-off
+reports of the first full layout. Later changes to the architecture get the
+same review.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,49 @@ review.
      - serious
      - No key beat is sent without an active lane, which makes 32 a true bound.
      - Run ``empty_warps``.
+   * - 18
+     - Each processing-block pin lay on its slice pin at the die edge, so 4,908
+       ports had no buffer of the top and no wire. Sign-off's electrical and
+       parasitics checks stayed open.
+     - serious
+     - A band of port buffer rows 4.05 um deep along the north and south edges,
+       with an M8 pair of its own, and a buffer at every port. The die grows to
+       396.768 x 283.500 um (112,484 um2).
+     - Sign-off's electrical and parasitics checks (``--only`` run on 69b1a1e),
+       the ``die_area_um2`` goal.
+   * - 19
+     - The ``ws_`` readies were gated by the core reset synchronizer's output
+       216 um away, and missed setup by 17.4 ps at SS in flat timing.
+     - moderate
+     - A gate flop of the port's own by the east pins (``u_ws_gate``), cleared by
+       ``rst_n`` at once and opened one edge after the synchronizer.
+     - Flat timing in func and mbist, runs ``core_reset`` and ``mbist_traffic``.
+   * - 20
+     - The top's tree clocked its registers 45 ps after the slices'. Port budgets
+       count from the mean register arrival, which the top's own timing takes
+       over its registers only and flat timing over all, so flat timing missed
+       hold by 6.7 ps at FF in shift where the top's own timing passed.
+     - moderate
+     - The lag is removed, so both levels' registers are clocked together. Hold
+       at the slice inputs is repaired in the bands.
+     - Flat timing in shift at FF.
+   * - 21
+     - The top's IR check had counted the slices at no power, since their run's
+       report was missing when the top's run began. Counted at 43.8 mW each, the
+       top dropped 3.2%.
+     - serious
+     - M5 and M8 straps every 5.4 um per supply and M9 every 10.8 um, the bands
+       with straps of their own.
+     - Sign-off's ir check at the top, with the slice's report in place: 2.19%
+       and 2.06% before the M5 straps were doubled, not yet run after.
+   * - 22
+     - In the slice, rails beside the bank halos ran up to 5.3 um from a stack.
+     - minor
+     - A strap pair just inside each such rail end.
+     - Rail reach check, sign-off's ir check at the slice (0.31% and 0.35%).
+   * - 23
+     - The slice kept a clock-tree leaf search of its own beside the shared one.
+     - minor
+     - Merged. The shared search no longer counts a clock gate as a register,
+       and gives the slice the same 188 leaves.
+     - The slice's CTS database, byte for byte the same as before the merge.

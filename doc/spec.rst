@@ -515,8 +515,9 @@ delay that the slice's Liberty view gives (about 235 ps at SS), so the slices'
 registers and the top's are clocked together. Port budgets count from the mean
 arrival at the registers, which is the top's registers alone in the top's own
 timing and all registers in flat timing, so the two only agree when the levels
-are aligned. In flat timing of the layout with the port buffer bands, the
-slices' registers lie 4.9 ps after the top's at SS and 11.3 ps after at FF. An
+are aligned. In flat timing of the layout with the port buffer bands
+(commit 69b1a1e), the slices' registers lie 4.9 ps after the top's at SS and
+11.3 ps after at FF. An
 earlier tree clocked the top's registers 45 ps after the slices' to give hold
 margin at slice inputs that had no cell of the top. The flat mean then lay 34
 ps before the top's own at SS and 16 ps before at FF, and flat timing missed
@@ -775,14 +776,23 @@ and M9 mesh feeds the slices' M5 straps through via stacks and the rows of the
 top.
 
 In the spine the rails reach the mesh through M5 straps of 0.12 um, one for
-each supply every 10.8 um, which stop 2 um short of the slices. The M5 straps
-are thin, so the drop in the bar grows with the square of the distance that
-they carry current. The M8 straps (1.6 um) therefore stand every 10.8 um for
-each supply, 5.4 um between the two, and half a step off the bar's centre.
-Each supply then has an M8 strap within 6 um of either bar edge and within
-5.4 um of any row in the middle. The M9 straps (1.6 um) stand every 21.6 um
-and carry the supply pins. With M8 at 21.6 um the rows along the bar's edges
-were up to 20 um from their supply's strap, and the top dropped 7.8%.
+each supply every 5.4 um, which stop 2 um short of the slices. The rails and
+the M5 straps are thin, so the drop in a row grows with the square of the
+distance to its strap. The M8 straps (1.6 um) also stand every 5.4 um for
+each supply, 2.7 um between the two, with one on the die's centre line, so
+that every row is within 2.7 um of an M8 strap of either supply. The M9
+straps (1.6 um) stand every 10.8 um for each supply and carry the supply
+pins. The slices draw their whole current through the stacks where the M8
+straps cross their own M5 straps.
+
+The grid was made this dense in steps. With M8 at 21.6 um per supply, the
+rows along the bar's edges were up to 20 um from their supply's strap, and the
+top dropped 7.8%. With M8 at 10.8 um, M9 at 21.6 um and the slices' power
+counted (43.8 mW each), the top dropped 3.2%, and with M8 and M9 doubled 2.2%,
+then at the bar's edge rows by the channel mouths, whose rails ran 5.4 um to
+their M5 strap (sign-off's ir check, runs of 69b1a1e and after). With the M5
+straps doubled too, the top's own cells drop 7.6 mV at most (1.09%, slices not
+counted); the drop with the slices counted is yet to be measured.
 
 A stack from M5 to M8 takes seven rows of cuts. Across the whole M8 strap its
 M6 pad would be 1.5 um tall, and M6 is limited to 0.64 um in that direction.
@@ -792,9 +802,10 @@ the slices' 2 um halo, six rows (1.62 um) at each edge, with the outermost row
 left out because its outer rail would get no vias beside the pins. The
 spine's M5 straps run through the bands to the die edge, and the mesh has no
 M8 strap over them. Each band therefore has an M8 pair of its own, 0.5 um
-wide and 1.0 um apart (VDD nearer the die edge), which the M5 straps reach
-through stacks and the M9 straps cross. With the two straps closer than 1.0
-um, the grid generator trimmed the second one to part of the die width.
+wide and 1.0 um apart (VSS nearer the die edge), which the M5 straps reach
+through stacks and the M9 straps cross. The band's VDD strap faces the mesh's
+outermost strap, which is VDD too. The grid generator trimmed or dropped a
+band strap that had a strap of the other supply within about 1 um.
 
 Outlines
 ~~~~~~~~
@@ -933,14 +944,16 @@ Minimum delays are 0 at all ports of both levels.
 The slice budgets follow from the top's. Each ``pb`` port passes the top through
 its port buffer in the band, and an input also through the hold buffers that
 the top adds at FF, since the slice's input registers are clocked some 250 ps
-after its pin. The top's routed timing at SS took up to 55.1 ps of an input
-path and 47.7 ps of an output path (hand-off budgets of 69b1a1e), against the
-50 ps that the first split left it. The slice keeps its budget of the top's
-330 ps plus 50 ps, so the top's inputs run 5.1 ps over their share. Routed,
-the slice has 37.5 ps of setup slack on those input paths and 40.4 ps on its
-output paths at SS, which covers the overrun, and flat timing of both levels
-passes. A split of 400 and 395 ps gave a slice netlist whose route left 663
-markers, so the split stands as it was. Each
+after its pin. The first split left the top 50 ps of such a path. The budgets
+that the routed top of 5f8cbb4 gives each slice, counted from the slice's own
+reference register (hand-off budgets), exceed the slice's own by 17.2 ps at
+``pb`` inputs, 5.2 ps at spine inputs and 9.5 ps at spine outputs at SS, and
+``scan_en`` arrives 684 ps after the slice's 4.25 ns in ``shift``. Part of
+each is the slices' registers lying after the top's (see Clocks and modes).
+The slice has 37.5 ps of setup slack on its ``pb`` input paths, and flat
+timing of both levels passes in every mode. A split of 400 and 395 ps at the
+``pb`` ports gave a slice netlist whose route left 663 markers, so the split
+stands as it was. Each
 spine port meets a top register, with at most a mux in between, across up to
 about 250 um of repeated wire from the far end of the spine edge to the centre
 of the bar. A slice output comes straight from a register, while a slice input

@@ -139,6 +139,36 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0
      - n/a
+   * - Top with port buffer bands
+     - 69b1a1e
+     - top
+     - GDS, sign-off with --only
+     - +34.3 (FF +189.9)
+     - 0
+     - +10.6 (FF)
+     - none
+     - 0
+     - n/a
+   * - Slice grid at the halo ends
+     - 0688956
+     - slice
+     - GDS, whole sign-off
+     - +31.4 (FF +123.5)
+     - 0
+     - +6.3 (FF)
+     - none
+     - 0
+     - n/a
+   * - Top grid doubled
+     - 5f8cbb4
+     - top
+     - GDS, sign-off with --only
+     - +38.5 (FF +195.7)
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0
+     - n/a
 
 Records:
 
@@ -152,3 +182,4 @@ Records:
 - First whole sign-off of both levels
 - Top power grid and port buffers
 - Whole sign-off of the final layouts
+- Port buffer bands, one clock for both levels, and the doubled grid

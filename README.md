@@ -12,44 +12,50 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: the slice is signed off; the top is not.** Both levels are routed
-to GDS with no router violation. The slice's whole sign-off in every mode ends
-in SIGNOFF PASS. The top's whole run in every mode passes 26 checks, drc and IR
-drop included, and leaves open the two that the processing-block feedthroughs
-keep open (electrical and parasitics). Its levels check failed only because it
-started before the slice's run had passed, and passes when run again. Both
-runs are recorded in `runs/signoff.csv`. The known misses stand with their
-figures in `signoff/pending`, and the runs are recorded in `runs/` (*Whole
-sign-off of the final layouts*).
+**Status: the slice is signed off; the top is not yet.** Both levels are
+routed to GDS with no router violation, and a clean CI run rebuilds both byte
+for byte. The slice's whole sign-off in every mode ends in SIGNOFF PASS (30
+checks, `--record`, commit 1ea5383). Flat timing of both levels closes in
+every mode. The top now has a band of port buffer rows along its north and
+south edges and a buffer on every port, and a grid twice as dense. Its checks
+other than the clock and constraint audits pass with `--only` on the final
+layout, but its IR drop with the slices' current counted has not been measured
+on that layout, and its whole run has not run. The runs are recorded in
+`runs/` (*Port buffer bands, one clock for both levels, and the doubled grid*).
 
 ## RTL freeze
 
-The RTL is frozen at commit a61a03e. At that RTL, 62% utilization gives a
-slice of 185.160 x 89.688 um, and with two slice rows, a 96.552 um bar and
-11.976 um channels the die is 386.328 x 275.928 um (ratio 1.4001); the
-specification, Floorplan, Outlines, gives the derivation. A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit a61a03e. At that RTL, 62% utilization gives a
+slice of 185.160 x 89.688 um. With two slice rows, a 96.024 um bar, an 11.976
+um channel and a band of port buffer rows 4.05 um deep at the north and south
+edges, the die is 396.768 x 283.500 um (ratio 1.3995, 112,484 um2); the
+specification, Floorplan, Outlines, gives the derivation. One change has been
+made since: the warp scheduler port got a gate flop of its own by the east
+pins (commit 7912b4c), for flat timing's setup miss of 17.4 ps on the `ws_`
+outputs. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +21.6 ps at SS, hold +7.9 ps at FF; top setup +13.2 ps at SS, hold +11.5 ps at FF, in func and mbist. Flat across both levels: setup -17.4 ps at SS on four `ws_` outputs in func and mbist, hold -6.7 ps at FF on 86 inputs in shift (open) | flow and flat timing of 88b9203 (CI run) |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +490.8 ps setup, +8.7 ps hold | flow of 88b9203 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; no unconstrained endpoint in any mode | layout check of 88b9203 (CI run) |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check of the top: 54 of 54 items pass | flow of the slice of 0688956 and the top of 5f8cbb4; `signoff run --only slack` on that top |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the same layouts |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +291.0 ps setup, +9.5 ps hold | flow of 5f8cbb4 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
 | Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
 | Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles; passes in sign-off's gate-level runs of both levels | bench `mbist`, a61a03e; gate-level runs in the whole sign-off of both levels (slice of 4cf1e73, top of 2894893) |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, 71.3% routed | target check of 2894893 |
-| Channels between slices | at most 12 um | 11.98 um | target check of 2894893 |
-| Die | rectangle, width 1.4 x height | 386.328 x 275.928 um, ratio 1.4001 | target check of 2894893 |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 2894893 |
-| SLVT share | at most 35% of cells | slice 3.5%, top 11.1% | target check of the slice of 4cf1e73 and the top of 2894893 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.79%, VSS 0.82%; top VDD 1.83%, VSS 1.98% (7.80% and 5.08% before the M8 straps were doubled) | sign-off's ir check on the slice of 4cf1e73 and on the top of 2894893 |
-| Scan | 8 chains per level, at most 1,600 flops | slice 1,471 to 1,475; top 1,506 to 1,507; all 40 chains shift in a netlist simulation | scan check of 88b9203 (CI run) |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 5f8cbb4 and 0688956 |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan | target check of 5f8cbb4 |
+| Channels between slices | at most 12 um | 11.98 um | target check of 5f8cbb4 |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 5f8cbb4; sign-off's goals |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 5f8cbb4 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.31%, VSS 0.35%. Top with the slices' 43.8 mW each counted: 2.19% and 2.06% before the bar's M5 straps were doubled; on the final layout not yet measured with the slices counted (1.09% with the slices at no power) | sign-off's ir check on the slice of 0688956; `--only ir` runs on the top of 5f8cbb4 and the one before |
+| Scan | 8 chains per level, at most 1,600 flops | all 40 chains shift in a netlist simulation; chain map in `views/` | scan check and `make handoff` of 5f8cbb4 |
 | Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
-| Flops | at most 12,800 per level | slice 11,796, top 12,056 | netlists of 88b9203 |
-| Cells | slice about 58,000, top about 32,000 (plan) | routed: slice 66,246, top 84,158, with taps and buffers; synthesis: slice 44,441, top 58,157 | netlists of 88b9203 |
+| Flops | at most 12,800 per level | slice 11,796, top 12,056 | synthesis of 7912b4c |
+| SLVT share | at most 35% of cells | slice 3.6%, top 13.3% | target check of 5f8cbb4 |
+| Cells | slice about 58,000, top about 32,000 (plan) | synthesis: slice 44,441, top 57,866; the specification, Area, explains the difference by unit | synthesis of 7912b4c |
 
 ## Building and testing
 
@@ -73,8 +79,9 @@ with a deliberately bad case that must fail.
 | `make slice-routed`, `make top-routed` | each level to GDS, with routed timing in every mode |
 | `make check-slack` | the flow's slack against `signoff/pending` |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, then the whole sign-off of the slice and of the top, and the target and scan checks |
-| `make handoff` | GDS, LEF, Liberty at SS, FF and TT, netlist, parasitics and per-mode SDC of each level, in `build/handoff` |
+| `make signoff` | both levels to GDS, flat timing and the hand-off views, then the whole sign-off of the slice and then of the top, the target and scan checks, and the MBIST simulation of the routed netlist with and without delays |
+| `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and chain map; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
+| `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off |
 
 The project's own checks of the routed levels (`make routed-checks`):
 
@@ -87,22 +94,43 @@ The project's own checks of the routed levels (`make routed-checks`):
 | `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split |
 | `equiv-slice`, `equiv-top` | the last netlist of each level proved equal to the RTL |
 | `clock-report` | skew and insertion delay at each level and across the levels |
+| `mbist-routed`, `mbist-routed-bad` | MBIST of the whole routed netlist through AXI4-Lite, each macro's result, faults in each slice and in the key queues, traffic after the test; a tied fail bit and a tied data bit must fail |
+| `mbist-routed-sdf`, `mbist-timed-bad` | the same with delays written from the routed parasitics at SS and at FF; the SS delays on a 600 ps clock must fail (in `make signoff`, not in CI, about 11 minutes) |
+| `check-rails` | every rail piece of the slice reaches an M5 strap within half the strap pitch |
+
+## Sign-off
+
+The top's levels check needs the slice's own whole run to say PASS on the
+same GDS and RTL, and reads that report when the top's run starts. Every
+input of the slice's report counts, the top's RTL and the testbench too. So
+the slice's run comes first, on the final RTL and bench, and the top's run
+starts only once it has passed, with the slice's report left in
+`build/signoff/rpk_slice`. The top's ir check reads the slices' power from that
+report as well: a top run that starts while the slice's run is going counts
+the slices at no power, which is how the earlier top figures of 1.83% and
+1.98% came about.
+
+The slice's whole run with `--record` passed on commit c7c66b7 (the slice of
+0688956), in 1 hour 20 minutes at `-j 8`. The top's checks ran with `--only`
+on its final layout (commit 5f8cbb4) and pass: drc 3 of 3, lvs, grid,
+electrical 19 of 19, parasitics, slack 63 of 63, routing, placement, macros,
+power, corners, rebuilt 18 of 18 and faults 5 of 5. Its goals check reads the
+bench figures only in a whole run. The top's whole run in every mode, with
+`--record`, comes next (about 4.5 hours), and nothing is signed off at the top
+until it ends in SIGNOFF PASS.
 
 ## Open items
 
-Each miss of a check that has run stands in `signoff/pending` with its figure
-and cause:
+`signoff/pending` is empty: no check that has run on the final layouts
+misses. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Top ports without a buffer of the top (electrical) | 4,908 processing-block ports, whose die pins lie on their slice pins; the slice's own port buffer is the first cell behind each | whole sign-off of the top of 2894893 |
-| Top nets without parasitics | the same 4,908 nets, with no wire between die pin and slice pin | same run |
-| Flat timing across both levels | setup -17.4 ps at SS on four `ws_` outputs in func and mbist; hold -6.7 ps at FF on 86 AXI4-Lite and `scan_en` inputs in shift | `make flat-timing` in the CI run of 88b9203 |
-
-Both top items need rows between the die edge and the slices, with supply
-straps of their own, for a buffer on each feedthrough. The flat misses come
-from budgets counted from the mean of all registers, the slices' included;
-the top's own timing meets both.
+| Top's whole sign-off | not run on the final layout | see *Sign-off* |
+| Top's IR drop with the slices counted | not measured on the final grid; 2.19% and 2.06% on the grid before, against 2.0% | `--only ir` runs of 5f8cbb4's predecessor |
+| Budgets that the top gives the slices | over the slice's own by 17.2 ps at pb inputs, 5.2 ps at spine inputs, 9.5 ps at spine outputs, and 684 ps for `scan_en` in shift; each level's own timing and flat timing pass. A re-split to 400 ps gave a slice netlist that did not route | `views/rpk_slice/budgets/margins.txt` of 5f8cbb4, route of afee903 |
+| Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
+| MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
 
 ## Repository
 
