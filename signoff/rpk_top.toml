@@ -103,6 +103,12 @@ from = ["axi_rst_n"]
 to = ["u_axi_sync.u_first", "u_axi_sync.u_second"]
 reason = "asynchronous AXI4-Lite reset pin, asserted at once and released through its two-flop synchronizer on axi_clk"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ws_gate"]
+reason = "gate flop of the warp scheduler port by the east pins: the core reset pin clears it at once, so that a reset closes every ws_ ready in the same instant as the synchronizer's output closes the other ports (specification, Resets). Its D is core_open, the inverted output of the core reset synchronizer u_core_sync, which stays 0, the flop's reset value, for the first two core clock edges after rst_n rises; a recovery or removal miss at the release therefore leaves the flop in its reset state, and it opens on the third edge from a synchronized D. Not a synchronizer chain, so taken on this reason; the bench's core_reset and mbist_traffic runs test the assertion and the opening."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
