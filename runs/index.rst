@@ -183,3 +183,4 @@ Records:
 - Top power grid and port buffers
 - Whole sign-off of the final layouts
 - Port buffer bands, one clock for both levels, and the doubled grid
+- Both whole runs after a rebuild

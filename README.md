@@ -20,8 +20,12 @@ every mode. The top now has a band of port buffer rows along its north and
 south edges and a buffer on every port, and a grid twice as dense. Its checks
 other than the clock and constraint audits pass with `--only` on the final
 layout, but its IR drop with the slices' current counted has not been measured
-on that layout, and its whole run has not run. The runs are recorded in
-`runs/` (*Port buffer bands, one clock for both levels, and the doubled grid*).
+on that layout, and its whole run has not yet run to its end: the last one
+(commit 2298b3e's layouts, rebuilt byte for byte) failed crossings on the
+warp scheduler port's gate flop, which commit 6b31e1e lists, and was stopped
+before its audits ended. The runs are recorded in `runs/` (*Port buffer bands,
+one clock for both levels, and the doubled grid*; *Both whole runs after a
+rebuild*).
 
 ## RTL freeze
 
@@ -111,13 +115,19 @@ the slices at no power, which is how the earlier top figures of 1.83% and
 1.98% came about.
 
 The slice's whole run with `--record` passed on commit c7c66b7 (the slice of
-0688956), in 1 hour 20 minutes at `-j 8`. The top's checks ran with `--only`
+0688956), in 1 hour 20 minutes at `-j 8`, and again on the layouts rebuilt
+from commit 2298b3e, in 23 minutes at `-j 14`, with the same figures. The top's checks ran with `--only`
 on its final layout (commit 5f8cbb4) and pass: drc 3 of 3, lvs, grid,
 electrical 19 of 19, parasitics, slack 63 of 63, routing, placement, macros,
 power, corners, rebuilt 18 of 18 and faults 5 of 5. Its goals check reads the
-bench figures only in a whole run. The top's whole run in every mode, with
-`--record`, comes next (about 4.5 hours), and nothing is signed off at the top
-until it ends in SIGNOFF PASS.
+bench figures only in a whole run. The top's whole run on the rebuilt layouts
+passed 22 checks, drc, lvs, electrical, parasitics, slack and power among
+them, and failed crossings on `rst_n` to `u_ws_gate`, a check that the
+`--only` runs had left out; it was stopped before ir, routing and the clock
+and constraint audits ended. With the crossing listed (6b31e1e), `--only
+crossings` passes 9 of 9. The top's whole run in every mode, with `--record`,
+comes next (at least two hours at `-j 14`), and nothing is signed off at the
+top until it ends in SIGNOFF PASS.
 
 ## Open items
 
@@ -126,7 +136,7 @@ misses. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Top's whole sign-off | not run on the final layout | see *Sign-off* |
+| Top's whole sign-off | not run to its end on the final layout; the last run failed crossings (listed since 6b31e1e) and was stopped before its audits, ir and routing ended | `runs/`, *Both whole runs after a rebuild* |
 | Top's IR drop with the slices counted | not measured on the final grid; 2.19% and 2.06% on the grid before, against 2.0% | `--only ir` runs of 5f8cbb4's predecessor |
 | Budgets that the top gives the slices | over the slice's own by 17.2 ps at pb inputs, 5.2 ps at spine inputs, 9.5 ps at spine outputs, and 684 ps for `scan_en` in shift; each level's own timing and flat timing pass. A re-split to 400 ps gave a slice netlist that did not route | `views/rpk_slice/budgets/margins.txt` of 5f8cbb4, route of afee903 |
 | Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
