@@ -203,7 +203,8 @@ same review.
      - M5 and M8 straps every 5.4 um per supply and M9 every 10.8 um, the bands
        with straps of their own.
      - Sign-off's ir check at the top, with the slice's report in place: 2.19%
-       and 2.06% before the M5 straps were doubled, not yet run after.
+       and 2.06% before the M5 straps were doubled; VDD 1.19% and VSS 1.35%
+       after, in the top's whole run on the layouts of 2298b3e.
    * - 22
      - In the slice, rails beside the bank halos ran up to 5.3 um from a stack.
      - minor
@@ -215,3 +216,14 @@ same review.
      - Merged. The shared search no longer counts a clock gate as a register,
        and gives the slice the same 188 leaves.
      - The slice's CTS database, byte for byte the same as before the merge.
+   * - 24
+     - The top's whole run on the layouts of 2298b3e failed crossings: ``rst_n``
+       reached the warp scheduler port's gate flop (``u_ws_gate``, 7912b4c)
+       with no listed scheme. The earlier ``--only`` runs had left crossings
+       out.
+     - minor
+     - Listed as a crossing of scheme other, with the reason that the flop's D
+       holds its reset value for two edges after the release (6b31e1e). Not a
+       design change.
+     - ``signoff run --only crossings`` on the same layout, 9 of 9; the top's
+       whole run with the entry is not yet made.

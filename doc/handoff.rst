@@ -456,16 +456,14 @@ layouts of this note.
      - Figure
      - Run
    * - Whole sign-off
-     - The slice's run is in progress, and the top's has not run on its layout
-     -
+     - The slice's run passes (30 checks). The top's passed 30 checks and
+       failed crossings on ``rst_n`` to ``u_ws_gate``, since listed; its run
+       with the entry is not yet made
+     - whole runs with ``--record`` on the layouts of 2298b3e
    * - The top's static IR drop with the slices' current
-     - Not measured on the present grid. The ir check read 1.086% on VDD and
-       1.087% on VSS, but with the four slices at no power, since no report of
-       the slice's run was there to read, so it covers only the top's own
-       73.2 mW. With the slices counted, the same grid with the bar's M5
-       straps still at 10.8 um read 2.19% and 2.06%, against 2.0%
-     - sign-off ir checks on the top of 5f8cbb4 and on its grid before the
-       bar's straps were doubled
+     - VDD 1.19% and VSS 1.35% against 2.0%, with each slice counted at its
+       run's 43.25 mW
+     - sign-off's ir check in the top's whole run on the layouts of 2298b3e
    * - The top's share of the slice port budgets
      - Processing-block inputs take up to 67.2 ps of their 50 ps
        (``u_slice1/in_data[481]``). Spine inputs and outputs run 5.2 ps and

@@ -21,16 +21,16 @@ rpk_top,bench_mbist_cycles,2582
 rpk_top,bench_slice_cycles_per_warp,16
 rpk_top,bench_workload_end_ns,1791.4
 rpk_top,bench_workload_start_ns,457
-rpk_top,cell_area_um2,11617.3
-rpk_top,core_area_um2,106496
-rpk_top,die_area_um2,106599
-rpk_top,excepted_endpoints,24
+rpk_top,cell_area_um2,12000.3
+rpk_top,core_area_um2,112261
+rpk_top,die_area_um2,112484
+rpk_top,excepted_endpoints,30
 rpk_top,exceptions,4
-rpk_top,hold_slack_ns,0.006672
+rpk_top,hold_slack_ns,0.009567
 rpk_top,max_delays_ns,0.8
 rpk_top,period_ns,0.833335
-rpk_top,power_mw,69.9997
-rpk_top,setup_slack_ns,0.012244
-rpk_top,synth_cells,58181
-rpk_top,timed_endpoints,109326
-rpk_top,wire_length_um,1.42973e+06
+rpk_top,power_mw,246.175
+rpk_top,setup_slack_ns,0.040016
+rpk_top,synth_cells,57779
+rpk_top,timed_endpoints,109332
+rpk_top,wire_length_um,1.5157e+06

@@ -17,15 +17,13 @@ routed to GDS with no router violation, and a clean CI run rebuilds both byte
 for byte. The slice's whole sign-off in every mode ends in SIGNOFF PASS (30
 checks, `--record`, commit 1ea5383). Flat timing of both levels closes in
 every mode. The top now has a band of port buffer rows along its north and
-south edges and a buffer on every port, and a grid twice as dense. Its checks
-other than the clock and constraint audits pass with `--only` on the final
-layout, but its IR drop with the slices' current counted has not been measured
-on that layout, and its whole run has not yet run to its end: the last one
-(commit 2298b3e's layouts, rebuilt byte for byte) failed crossings on the
-warp scheduler port's gate flop, which commit 6b31e1e lists, and was stopped
-before its audits ended. The runs are recorded in `runs/` (*Port buffer bands,
-one clock for both levels, and the doubled grid*; *Both whole runs after a
-rebuild*).
+south edges and a buffer on every port, and a grid twice as dense. The top's
+whole run on the final layouts (rebuilt byte
+for byte from commit 2298b3e) passed 30 checks, ir, levels and goals among
+them, and failed only crossings, on the warp scheduler port's gate flop, which
+commit 6b31e1e lists; the top's whole run with that entry is still to run.
+The runs are recorded in `runs/` (*Port buffer bands, one clock for both
+levels, and the doubled grid*; *Both whole runs after a rebuild*).
 
 ## RTL freeze
 
@@ -54,7 +52,7 @@ failing test, named in its commit.
 | Channels between slices | at most 12 um | 11.98 um | target check of 5f8cbb4 |
 | Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 5f8cbb4; sign-off's goals |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 5f8cbb4 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.31%, VSS 0.35%. Top with the slices' 43.8 mW each counted: 2.19% and 2.06% before the bar's M5 straps were doubled; on the final layout not yet measured with the slices counted (1.09% with the slices at no power) | sign-off's ir check on the slice of 0688956; `--only ir` runs on the top of 5f8cbb4 and the one before |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.31%, VSS 0.35%. Top with each slice's 43.25 mW counted: VDD 1.19%, VSS 1.35% (2.19% and 2.06% before the grid was doubled) | sign-off's ir check in the whole runs on the layouts of 2298b3e (slice of 0688956, top of 5f8cbb4); `--only ir` on the grid before |
 | Scan | 8 chains per level, at most 1,600 flops | all 40 chains shift in a netlist simulation; chain map in `views/` | scan check and `make handoff` of 5f8cbb4 |
 | Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | synthesis of 7912b4c |
@@ -119,15 +117,13 @@ The slice's whole run with `--record` passed on commit c7c66b7 (the slice of
 from commit 2298b3e, in 23 minutes at `-j 14`, with the same figures. The top's checks ran with `--only`
 on its final layout (commit 5f8cbb4) and pass: drc 3 of 3, lvs, grid,
 electrical 19 of 19, parasitics, slack 63 of 63, routing, placement, macros,
-power, corners, rebuilt 18 of 18 and faults 5 of 5. Its goals check reads the
-bench figures only in a whole run. The top's whole run on the rebuilt layouts
-passed 22 checks, drc, lvs, electrical, parasitics, slack and power among
-them, and failed crossings on `rst_n` to `u_ws_gate`, a check that the
-`--only` runs had left out; it was stopped before ir, routing and the clock
-and constraint audits ended. With the crossing listed (6b31e1e), `--only
-crossings` passes 9 of 9. The top's whole run in every mode, with `--record`,
-comes next (at least two hours at `-j 14`), and nothing is signed off at the
-top until it ends in SIGNOFF PASS.
+power, corners, rebuilt 18 of 18 and faults 5 of 5. The top's whole run with `--record` on the rebuilt
+layouts (86 minutes at `-j 14`, after the slice's passing run) passed 30
+checks and failed crossings on `rst_n` to `u_ws_gate`, a check that the
+`--only` runs had left out. With the crossing listed (6b31e1e), `--only
+crossings` passes 9 of 9 on the same layout. The top's whole run with the
+entry comes next, and nothing is signed off at the top until it ends in
+SIGNOFF PASS.
 
 ## Open items
 
@@ -136,8 +132,7 @@ misses. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Top's whole sign-off | not run to its end on the final layout; the last run failed crossings (listed since 6b31e1e) and was stopped before its audits, ir and routing ended | `runs/`, *Both whole runs after a rebuild* |
-| Top's IR drop with the slices counted | not measured on the final grid; 2.19% and 2.06% on the grid before, against 2.0% | `--only ir` runs of 5f8cbb4's predecessor |
+| Top's whole sign-off | 30 checks passed, crossings failed on `rst_n` to `u_ws_gate`; listed since 6b31e1e (`--only crossings` 9 of 9), whole run with the entry not yet made | whole run with `--record` on the layouts of 2298b3e, `runs/`, *Both whole runs after a rebuild* |
 | Budgets that the top gives the slices | over the slice's own by 17.2 ps at pb inputs, 5.2 ps at spine inputs, 9.5 ps at spine outputs, and 684 ps for `scan_en` in shift; each level's own timing and flat timing pass. A re-split to 400 ps gave a slice netlist that did not route | `views/rpk_slice/budgets/margins.txt` of 5f8cbb4, route of afee903 |
 | Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
