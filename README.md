@@ -41,7 +41,8 @@ failing test, named in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check of the top: 54 of 54 items pass | flow of the slice of 0688956 and the top of 5f8cbb4; `signoff run --only slack` on that top |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +37.8 ps, hold +5.9 ps; top 63 of 63 items, setup +40.0 ps, hold +9.6 ps | flow of the slice of 0688956 and the top of 5f8cbb4; whole runs with `--record` on the layouts of 2298b3e (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks. Top: open; 30 checks pass, crossings failed on `rst_n` to `u_ws_gate`, listed since 6b31e1e (`--only crossings` 9 of 9); the whole run with the entry is not yet made | whole runs with `--record` on the layouts of 2298b3e (slice of 0688956, top of 5f8cbb4), `runs/`, *Both whole runs after a rebuild* |
 | Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the same layouts |
 | Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +291.0 ps setup, +9.5 ps hold | flow of 5f8cbb4 |
 | Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
