@@ -21,6 +21,8 @@ include scripts/mbist/mbist.mk
 include scripts/layout/rails.mk
 
 SIGNOFF_JOBS ?= 8
+# Options of the two whole runs of make signoff, for example --release --record
+SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := help
 .PHONY: help
@@ -87,9 +89,9 @@ signoff-views: slice-routed top-routed
 	$(MAKE) flat-timing
 	$(MAKE) handoff
 signoff-slice: signoff-views
-	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-top: signoff-slice
-	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff: signoff-top check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad
 
 # Hand-off views of each level
