@@ -21,7 +21,7 @@ include scripts/mbist/mbist.mk
 include scripts/layout/rails.mk
 
 SIGNOFF_JOBS ?= 8
-# Options of the two whole runs of make signoff, for example --release --record
+# Options of the two whole runs of make signoff, for example --release (a release run compares with the record and cannot write it)
 SIGNOFF_FLAGS ?=
 
 .DEFAULT_GOAL := help
