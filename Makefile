@@ -83,9 +83,10 @@ ci: check-tools bench mutants coverage slice top check-slack early check-floorpl
 
 # Whole sign-off, the slice first: the top's levels check reads the slice's
 # run in its default folder. Both runs compare the committed views with the
-# hand-off's, which needs flat timing of the routed levels.
+# hand-off's, which needs flat timing of the routed levels and the slice's
+# Liberty views at all three corners (slice-abstract).
 .PHONY: signoff signoff-views signoff-slice signoff-top
-signoff-views: slice-routed top-routed
+signoff-views: slice-routed slice-abstract top-routed
 	$(MAKE) flat-timing
 	$(MAKE) handoff
 signoff-slice: signoff-views
