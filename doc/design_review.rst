@@ -6,7 +6,8 @@ only the requirements and the plan, and who worked concrete cases through it to
 find faults they could show. Each row below is such a case, with the fix that
 the specification now carries. Rows 1 to 12 come from the first review and rows
 13 to 17 from a second one. Rows 18 to 23 come from reading the sign-off
-reports of the first full layout. Later changes to the architecture get the
+reports of the first full layout, and row 24 from the top's whole run on the
+final layout. Later changes to the architecture get the
 same review.
 
 .. list-table::
@@ -225,5 +226,5 @@ same review.
      - Listed as a crossing of scheme other, with the reason that the flop's D
        holds its reset value for two edges after the release (6b31e1e). Not a
        design change.
-     - ``signoff run --only crossings`` on the same layout, 9 of 9; the top's
-       whole run with the entry is not yet made.
+     - ``signoff run --only crossings`` on the same layout, 9 of 9, and the
+       top's whole run with ``--release`` on 2ee912b (crossings 9 of 9).

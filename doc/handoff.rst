@@ -20,14 +20,14 @@ chain maps and the slice budgets are committed with the project, and
 sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
 levels (commit c7c66b7).
 
-This note describes the top of commit 5f8cbb4 with the slice of commit
-0688956, and neither is signed off yet. The slice's whole sign-off is running
-on its layout, and the top's has not run on its own. Routed timing of each
-level, flat timing across both, equivalence, and the project's scan,
-four-state, MBIST and floorplan checks pass on these layouts, and the list of
-pending sign-off misses is empty. The top's IR drop with the slices' current
-has not been measured on its present grid. The open items are listed at the
-end.
+This note describes release 1.0: the top of commit 5f8cbb4 with the slice of
+commit 0688956, as rebuilt and signed off on commit 2ee912b. From an empty
+build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels
+byte for byte as the manifest records them, and ``signoff run --release``
+ended in SIGNOFF PASS on the slice and then on the top, in every mode. Flat
+timing across both levels, equivalence, and the project's scan, four-state,
+MBIST and floorplan checks pass on these layouts, and the list of pending
+sign-off misses is empty. The open items are listed at the end.
 
 Figures that depend on the top's layout (its die, pin positions and clock
 arrival) stand together in the last section. Every other figure names its run
@@ -445,8 +445,8 @@ ready (``workload`` bench run on the RTL of a61a03e).
 Known limits and open items
 ---------------------------
 
-The list of pending sign-off misses is empty. These items stay open on the
-layouts of this note.
+The list of pending sign-off misses is empty, and both release runs pass.
+These items stay open or weak on the layouts of this note.
 
 .. list-table::
    :header-rows: 1
@@ -455,15 +455,11 @@ layouts of this note.
    * - Item
      - Figure
      - Run
-   * - Whole sign-off
-     - The slice's run passes (30 checks). The top's passed 30 checks and
-       failed crossings on ``rst_n`` to ``u_ws_gate``, since listed; its run
-       with the entry is not yet made
-     - whole runs with ``--record`` on the layouts of 2298b3e
    * - The top's static IR drop with the slices' current
      - VDD 1.19% and VSS 1.35% against 2.0%, with each slice counted at its
        run's 43.25 mW
-     - sign-off's ir check in the top's whole run on the layouts of 2298b3e
+     - sign-off's ir check in the top's whole runs on the layouts of 2298b3e
+       (with ``--record``) and of 2ee912b (with ``--release``)
    * - The top's share of the slice port budgets
      - Processing-block inputs take up to 67.2 ps of their 50 ps
        (``u_slice1/in_data[481]``). Spine inputs and outputs run 5.2 ps and
@@ -471,8 +467,10 @@ layouts of this note.
        passes with these paths
      - hand-off slice budgets of 5f8cbb4
    * - Power
-     - The power check has not run on these layouts
-     -
+     - 246.2 mW at TT on the workload, with each slice counted at its run's
+       43.25 mW
+     - sign-off's power check in the top's whole run with ``--record`` on
+       the layouts of 2298b3e
    * - Surviving mutants
      - Two, kept as they are (*Maconel-RPK specification*, Verification)
      - mutant runs of 84df611

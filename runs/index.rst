@@ -184,3 +184,4 @@ Records:
 - Whole sign-off of the final layouts
 - Port buffer bands, one clock for both levels, and the doubled grid
 - Both whole runs after a rebuild
+- Release 1.0 runs

@@ -1,0 +1,117 @@
+Maconel-RPK release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the block ``rpk_top`` with four copies of the hardened slice
+``rpk_slice``, in ASAP7 for 1.2 GHz. Its design files (RTL, constraints,
+layout scripts and sign-off configuration) are those of commit 2ee912b: the
+RTL of a61a03e with the warp scheduler port's gate flop of 7912b4c, the slice
+layout of 0688956 and the top layout of 5f8cbb4. The tag ``v1.0`` marks the
+commit that records the release runs; the commits after 2ee912b change
+documents and one make rule (``signoff-views`` also makes the slice's Liberty
+views at all corners).
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+From an empty build folder and a clean tree at commit 2ee912b, both levels
+were rebuilt (``make slice-routed top-routed``, the slice's TT Liberty view,
+``make signoff-views``), and then::
+
+    make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release
+
+This remade both levels to GDS, ran flat timing and ``make handoff``, then
+``signoff run --release`` on the slice and, after its pass, on the top, and
+then the target check, the scan simulation of the routed netlists and the
+MBIST simulation of the whole routed netlist with and without delays. The
+final netlists and GDS are byte for byte those that the committed hand-off
+manifest records (slice GDS sha256 0e7c7ea8..., top GDS 2386b7e9...).
+
+Sign-off
+~~~~~~~~
+
+Both whole runs end in SIGNOFF PASS with ``--release``, which allows no open
+item and compares the figures with the record (*Release 1.0 runs*, in the
+runs folder):
+
+* ``rpk_slice``: 31 checks pass, in 22 minutes at ``-j 14``; not applicable:
+  frozen, antenna (the kit has no antenna rules), levels (no hardened block
+  inside).
+* ``rpk_top``: 32 checks pass, in 70 minutes at ``-j 14``, after the slice's
+  run and with its report in place; not applicable: frozen, antenna.
+
+Flat timing across both levels, with each slice's parasitics on its instance,
+passes in func, shift and mbist at SS and FF: setup +31.4 ps, hold +6.3 ps.
+The MBIST simulation of the whole routed netlist tests all 36 macros through
+AXI4-Lite in 2,582 cycles, finds each planted fault at its macro in the slices
+and in the key queues, reports all 36 clean in the run with no fault, and
+passes traffic after the test; it passes again with delays from the routed
+parasitics at SS and FF. The scan simulation shifts through all 40 chains.
+
+Targets
+~~~~~~~
+
+======================================  ==========================================
+Target                                  Release 1.0
+======================================  ==========================================
+Core clock 833 ps (1.2 GHz)             sign-off's slack: slice +37.8 / +5.9 ps,
+                                        top +40.0 / +9.6 ps (setup / hold)
+Flat timing, 3 modes, SS and FF         setup +31.4 ps, hold +6.3 ps
+Throughput                              4.000 cycles per warp; slice 16.000
+MBIST under 12,000 cycles               2,582 cycles
+Top die at most 113,000 um2             112,484 um2, 396.768 x 283.500 um
+Slice die at most 16,607 um2            16,607 um2, 185.160 x 89.688 um
+Static IR drop, 3% in total             VSS 1.70% (slice 0.35%, top 1.35%)
+Power at TT on the workload             246.2 mW
+Coverage, at least 90%                  slice 100% / 100%, top 99.4% / 99.5%
+Scan                                    40 chains of 1,471 to 1,507 flops
+======================================  ==========================================
+
+Each figure comes from the release runs of commit 2ee912b, where the README's
+*Release 1.0* table names the check.
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+* SIGNOFF PASS with ``--release`` at both levels, in every mode.
+* Flat timing in func, shift and mbist at SS and FF.
+* Rows of port buffers along the north and south die edges, a top buffer on
+  every ``pb*`` port, and the die within its 113,000 um2 goal at a ratio of
+  1.4 with channels of 11.98 um.
+* The ``ws_*`` setup miss, by a gate flop of the port's own by the east pins;
+  a reset still closes every ready at once.
+* The hold reference of the top's clock tree: both levels' registers are
+  clocked together, so the top's own timing and flat timing agree.
+* IR margin: every slice rail reaches a strap, and the top's grid was doubled
+  (VSS 1.35% against 2.0%).
+* The slice's clock-tree leaf search, merged with the shared one.
+* The MBIST simulation of the whole routed netlist, with faults in all five
+  regions, a clean run and traffic after the test, with and without delays.
+* The hand-off views of ``make handoff`` with their manifest, and the
+  hand-off notes.
+
+Open and known limits
+~~~~~~~~~~~~~~~~~~~~~
+
+The list of pending sign-off misses is empty. These stay open or weak in
+release 1.0:
+
+* The budgets that the top gives each slice exceed the slice's own by up to
+  17.2 ps at the processing-block inputs, 5.2 ps at the spine inputs, 9.5 ps
+  at the spine outputs and 684 ps for ``scan_en`` in shift. Each level's own
+  timing and flat timing across both pass with these paths (hand-off slice
+  budgets of 5f8cbb4).
+* Two mutants survive the bench: the top's ``COMPLETED`` counter bit 20 and
+  the slice's ``tk_slot`` in an idle cycle, each with its reason in
+  *Maconel-RPK specification*, Verification.
+* The delays of the MBIST simulation with delays carry no OCV and no clock
+  uncertainty, and the memories have one typical delay at both corners.
+* The crossing from ``rst_n`` to ``u_ws_gate`` is listed as scheme other,
+  on its reason; sign-off prints it as listed and does not verify it. The
+  bench's ``core_reset`` and ``mbist_traffic`` runs test the assertion and
+  the opening.
+* The memories are the kit's example macros with a typical Liberty view only
+  and behavioural models; their cells in the GDS are empty. The kit has no
+  antenna rules, so antennas are not checked.

@@ -12,18 +12,16 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: the slice is signed off; the top is not yet.** Both levels are
-routed to GDS with no router violation, and a clean CI run rebuilds both byte
-for byte. The slice's whole sign-off in every mode ends in SIGNOFF PASS (30
-checks, `--record`, commit 1ea5383). Flat timing of both levels closes in
-every mode. The top now has a band of port buffer rows along its north and
-south edges and a buffer on every port, and a grid twice as dense. The top's
-whole run on the final layouts (rebuilt byte
-for byte from commit 2298b3e) passed 30 checks, ir, levels and goals among
-them, and failed only crossings, on the warp scheduler port's gate flop, which
-commit 6b31e1e lists; the top's whole run with that entry is still to run.
-The runs are recorded in `runs/` (*Port buffer bands, one clock for both
-levels, and the doubled grid*; *Both whole runs after a rebuild*).
+**Status: release 1.0, signed off at both levels.** On commit 2ee912b, with
+both levels rebuilt from an empty build folder byte for byte as the committed
+hand-off manifest records them, `make signoff SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release` ran `signoff run --release`, which ended in SIGNOFF
+PASS on the slice (31 checks) and then on the top (32 checks), every mode at
+both levels. Flat timing of both levels closes in func, shift and mbist at SS
+and FF, and the MBIST simulation of the whole routed netlist passes with and
+without delays. The release is described below (*Release 1.0*) and in
+*Maconel-RPK release notes*; the runs are recorded in `runs/` (*Release 1.0
+runs*).
 
 ## RTL freeze
 
@@ -42,7 +40,7 @@ failing test, named in its commit.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +37.8 ps, hold +5.9 ps; top 63 of 63 items, setup +40.0 ps, hold +9.6 ps | flow of the slice of 0688956 and the top of 5f8cbb4; whole runs with `--record` on the layouts of 2298b3e (`runs/signoff.csv`) |
-| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks. Top: open; 30 checks pass, crossings failed on `rst_n` to `u_ws_gate`, listed since 6b31e1e (`--only crossings` 9 of 9); the whole run with the entry is not yet made | whole runs with `--record` on the layouts of 2298b3e (slice of 0688956, top of 5f8cbb4), `runs/`, *Both whole runs after a rebuild* |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 31 checks; top: SIGNOFF PASS, 32 checks, both with `--release` | `make signoff SIGNOFF_FLAGS=--release` on 2ee912b from an empty build folder (layouts of the slice of 0688956 and the top of 5f8cbb4), `runs/`, *Release 1.0 runs* |
 | Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the same layouts |
 | Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +291.0 ps setup, +9.5 ps hold | flow of 5f8cbb4 |
 | Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
@@ -59,6 +57,38 @@ failing test, named in its commit.
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | synthesis of 7912b4c |
 | SLVT share | at most 35% of cells | slice 3.6%, top 13.3% | target check of 5f8cbb4 |
 | Cells | slice about 58,000, top about 32,000 (plan) | synthesis: slice 44,441, top 57,866; the specification, Area, explains the difference by unit | synthesis of 7912b4c |
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`, on the commit that records its runs; the design
+files are those of commit 2ee912b, on which the runs were made. The later
+commits change documents and one make rule only: `signoff-views` now also
+makes the slice's Liberty views, which the hand-off needs and which the
+release build had made by hand. Its notes, with the same lists, are
+*Maconel-RPK release notes*.
+
+| Target | Figure | Run |
+|---|---|---|
+| Sign-off | SIGNOFF PASS, `--release`: slice 31 checks, top 32 checks | release runs on 2ee912b |
+| Core clock, 833 ps | sign-off's slack: slice setup +37.8 ps, hold +5.9 ps; top setup +40.0 ps, hold +9.6 ps | release runs on 2ee912b |
+| Flat timing, func, shift and mbist at SS and FF | setup +31.4 ps, hold +6.3 ps | `make flat-timing` in the release's `make signoff` |
+| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs |
+| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` |
+| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs |
+| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.35%, top 1.35%, total 1.70% | sign-off's ir check in the release runs; `check-targets` |
+| Power at TT on the workload | top 246.2 mW with each slice at 43.25 mW | sign-off's power check in the release runs |
+| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` |
+| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs |
+| Cells | 235,221 logic cells in all (four slices of 44,383 and the top's 57,689); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs |
+
+Closed in this release: SIGNOFF PASS at both levels with `--release`; flat
+timing in func, shift and mbist at SS and FF; the top's port buffer bands with
+a buffer on every `pb*` port, and the die goal; the `ws_*` setup miss, by the
+gate flop by the east pins; the hold reference of the top's tree; the IR margin
+at both levels; the slice's clock-tree leaf search merged; the MBIST
+simulation of the whole routed netlist, with faults in all five regions; the
+hand-off views and notes (`doc/handoff.rst`). Open: the items under *Open
+items* below.
 
 ## Building and testing
 
@@ -110,33 +140,27 @@ the slice's run comes first, on the final RTL and bench, and the top's run
 starts only once it has passed, with the slice's report left in
 `build/signoff/rpk_slice`. The top's ir check reads the slices' power from that
 report as well: a top run that starts while the slice's run is going counts
-the slices at no power, which is how the earlier top figures of 1.83% and
-1.98% came about.
+the slices at no power. `make signoff` keeps this order.
 
-The slice's whole run with `--record` passed on commit c7c66b7 (the slice of
-0688956), in 1 hour 20 minutes at `-j 8`, and again on the layouts rebuilt
-from commit 2298b3e, in 23 minutes at `-j 14`, with the same figures. The top's checks ran with `--only`
-on its final layout (commit 5f8cbb4) and pass: drc 3 of 3, lvs, grid,
-electrical 19 of 19, parasitics, slack 63 of 63, routing, placement, macros,
-power, corners, rebuilt 18 of 18 and faults 5 of 5. The top's whole run with `--record` on the rebuilt
-layouts (86 minutes at `-j 14`, after the slice's passing run) passed 30
-checks and failed crossings on `rst_n` to `u_ws_gate`, a check that the
-`--only` runs had left out. With the crossing listed (6b31e1e), `--only
-crossings` passes 9 of 9 on the same layout. The top's whole run with the
-entry comes next, and nothing is signed off at the top until it ends in
-SIGNOFF PASS.
+The release runs, `signoff run --release` at both levels in `make signoff` on
+commit 2ee912b from an empty build folder, end in SIGNOFF PASS: the slice in
+23 minutes with 31 checks, the top in 70 minutes with 32 checks, at
+`-j 14`. A release run compares its figures with `runs/signoff.csv` (the
+record check) and allows no open item; the figures were written by the
+whole runs with `--record` on the same layouts (*Both whole runs after a
+rebuild*). Excerpts of both reports are in `runs/`, *Release 1.0 runs*.
 
 ## Open items
 
-`signoff/pending` is empty: no check that has run on the final layouts
-misses. What is still open or weak:
+`signoff/pending` is empty, and both release runs pass. What is still open or
+weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Top's whole sign-off | 30 checks passed, crossings failed on `rst_n` to `u_ws_gate`; listed since 6b31e1e (`--only crossings` 9 of 9), whole run with the entry not yet made | whole run with `--record` on the layouts of 2298b3e, `runs/`, *Both whole runs after a rebuild* |
 | Budgets that the top gives the slices | over the slice's own by 17.2 ps at pb inputs, 5.2 ps at spine inputs, 9.5 ps at spine outputs, and 684 ps for `scan_en` in shift; each level's own timing and flat timing pass. A re-split to 400 ps gave a slice netlist that did not route | `views/rpk_slice/budgets/margins.txt` of 5f8cbb4, route of afee903 |
 | Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
+| Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the release run, `signoff/rpk_top.toml` |
 
 ## Repository
 
