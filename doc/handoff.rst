@@ -18,7 +18,8 @@ holds the slices, and its netlist instantiates ``rpk_slice``, whose netlist
 comes with the slice's views. The LEF, the constraints of each mode, the scan
 chain maps and the slice budgets are committed with the project, and
 sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
-levels (commit c7c66b7).
+levels (5 of 5 views at the slice and 18 of 18 at the top, in the release runs
+on commit 2ee912b).
 
 This note describes release 1.0: the top of commit 5f8cbb4 with the slice of
 commit 0688956, as rebuilt and signed off on commit 2ee912b. From an empty
