@@ -29,6 +29,10 @@ MBIST simulation of the whole routed netlist with and without delays. The
 final netlists and GDS are byte for byte those that the committed hand-off
 manifest records (slice GDS sha256 0e7c7ea8..., top GDS 2386b7e9...).
 
+The same ``make signoff`` ran again to the end in a fresh clone of 3542f06
+with an empty build folder of its own, after ``make signoff-views``; both
+whole runs ended in SIGNOFF PASS with the same GDS and figures.
+
 Sign-off
 ~~~~~~~~
 

@@ -149,3 +149,20 @@ In the same ``make signoff``, in ``build/``:
   and at FF, 0 failures in each.
 * ``mbist-timed-bad``: the SS delays on a 600 ps clock give 215 timing check
   failures, and the check fails as it must.
+
+From an empty build folder, on the fixed make rule
+-------------------------------------------------
+
+In a fresh clone of commit 3542f06 (the design files of 2ee912b and the fixed
+``signoff-views`` rule) with an empty build folder of its own, ``make -j 4
+signoff-views`` (21:36 to 21:53 UTC) and then ``make signoff SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release`` (21:54 to 23:50 UTC) exited 0. The final GDS came
+out byte for byte the same (0e7c7ea8..., 2386b7e9...). Flat timing PASS; the
+slice's whole run ``SIGNOFF PASS rpk_slice: 31 passed; not applicable:
+frozen, antenna, levels`` in 26 minutes; the top's ``SIGNOFF PASS rpk_top: 32
+passed; not applicable: frozen, antenna`` in 81 minutes, record 20 of 20, with
+the same figures as above (setup +40.0 ps, hold +9.6 ps, 246.17 mW, 112,484
+um2); ``check-targets``: every target met; ``scan-top``: 40 chains, 0
+failures; ``mbist-routed`` and ``mbist-routed-sdf`` at SS and FF: 3 runs of 36
+macros, 0 failures each; ``mbist-timed-bad``: 215 timing check failures, and
+the check fails as it must.

@@ -64,7 +64,11 @@ Release 1.0 is tagged `v1.0`, on the commit that records its runs; the design
 files are those of commit 2ee912b, on which the runs were made. The later
 commits change documents and one make rule only: `signoff-views` now also
 makes the slice's Liberty views, which the hand-off needs and which the
-release build had made by hand. Its notes, with the same lists, are
+release build had made by hand. With that rule, a fresh clone of 3542f06
+with an empty build folder ran `make signoff-views` and `make signoff
+SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release` to the end: SIGNOFF PASS at both
+levels again (slice 31 checks in 26 minutes, top 32 in 81 minutes), with the
+same GDS and figures (*Release 1.0 runs*, last section). Its notes, with the same lists, are
 *Maconel-RPK release notes*.
 
 | Target | Figure | Run |
