@@ -37,19 +37,23 @@ failing test, named in its commit.
 
 ## Targets and results
 
+Every target below is met except where a row says open; what stays open or
+weak is listed under *Open items* (port budgets, two surviving mutants, MBIST
+delays without OCV, the reset crossing into `u_ws_gate` taken on its reason).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +37.8 ps, hold +5.9 ps; top 63 of 63 items, setup +40.0 ps, hold +9.6 ps | flow of the slice of 0688956 and the top of 5f8cbb4; whole runs with `--record` on the layouts of 2298b3e (`runs/signoff.csv`) |
 | Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 31 checks; top: SIGNOFF PASS, 32 checks, both with `--release` | `make signoff SIGNOFF_FLAGS=--release` on 2ee912b from an empty build folder (layouts of the slice of 0688956 and the top of 5f8cbb4), `runs/`, *Release 1.0 runs* |
-| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the same layouts |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of 2ee912b (slice of 0688956, top of 5f8cbb4), in the release's `make signoff` on 2ee912b |
 | Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +291.0 ps setup, +9.5 ps hold | flow of 5f8cbb4 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | open: in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
 | Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
 | Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
 | MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 5f8cbb4 and 0688956 |
 | Slice utilization | 62% at RTL freeze | 61.9% at floorplan | target check of 5f8cbb4 |
 | Channels between slices | at most 12 um | 11.98 um | target check of 5f8cbb4 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 5f8cbb4; sign-off's goals |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 5f8cbb4; sign-off's goals in the release runs on 2ee912b |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 5f8cbb4 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.31%, VSS 0.35%. Top with each slice's 43.25 mW counted: VDD 1.19%, VSS 1.35% (2.19% and 2.06% before the grid was doubled) | sign-off's ir check in the whole runs on the layouts of 2298b3e (slice of 0688956, top of 5f8cbb4); `--only ir` on the grid before |
 | Scan | 8 chains per level, at most 1,600 flops | all 40 chains shift in a netlist simulation; chain map in `views/` | scan check and `make handoff` of 5f8cbb4 |
@@ -75,15 +79,15 @@ same GDS and figures (*Release 1.0 runs*, last section). Its notes, with the sam
 |---|---|---|
 | Sign-off | SIGNOFF PASS, `--release`: slice 31 checks, top 32 checks | release runs on 2ee912b |
 | Core clock, 833 ps | sign-off's slack: slice setup +37.8 ps, hold +5.9 ps; top setup +40.0 ps, hold +9.6 ps | release runs on 2ee912b |
-| Flat timing, func, shift and mbist at SS and FF | setup +31.4 ps, hold +6.3 ps | `make flat-timing` in the release's `make signoff` |
-| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs |
-| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` |
-| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs |
-| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.35%, top 1.35%, total 1.70% | sign-off's ir check in the release runs; `check-targets` |
-| Power at TT on the workload | top 246.2 mW with each slice at 43.25 mW | sign-off's power check in the release runs |
-| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` |
-| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs |
-| Cells | 235,221 logic cells in all (four slices of 44,383 and the top's 57,689); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs |
+| Flat timing, func, shift and mbist at SS and FF | setup +31.4 ps, hold +6.3 ps | `make flat-timing` in the release's `make signoff` on 2ee912b |
+| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs on 2ee912b |
+| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` on 2ee912b |
+| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs on 2ee912b |
+| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.35%, top 1.35%, total 1.70% | sign-off's ir check in the release runs on 2ee912b; `check-targets` there |
+| Power at TT on the workload | top 246.2 mW with each slice at 43.25 mW | sign-off's power check in the release runs on 2ee912b |
+| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` on 2ee912b |
+| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs on 2ee912b |
+| Cells | 235,221 logic cells in all (four slices of 44,383 and the top's 57,689); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs on 2ee912b |
 
 Closed in this release: SIGNOFF PASS at both levels with `--release`; flat
 timing in func, shift and mbist at SS and FF; the top's port buffer bands with
