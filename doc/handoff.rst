@@ -16,7 +16,8 @@ come from ``make handoff``, for each level: GDS, LEF, Liberty at SS, FF and TT,
 the netlist, the parasitics and the constraints of each mode. The top's GDS
 holds the slices, and its netlist instantiates ``rpk_slice``, whose netlist
 comes with the slice's views. The LEF, the constraints of each mode, the scan
-chain maps and the slice budgets are committed with the project, and
+chain maps and the slice budgets are committed with the project (the Liberty
+views are not, at 7.0 to 12.9 MB each; the manifest holds their checksums), and
 sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
 levels (5 of 5 views at the slice and 18 of 18 at the top, in the release runs
 on commit 2ee912b).
