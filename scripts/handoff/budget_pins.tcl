@@ -1,5 +1,5 @@
 # Arrival and required times at the slice pins of the routed top, in one
-# mode at SS, with the slice's Liberty model
+# mode at one corner (SS or FF), with the slice's Liberty model of that corner
 
 source flow/common.tcl
 source flow/top/settings.tcl
@@ -16,13 +16,17 @@ set spef [setting HANDOFF_TOP_SPEF]
 set slice_lib [setting HANDOFF_SLICE_LIB]
 set out [setting HANDOFF_OUT]
 set mode [setting MODE]
-foreach file [concat [list $odb $spef $slice_lib] $std_libs(SS) $macro_libs] {
+set corner [setting CORNER]
+if {$corner ni {SS FF}} {
+    error "budget pins: corner $corner is neither SS nor FF"
+}
+foreach file [concat [list $odb $spef $slice_lib] $std_libs($corner) $macro_libs] {
     if {![file readable $file]} {
         error "budget pins: missing input $file"
     }
 }
 
-foreach lib [concat $std_libs(SS) $macro_libs [list $slice_lib]] {
+foreach lib [concat $std_libs($corner) $macro_libs [list $slice_lib]] {
     read_liberty $lib
 }
 read_db $odb
@@ -45,7 +49,7 @@ proc worst {pick values} {
 }
 
 set file [open $out.new w]
-puts $file "# pin direction arrival_max arrival_min required_max required_min, ps at SS, mode $mode"
+puts $file "# pin direction arrival_max arrival_min required_max required_min, ps at $corner, mode $mode"
 foreach slice $slice_instances {
     set clock_pin [get_pins $slice/clk]
     set late [get_property $clock_pin arrival_max_rise]
@@ -68,4 +72,4 @@ foreach slice $slice_instances {
 }
 close $file
 file rename -force $out.new $out
-puts "budget pins: mode $mode, [llength $slice_instances] slices, in $out"
+puts "budget pins: mode $mode at $corner, [llength $slice_instances] slices, in $out"

@@ -85,23 +85,31 @@ handoff-chains: handoff-snapshot
 	$(CHAIN_MAP) --level top --slice-netlist $(HANDOFF_BUILD)/slice/final.v --top-netlist $(HANDOFF_BUILD)/top/final.v \
 	  --top-report $(HANDOFF_BUILD)/top/reports/scan_chains.txt --out $(HANDOFF)/rpk_top/rpk_top_chains.txt
 
-# Port budgets of each slice from the routed top, with the slice's model at
-# SS, against the slice's own constraints
-handoff-budgets: handoff-copy-slice handoff-copy-top handoff-abstract-slice-ss
-	HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SLICE_ODB=$(HANDOFF)/rpk_slice/rpk_slice.odb \
-	  HANDOFF_SLICE_SPEF=$(HANDOFF)/rpk_slice/rpk_slice_ss.spef HANDOFF_OUT=$(HANDOFF_WORK)/slice_clock.txt \
-	  BUILD=$(HANDOFF_BUILD) $(PNR) scripts/handoff/slice_clock.tcl > $(HANDOFF_WORK)/slice_clock.log 2>&1 || \
-	  { tail -5 $(HANDOFF_WORK)/slice_clock.log; exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
-	  echo "handoff: slice pins of the top in mode $$mode"; \
-	  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_TOP_ODB=$(HANDOFF)/rpk_top/rpk_top.odb \
-	    HANDOFF_TOP_SPEF=$(HANDOFF)/rpk_top/rpk_top_ss.spef HANDOFF_SLICE_LIB=$(HANDOFF)/rpk_slice/rpk_slice_ss.lib \
-	    HANDOFF_OUT=$(HANDOFF_WORK)/pins_$$mode.txt MODE=$$mode BUILD=$(HANDOFF_BUILD) \
-	    $(PNR) scripts/handoff/budget_pins.tcl > $(HANDOFF_WORK)/pins_$$mode.log 2>&1 || \
-	    { tail -5 $(HANDOFF_WORK)/pins_$$mode.log; exit 1; }; \
+# Port budgets of each slice from the routed top, with the slice's model, against
+# the slice's own constraints: maximum delays at SS, minimum delays at FF, each
+# corner in a session of its own
+handoff_budget_corners := ss ff
+handoff-budgets: handoff-copy-slice handoff-copy-top handoff-abstract-slice-ss handoff-abstract-slice-ff
+	@for corner in $(handoff_budget_corners); do \
+	  CORNER=$$(echo $$corner | tr a-z A-Z); \
+	  echo "handoff: slice clock at $$CORNER"; \
+	  HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_SLICE_ODB=$(HANDOFF)/rpk_slice/rpk_slice.odb CORNER=$$CORNER \
+	    HANDOFF_SLICE_SPEF=$(HANDOFF)/rpk_slice/rpk_slice_$$corner.spef HANDOFF_OUT=$(HANDOFF_WORK)/slice_clock_$$corner.txt \
+	    BUILD=$(HANDOFF_BUILD) $(PNR) scripts/handoff/slice_clock.tcl > $(HANDOFF_WORK)/slice_clock_$$corner.log 2>&1 || \
+	    { tail -5 $(HANDOFF_WORK)/slice_clock_$$corner.log; exit 1; }; \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "handoff: slice pins of the top in mode $$mode at $$CORNER"; \
+	    HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_TOP_ODB=$(HANDOFF)/rpk_top/rpk_top.odb CORNER=$$CORNER \
+	      HANDOFF_TOP_SPEF=$(HANDOFF)/rpk_top/rpk_top_$$corner.spef HANDOFF_SLICE_LIB=$(HANDOFF)/rpk_slice/rpk_slice_$$corner.lib \
+	      HANDOFF_OUT=$(HANDOFF_WORK)/pins_$${mode}_$$corner.txt MODE=$$mode BUILD=$(HANDOFF_BUILD) \
+	      $(PNR) scripts/handoff/budget_pins.tcl > $(HANDOFF_WORK)/pins_$${mode}_$$corner.log 2>&1 || \
+	      { tail -5 $(HANDOFF_WORK)/pins_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	python3 scripts/handoff/budgets.py --slice-clock $(HANDOFF_WORK)/slice_clock.txt \
-	  --pins $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/pins_$(mode).txt) \
+	python3 scripts/handoff/budgets.py \
+	  --slice-clock-ss $(HANDOFF_WORK)/slice_clock_ss.txt --slice-clock-ff $(HANDOFF_WORK)/slice_clock_ff.txt \
+	  --pins-ss $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/pins_$(mode)_ss.txt) \
+	  --pins-ff $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/pins_$(mode)_ff.txt) \
 	  --own $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF)/rpk_slice/rpk_slice_$(mode).sdc) \
 	  --out $(HANDOFF)/rpk_slice/budgets
 

@@ -1,5 +1,5 @@
-# Clock arrival at the routed slice's reference register at SS, and the
-# port groups of the slice's constraints
+# Clock arrival at the routed slice's reference register at one corner (SS
+# or FF), and the port groups of the slice's constraints
 
 source flow/common.tcl
 
@@ -13,14 +13,18 @@ set_thread_count [setting HANDOFF_THREADS]
 set odb [setting HANDOFF_SLICE_ODB]
 set spef [setting HANDOFF_SLICE_SPEF]
 set out [setting HANDOFF_OUT]
+set corner [setting CORNER]
+if {$corner ni {SS FF}} {
+    error "slice clock: corner $corner is neither SS nor FF"
+}
 set bank_lib $views_dir/fakeregfile_128x64.lib
-foreach file [concat [list $odb $spef $bank_lib] $std_libs(SS)] {
+foreach file [concat [list $odb $spef $bank_lib] $std_libs($corner)] {
     if {![file readable $file]} {
         error "slice clock: missing input $file"
     }
 }
 
-foreach lib $std_libs(SS) {
+foreach lib $std_libs($corner) {
     read_liberty $lib
 }
 read_liberty $bank_lib
@@ -41,6 +45,7 @@ set reference [lindex $options $at+1]
 set late [get_property $reference arrival_max_rise]
 set early [get_property $reference arrival_min_rise]
 set file [open $out.new w]
+puts $file "corner $corner"
 puts $file "reference [get_full_name $reference] [format %.3f $late] [format %.3f $early]"
 
 # The constraints name their port groups in variables such as pb_inputs.
@@ -62,4 +67,4 @@ if {$groups == 0} {
     error "slice clock: no port groups in constraints/rpk_slice.sdc"
 }
 file rename -force $out.new $out
-puts "slice clock: [get_full_name $reference] at [format %.1f $late] and [format %.1f $early] ps, $groups port groups, in $out"
+puts "slice clock: $corner, [get_full_name $reference] at [format %.1f $late] and [format %.1f $early] ps, $groups port groups, in $out"
