@@ -77,6 +77,25 @@ set die_width [expr {(int(ceil(($core_width + 2 * $margin) / 0.048)) * 48 + 24) 
 set die_height [expr {(int(ceil(($core_height + 2 * $margin) / 0.048)) * 48 + 24) / 1000.0}]
 set core_x [expr {round(($die_width - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {round(($die_height - $core_height) / 2 / $row_height) * $row_height}]
+set derived [format "die %.3f x %.3f um" $die_width $die_height]
+
+# The outline is frozen at that of release 1.0, which the top's floorplan and
+# the hand-off LEF hold: a change of the slice's constraints moves the
+# synthesized area a little, and the estimate above with it. The estimate
+# stays to show how full the frozen core is, and a netlist that fills it
+# beyond the limit stops here.
+set die_width 185.160
+set die_height 89.688
+set core_width 182.952
+set core_height 87.480
+set core_x 1.080
+set core_y 1.080
+set utilization_limit 0.64
+set filled [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+if {$filled > $utilization_limit} {
+    error [format "the netlist fills %.1f%% of the frozen core, over %.0f%% (the estimate asks for %s)" \
+        [expr {100 * $filled}] [expr {100 * $utilization_limit}] $derived]
+}
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -88,8 +107,8 @@ puts $out [format "cells %.1f um2 (after scan swap of %d flops), banks %.1f um2,
     $cell_area $flops $macro_area $taps]
 puts $out [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f, %.3f)" \
     $die_width $die_height $core_width $core_height $core_x $core_y]
-puts $out [format "utilization %.1f%% with the estimated taps" \
-    [expr {100 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]]
+puts $out [format "utilization %.1f%% with the estimated taps (the estimate at %.0f%% asks for %s)" \
+    [expr {100 * $filled}] [expr {100 * $utilization}] $derived]
 close $out
 
 write_db $slice_dir/2_1_floorplan.odb
