@@ -85,6 +85,13 @@ $(SLICE)/rpk_slice.lef $(SLICE)/rpk_slice_ss.lib &: $(call stamps,$(SLICE)/$(ABS
 $(SLICE)/rpk_slice_%.lib: $(call stamps,$(SLICE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SLICE_SETUP))
 	LEVEL=slice CORNER=$(shell echo $* | tr a-z A-Z) STAGE=$(ABSTRACT_STAGE) BUILD=$(BUILD) $(PNR) flow/abstract.tcl > $(SLICE_LOGS)/5_abstract_$*.log 2>&1
 
+# Clock arrival at the routed slice's reference register, the register that
+# its port budgets count from, at SS and FF, each corner in a session of its own
+$(SLICE)/reference_clock_ss.txt $(SLICE)/reference_clock_ff.txt: $(SLICE)/reference_clock_%.txt: $(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef scripts/handoff/slice_clock.tcl $(SLICE_SETUP)) $(SLICE_VIEWS)
+	HANDOFF_THREADS=2 HANDOFF_SLICE_ODB=$(SLICE)/6_final.odb HANDOFF_SLICE_SPEF=$(SLICE)/6_final.spef \
+	  HANDOFF_OUT=$@ CORNER=$(shell echo $* | tr a-z A-Z) BUILD=$(BUILD) $(PNR) scripts/handoff/slice_clock.tcl \
+	  > $(SLICE_LOGS)/5_reference_clock_$*.log 2>&1
+
 # Picture of the placed slice
 $(SLICE)/placed.png: $(call stamps,$(SLICE)/3_3_placed.def flow/slice/picture.tcl)
 	BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/slice/picture.tcl > $(SLICE_LOGS)/6_picture.log 2>&1

@@ -10,7 +10,7 @@ endif
 TOP := $(BUILD)/top
 TOP_LOGS := $(TOP)/logs
 TOP_SETUP := flow/common.tcl flow/top/setup.tcl flow/top/settings.tcl constraints/rpk_top.sdc
-TOP_SLICE := $(BUILD)/slice/rpk_slice.lef $(BUILD)/slice/rpk_slice_ss.lib
+TOP_SLICE := $(BUILD)/slice/rpk_slice.lef $(BUILD)/slice/rpk_slice_ss.lib $(BUILD)/slice/budget_view_ss.lib
 TOP_VIEWS := $(BUILD)/views/fakeregfile_128x64.lib $(BUILD)/views/fakeram_256x128.lib
 OPEN_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
@@ -27,6 +27,17 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 endif
+
+# The slices' budget views for the layout stages, at SS and FF: the slice's
+# abstract with each port held to its own budget in func (flow/budget_view.py),
+# with the cell delay derates of the top's constraints
+top_derate = $(or $(shell sed -n 's/^set_timing_derate -$(1) -cell_delay -net_delay \([0-9.]*\)$$/\1/p' constraints/rpk_top.sdc),\
+  $(error no $(1) cell delay derate in constraints/rpk_top.sdc))
+$(BUILD)/slice/budget_view_ss.lib $(BUILD)/slice/budget_view_ff.lib: $(BUILD)/slice/budget_view_%.lib: $(call stamps,$(BUILD)/slice/rpk_slice_%.lib $(BUILD)/slice/reference_clock_%.txt \
+    $(BUILD)/slice/rpk_slice_func.sdc flow/budget_view.py scripts/handoff/budgets.py constraints/rpk_top.sdc)
+	python3 flow/budget_view.py --lib $(BUILD)/slice/rpk_slice_$*.lib --corner $(shell echo $* | tr a-z A-Z) \
+	  --reference $(BUILD)/slice/reference_clock_$*.txt --own $(BUILD)/slice/rpk_slice_func.sdc \
+	  --late-derate $(call top_derate,late) --early-derate $(call top_derate,early) --out $@
 
 # Synthesis at SS, the slice by its placed timing view
 $(TOP)/synth.v: $(call stamps,$(TOP_RTL) $(SYNTH_SCRIPT) flow/common.tcl constraints/rpk_top.sdc $(TOP_SLICE)) $(TOP_VIEWS)
@@ -113,7 +124,7 @@ top-pictures: $(TOP)/placed.png $(TOP)/congestion.png $(TOP)/route_trial.png
 top: top-timing $(TOP)/placed.png check-floorplan
 
 # Clock trees, routing and fill, each stage from the database of the one before
-TOP_ROUTE_SETUP := flow/top/corners.tcl flow/clock_tree.tcl $(BUILD)/slice/rpk_slice_ff.lib
+TOP_ROUTE_SETUP := flow/top/corners.tcl flow/clock_tree.tcl $(BUILD)/slice/rpk_slice_ff.lib $(BUILD)/slice/budget_view_ff.lib
 TOP_ROUTE_STAGES := 6_1_cts 6_cts 7_1_grt 7_2_route 8_final
 top_script_6_1_cts := cts
 top_script_6_cts := cts_shift

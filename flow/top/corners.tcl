@@ -14,7 +14,7 @@ proc load_corners {odb {sdc_mode func} {built 1} {spef ""}} {
         foreach lib $macro_libs {
             read_liberty -corner $corner $lib
         }
-        read_liberty -corner $corner $build_dir/slice/rpk_slice_[string tolower $corner].lib
+        read_liberty -corner $corner [slice_liberty $corner]
     }
     read_db $odb
     if {$spef ne ""} {

@@ -4,7 +4,24 @@ source flow/common.tcl
 source flow/top/settings.tcl
 set top_dir $build_dir/top
 set slice_lef $build_dir/slice/rpk_slice.lef
-set slice_lib $build_dir/slice/rpk_slice_ss.lib
+# The layout stages time the slices by their budget views, which hold each
+# port of the slice's abstract to the slice's own budget (flow/budget_view.py),
+# so that repair gives every slice its budgets. The timing reports set
+# slice_view to model before this file and read the abstracts, as sign-off does.
+if {![info exists slice_view]} {
+    set slice_view budget
+}
+if {$slice_view ni {budget model}} {
+    error "slice_view $slice_view is neither budget nor model"
+}
+proc slice_liberty {corner} {
+    set corner [string tolower $corner]
+    if {$::slice_view eq "budget"} {
+        return $::build_dir/slice/budget_view_${corner}.lib
+    }
+    return $::build_dir/slice/rpk_slice_${corner}.lib
+}
+set slice_lib [slice_liberty SS]
 file mkdir $top_dir/reports
 set_thread_count $threads
 

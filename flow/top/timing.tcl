@@ -1,5 +1,7 @@
-# Placed timing of the top at the slow corner, by unit and cause
+# Placed timing of the top at the slow corner, by unit and cause, with the
+# slices' abstracts
 
+set slice_view model
 source flow/top/setup.tcl
 set timing_mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_libraries

@@ -1,5 +1,7 @@
-# Timing of the routed top in one mode, at SS and FF, on extracted parasitics
+# Timing of the routed top in one mode, at SS and FF, on extracted parasitics,
+# with the slices' abstracts
 
+set slice_view model
 source flow/top/corners.tcl
 set sdc_mode $::env(MODE)
 load_corners $top_dir/8_final.odb $sdc_mode 1 $top_dir/8_final.spef
