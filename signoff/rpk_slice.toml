@@ -33,19 +33,19 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["in_valid", "in_first", "in_data*", "in_key*", "in_mask*", "out_ready", "in_ready", "out_valid", "out_data*", "out_lane_valid*", "out_slot*", "out_group*", "out_record*"]
-input_ns = [0.0, 0.38]
-output_ns = [0.0, 0.38]
+input_ns = [-0.025, 0.37]
+output_ns = [0.0, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = ["rst_n", "asg_*", "perm_*", "s2i_*", "bist_run"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["key_*", "s2o_*", "bist_done", "bist_fail*"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.575]
 load_ff = 4
 
 [[timing.port]]
@@ -64,7 +64,7 @@ load_ff = 4
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["shift"]
-input_ns = [0.0, 4.25]
+input_ns = [0.0, 5.25]
 output_ns = [0.0, 4.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
