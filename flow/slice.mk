@@ -137,6 +137,11 @@ $(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt 
   $(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing_routed.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP))
 	MODE=$* BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$*.log 2>&1
 
+# The routed constraints and the reference clock arrival feed the top's budget
+# views through the stamps, so make must not delete them as intermediates.
+.SECONDARY: $(foreach mode,$(SLICE_MODES),$(SLICE)/rpk_slice_$(mode).sdc) \
+  $(SLICE)/reference_clock_ss.txt $(SLICE)/reference_clock_ff.txt
+
 # GDS by KLayout, with the cells' layout merged in
 $(SLICE)/final.gds: $(call stamps,$(SLICE)/final.def flow/gds.py)
 	$(PYTHON_EXE) flow/gds.py $(SLICE)/final.def $@ --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
