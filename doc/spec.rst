@@ -904,7 +904,8 @@ its setup.
 
 Port budgets count from the mean clock arrival at the port registers. The top's
 budgets apply in ``func`` and ``mbist``, and the test budget in ``shift``.
-Minimum delays are 0 at all ports of both levels.
+Minimum delays are 0 at all ports of the top and at all slice ports but the
+``pb`` inputs (below).
 
 .. list-table::
    :header-rows: 1
@@ -941,63 +942,101 @@ Minimum delays are 0 at all ports of both levels.
      - 4 ns
      - 5.975 ns
 
-The slice budgets follow from the top's. Each ``pb`` port passes the top through
-its port buffer in the band, and an input also through the hold buffers that
-the top adds at FF, since the slice's input registers are clocked some 250 ps
-after its pin. The first split left the top 50 ps of such a path. The budgets
-that the routed top of 5f8cbb4 gives each slice, counted from the slice's own
-reference register (hand-off budgets), exceed the slice's own by 17.2 ps at
-``pb`` inputs, 5.2 ps at spine inputs and 9.5 ps at spine outputs at SS, and
-``scan_en`` arrives 684 ps after the slice's 4.25 ns in ``shift``. Part of
-each is the slices' registers lying after the top's (see Clocks and modes).
-The slice has 37.5 ps of setup slack on its ``pb`` input paths, and flat
-timing of both levels passes in every mode. A split of 400 and 395 ps at the
-``pb`` ports gave a slice netlist whose route left 663 markers, so the split
-stands as it was. Each
-spine port meets a top register, with at most a mux in between, across up to
-about 250 um of repeated wire from the far end of the spine edge to the centre
-of the bar. A slice output comes straight from a register, while a slice input
-can fan out inside the slice (``s2i_*`` feeds nine buffer entries and the head
-register). The top therefore takes 550 ps of an output path and 450 ps of an
-input path. ``tk_*`` is given 600 ps at the top because it also feeds the
-credit counters and the permission logic in the same cycle. In ``shift`` the
-scan ports of the slice see the top's 4 ns plus 0.25 ns for the wires across
-the top.
+The slice budgets follow from what the routed top takes, each with a margin
+that the top keeps. They count from the clock arrival at the slice's
+reference register (the register nearest the mean arrival), late at SS for
+maximum delays and early at FF for minimum delays, and the hand-off budgets
+(``margins.txt``) compare what the top gives each of the four slices with them.
+The top's layout stages time each slice by a budget view of its abstract,
+in which every port arc is at least as strict as the slice's budget, so that
+repair holds the ports to the budgets and does not spend the slack that the
+slice's own logic leaves. The view is stricter than the
+budgets by the clock's early-to-late spread at the slice pin, about 28 ps at
+SS, on the paths that start or end at a die pin, where the timer gives no
+credit for the common clock path.
+
+* ``pb`` inputs pass the top through a port buffer in the band, about 9 ps at
+  FF. The top's registers are clocked some 15 ps before the slice's at FF, so
+  with the die pin's minimum of 0 a slice input can change up to about 7 ps
+  before the slice's reference register. When the slice's minimum was 0, the
+  top put hold buffers on 785 of those paths, and each added up to 34 ps at
+  SS, which took the inputs 17.2 ps over their 380 ps. The minimum is now
+  -25 ps and the slice meets hold on these paths itself, behind its input
+  register, where its setup slack is large. Without the hold buffers the top
+  gives up to 350 ps, so the maximum is 370 ps.
+* ``pb`` outputs leave through a port buffer too, and the slices' clock lies
+  a few ps after the top's registers, which the output budget takes. It is
+  390 ps, so the two ``pb`` budgets still sum to 760 ps, 428 ps inside the
+  slice on average.
+* Each spine port meets a top register, with at most a mux in between, across
+  up to about 250 um of repeated wire from the far end of the spine edge to
+  the centre of the bar. A slice output comes straight from a register, while
+  a slice input can fan out inside the slice (``s2i_*`` feeds nine buffer
+  entries and the head register). The top takes 470 ps of an input path and
+  575 ps of an output path.
+* ``tk_*`` is given 600 ps at the top because it also feeds the credit
+  counters and the permission logic in the same cycle.
+* In ``shift`` the scan ports of the slice see the top's 4 ns plus the wires
+  across the top: 0.25 ns for ``scan_in`` and ``scan_out`` and about 0.93 ns
+  for ``scan_en``, which crosses the top's buffer tree to every slice, so the
+  scan inputs have 5.25 ns. Ten ns leave the slice over 4.7 ns for them.
+
+A split of 400 and 395 ps at the ``pb`` ports gave a slice netlist of the same
+size whose global route already crowded one column of gcells at the pin edge
+of a bank (congestion 290 against 12 to 35 on the other splits) and whose
+detailed route left 698 markers there (run record, Release 1.1 budgets). A
+split is therefore judged at the slice's global route.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 40 12 16 16 16
 
    * - Slice ports
      - Clock
-     - Outside the slice
+     - Outside, max
+     - Outside, min
      - Inside the slice
-   * - ``in_*``, ``out_*``
+   * - ``in_*``, ``out_ready``
      - ``clk``
-     - 380 ps
-     - 428 ps
+     - 370 ps
+     - -25 ps
+     - 438 ps
+   * - ``out_*``, ``in_ready``
+     - ``clk``
+     - 390 ps
+     - 0
+     - 418 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
-     - 450 ps
-     - 358 ps
+     - 470 ps
+     - 0
+     - 338 ps
    * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
      - ``clk``
-     - 550 ps
-     - 258 ps
+     - 575 ps
+     - 0
+     - 233 ps
    * - ``tk_*``
      - ``clk``
      - 600 ps
+     - 0
      - 208 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en`` (``shift``)
+   * - ``scan_in``, ``scan_en`` (``shift``)
+     - ``clk`` at 10 ns
+     - 5.25 ns
+     - 0
+     - 4.725 ns
+   * - ``scan_out`` (``shift``)
      - ``clk`` at 10 ns
      - 4.25 ns
+     - 0
      - 5.725 ns
 
 Each slice input goes into a register after at most a shallow gate, and each
 slice output comes from one. The 208 ps left inside the slice for ``tk_*``
-cover a register, a buffer and the pin. The first placed timing of both levels
-checks these shares. A path that misses on one side moves the split, and the
-change is made in this table.
+cover a register, a buffer and the pin. What the routed top gives, and the
+margin of each group, are in the hand-off notes, Budgets. A budget that the
+top oversteps moves the split, and the change is made in this table.
 
 Area
 ~~~~

@@ -1,0 +1,144 @@
+Release 1.1 budgets
+===================
+
+The budgets that the routed top gives each slice, against the slice's own
+constraints, as ``make handoff`` computes them (``views/rpk_slice/budgets/margins.txt``):
+maximum delays at SS, minimum delays at FF, in ps from the clock arrival at
+the slice's reference register, worst over the group's ports and the four
+slices. Margin is own minus given for ``-max`` and given minus own for
+``-min``; a negative margin is a port where the top takes more than the slice
+allows. The runs below used 8 threads, each in a work tree of its own commit
+state with its own build folder, on 2026-12-23.
+
+Before: the layouts of release 1.0
+----------------------------------
+
+The hand-off budgets of 10d5840 (the script now takes ``-min`` at FF) on the
+layouts of release 1.0, mode ``func`` (``mbist`` is the same, ``shift`` only
+differs in the test group)::
+
+    group          own max  given max  margin  own min  given min  margin
+    pb_inputs      380      397.2      -17.2   0        -5.1       -5.1
+    pb_outputs     380      366.9      13.1    0        36.0       36.0
+    spine_inputs   450      455.2      -5.2    0        31.8       31.8
+    spine_outputs  550      559.5      -9.5    0        29.5       29.5
+    taken_outputs  600      436.5      163.5   0        24.9       24.9
+    test_inputs    450      390.9      59.1    0        69.8       69.8
+    test_outputs   450      397.1      52.9    0        104.8      104.8
+    shift: test_inputs 4250 against 4934.3 (scan_en), margin -684.3
+    negative margins (mode, group and limit): 13
+
+The FF minimum shows one miss that the SS figures of release 1.0 hid: a
+processing-block input reaches the slice 5.1 ps before its reference
+register's clock at FF.
+
+What the paths showed (timing of the routed top of release 1.0):
+
+- ``pb`` inputs: 785 of the 2,604 slice input pins of the ``pb`` ports are
+  driven by a hold buffer that the top added at FF, and these give up to
+  397.2 ps; the 1,819 driven by the port buffer alone give at most 364.7 ps
+  and at least -5.1 ps. The worst, ``u_slice1/in_data[481]``, passes the
+  port buffer (33.5 ps) and a hold buffer (34.1 ps) at SS. The top's
+  registers are clocked about 15 ps before the slice's at FF (259.5 against
+  274.3 ps), so an input that passes only its port buffer (9.3 ps at FF)
+  arrives before the slice's reference register, and where the slice's own
+  hold slack on that path was small the top's hold repair padded it.
+- Spine inputs: ``u_xbar.s2i_data[1644]`` to ``u_slice2/s2i_data[492]`` runs
+  through ``BUFx2`` and ``INVx1`` repeaters with 80 to 120 ps slews, 350 ps
+  from the register to the pin, with 97 ps of slack in the top's timing: the
+  top's repair left it alone, as the slice's abstract still showed room.
+- Spine outputs: ``u_slice0/s2o_data[157]`` to ``u_xbar.s2i_data[157]`` runs
+  550 ps through repeaters and the crossbar's muxes with 60 ps of slack in
+  the top's timing, for the same reason.
+- ``scan_en`` in ``shift``: the top's tree to the slices takes about 930 ps
+  after the top's 4 ns, where the slice allowed 250 ps.
+- The slice's own slack on each group at its budgets (routed slice of release
+  1.0, SS): ``pb`` inputs 38.0 ps, ``pb`` outputs 45.8, spine inputs 35.6,
+  spine outputs 43.7, ``tk_*`` 48.2; ``scan_en`` in ``shift`` 3,897 ps.
+
+Attempt 1: split only
+---------------------
+
+Slice budgets ``pb`` inputs 380 ps with a minimum of -15 ps, spine inputs
+470, spine outputs 575, scan inputs in ``shift`` 5.25 ns; the top's flow
+unchanged. The slice routed with 0 markers (setup +14.1 ps, hold +5.9 ps at
+FF), the top with 0 markers (setup +35.1 ps, hold +11.5 ps at FF)::
+
+    group          own max  given max  margin  own min  given min  margin
+    pb_inputs      380      350.2      29.8    -15      -6.9       8.1
+    pb_outputs     380      379.7      0.3     0        41.6       41.6
+    spine_inputs   470      469.1      0.9     0        25.9       25.9
+    spine_outputs  575      525.1      49.9    0        36.6       36.6
+    taken_outputs  600      539.7      60.3    0        26.7       26.7
+    test_inputs    450      433.1      16.9    0        60.5       60.5
+    test_outputs   450      367.6      82.4    0        105.6      105.6
+    shift: test_inputs 5250 against 5018.2 (scan_en), margin 231.8
+    negative margins: 0
+
+No margin is negative, but two are under a ps, and for a reason that would
+come back with any change: the spine inputs went from 455.2 to 469.1 ps, the
+top taking the 20 ps that the new budget gave it, since its repair only works
+on paths that miss by the slice's abstract and the slice's own slack on them
+(14.1 ps) still showed room. The processing-block inputs lost their hold
+buffers, as intended.
+
+The 400 and 395 ps split, again
+-------------------------------
+
+The split of afee903 (``pb`` inputs 400 ps, outputs 395 ps, the rest as in
+release 1.0), which had left a slice that did not route, was run again on the
+current flow to find out why. It fails the same way:
+
+- Synthesis: 44,460 cells and 8,902.4 um2, against 44,441 cells and 8,903.0
+  um2 for release 1.0: the netlist is the same size.
+- Global route: congestion total 290 against 35 for release 1.0 (12 and 26
+  for attempts 1 and 2), the overflow in horizontal gcells at x 62.1 to
+  63.3 um, which is the pin edge of bank 2 (turned MY, its pins face the
+  channel of the pair) with the grid's strap pair beside the bank's halo, and
+  around ``u_sched`` at y 61 to 72 um.
+- Detailed route: 698 markers left, 550 of them at x 60 to 70 um along that
+  edge (y 10 to 80 um), on M2 and M4 (``EolKeepOut``, end-of-line spacing,
+  shorts); the finish stage then stops on 144 layout faults.
+
+So it is not the netlist's size but where the timing-driven placement put the
+cells: with 20 ps less inside the slice for the ``pb`` inputs it crowded the
+column at that bank edge, which the global route already showed. A split is
+judged at the slice's global route before the detailed route runs.
+
+Attempt 2: budget views for the top, and the split
+--------------------------------------------------
+
+The top's placement, clock tree and route stages read budget views of the
+slice's abstracts (``flow/budget_view.py``), in which each port arc is at
+least as strict as the slice's budget, so that repair holds the slice ports
+to their budgets. Slice budgets ``pb`` inputs 370 ps with a minimum of -25
+ps, ``pb`` outputs 390, spine inputs 470, spine outputs 575, scan inputs in
+``shift`` 5.25 ns.
+
+The first run stopped in the slice's clock tree stage: the new constraints
+changed the synthesized area by 6 um2, the die (sized at 62% utilization)
+shrank by 0.1 um, the banks moved by a site, and no free site was left over
+the strap for a bank's clock buffer. The slice's outline is now frozen at that
+of release 1.0 (12f12c6), as the top's floorplan and the hand-off LEF hold it.
+
+Run again, the slice routed with 0 markers (setup +22.3 ps, hold +6.4 ps at
+FF) and the top with 0 markers (setup +15.5 ps on a path inside the
+directory, hold +12.1 ps at FF)::
+
+    group          own max  given max  margin  own min  given min  margin
+    pb_inputs      370      346.1      23.9    -25      3.4        28.4
+    pb_outputs     390      374.4      15.6    0        38.8       38.8
+    spine_inputs   470      412.7      57.3    0        37.8       37.8
+    spine_outputs  575      531.3      43.7    0        41.4       41.4
+    taken_outputs  600      455.0      145.0   0        47.7       47.7
+    test_inputs    450      360.2      89.8    0        63.5       63.5
+    test_outputs   450      374.8      75.2    0        100.0      100.0
+    shift: test_inputs 5250 against 4746.0 (scan_en), margin 504.0
+    negative margins: 0
+
+The spine inputs now come in 57 ps inside their budget, where attempt 1 left
+0.9 ps. The top's routed timing in the budget views ends at -12.8 ps, on
+``pb`` paths: for a path from or to a die pin the timer takes the slice
+clock's late arrival against its early one with no credit for the common
+clock path, so the views are stricter than the budgets by that spread (about
+28 ps at SS). The top's own timing with the abstracts is met.
