@@ -132,10 +132,15 @@ $(foreach stage,$(SLICE_ROUTE_STAGES),$(eval $(call slice_route_stage,$(stage)))
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
 
 # Timing after routing, one mode a session with SS and FF
+# One explicit rule a mode: the top's budget views reach the routed constraints
+# through a stamp, and make does not chain the stamp rule twice.
 SLICE_MODES := func mbist shift
-$(SLICE)/reports/timing_routed_%_ss.txt $(SLICE)/reports/timing_routed_%_ff.txt $(SLICE)/rpk_slice_%.sdc: \
-  $(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing_routed.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP))
-	MODE=$* BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$*.log 2>&1
+define slice_timing_routed
+$(SLICE)/reports/timing_routed_$(1)_ss.txt $(SLICE)/reports/timing_routed_$(1)_ff.txt $(SLICE)/rpk_slice_$(1).sdc &: \
+  $$(call stamps,$(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/timing_routed.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP))
+	MODE=$(1) BUILD=$(BUILD) $(PNR) flow/slice/timing_routed.tcl > $(SLICE_LOGS)/7_timing_$(1).log 2>&1
+endef
+$(foreach mode,$(SLICE_MODES),$(eval $(call slice_timing_routed,$(mode))))
 
 # The routed constraints and the reference clock arrival feed the top's budget
 # views through the stamps, so make must not delete them as intermediates.
