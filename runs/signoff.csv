@@ -4,33 +4,33 @@ rpk_slice,bench_mbist_cycles,2582
 rpk_slice,bench_slice_cycles_per_warp,16
 rpk_slice,bench_workload_end_ns,1791.4
 rpk_slice,bench_workload_start_ns,457
-rpk_slice,cell_area_um2,8965.5
+rpk_slice,cell_area_um2,9055.62
 rpk_slice,core_area_um2,16004.6
 rpk_slice,die_area_um2,16606.6
 rpk_slice,excepted_endpoints,0
 rpk_slice,exceptions,1
-rpk_slice,hold_slack_ns,0.005927
+rpk_slice,hold_slack_ns,0.005396
 rpk_slice,period_ns,0.83334
-rpk_slice,power_mw,43.2467
-rpk_slice,setup_slack_ns,0.037803
-rpk_slice,synth_cells,44433
+rpk_slice,power_mw,43.7587
+rpk_slice,setup_slack_ns,0.024957
+rpk_slice,synth_cells,44324
 rpk_slice,timed_endpoints,88579
-rpk_slice,wire_length_um,502408
+rpk_slice,wire_length_um,512686
 rpk_top,bench_cycles_per_warp,4
 rpk_top,bench_mbist_cycles,2582
 rpk_top,bench_slice_cycles_per_warp,16
 rpk_top,bench_workload_end_ns,1791.4
 rpk_top,bench_workload_start_ns,457
-rpk_top,cell_area_um2,12000.3
+rpk_top,cell_area_um2,12369.2
 rpk_top,core_area_um2,112261
 rpk_top,die_area_um2,112484
 rpk_top,excepted_endpoints,30
 rpk_top,exceptions,4
-rpk_top,hold_slack_ns,0.009567
+rpk_top,hold_slack_ns,0.011177
 rpk_top,max_delays_ns,0.8
 rpk_top,period_ns,0.833335
-rpk_top,power_mw,246.175
-rpk_top,setup_slack_ns,0.040016
-rpk_top,synth_cells,57779
+rpk_top,power_mw,251.019
+rpk_top,setup_slack_ns,0.029361
+rpk_top,synth_cells,57795
 rpk_top,timed_endpoints,109332
-rpk_top,wire_length_um,1.5157e+06
+rpk_top,wire_length_um,1.5198e+06
