@@ -6,8 +6,8 @@ only the requirements and the plan, and who worked concrete cases through it to
 find faults they could show. Each row below is such a case, with the fix that
 the specification now carries. Rows 1 to 12 come from the first review and rows
 13 to 17 from a second one. Rows 18 to 23 come from reading the sign-off
-reports of the first full layout, and row 24 from the top's whole run on the
-final layout. Later changes to the architecture get the
+reports of the first full layout, row 24 from the top's whole run on the
+final layout, and row 25 from the hand-off budgets of release 1.0. Later changes to the architecture get the
 same review.
 
 .. list-table::
@@ -228,3 +228,19 @@ same review.
        design change.
      - ``signoff run --only crossings`` on the same layout, 9 of 9, and the
        top's whole run with ``--release`` on 2ee912b (crossings 9 of 9).
+   * - 25
+     - The budgets that the routed top of release 1.0 gave each slice exceeded
+       the slice's own: ``pb`` inputs by 17.2 ps at SS and by 5.1 ps at FF
+       (minimum), spine inputs by 5.2 ps, spine outputs by 9.5 ps and
+       ``scan_en`` in ``shift`` by 684 ps. Flat timing passed only on the
+       slice's own slack, so a slice change that kept its constraints could
+       break the block.
+     - serious
+     - The top's hold buffers on ``pb`` inputs (up to 34 ps at SS) moved into
+       the slice by a minimum of -25 ps; the slice budgets re-split from what
+       the top takes (``pb`` 370/390 ps, spine 470/575 ps, scan inputs in
+       ``shift`` 5.25 ns); the top's layout stages time the slices by budget
+       views, so that repair keeps the budgets; the slice's outline frozen.
+     - Hand-off budgets of the release 1.1 layouts: no negative margin in any
+       group, mode or limit, the least 15.6 ps (``pb`` outputs); whole runs
+       with ``--record`` (run record, Release 1.1 budgets).

@@ -142,3 +142,55 @@ The spine inputs now come in 57 ps inside their budget, where attempt 1 left
 clock's late arrival against its early one with no credit for the common
 clock path, so the views are stricter than the budgets by that spread (about
 28 ps at SS). The top's own timing with the abstracts is met.
+
+The record runs
+---------------
+
+The flow and constraints of attempt 2 were committed (12f12c6, 7f63a20,
+1804fcd, 429b0ad) and ``make signoff-views`` on 1804fcd rebuilt both levels
+byte for byte as attempt 2 had them (the same slice and top DEF); flat timing
+passed in every mode at SS and FF (setup +14.2 ps, hold +6.4 ps) and ``make
+handoff`` wrote the budgets above. ``make signoff SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--record`` on 3dbf813 then ran from 04:53 to 07:08 UTC and exited 0: SIGNOFF
+PASS on the slice (30 checks; setup +25.0 ps, hold +5.4 ps, IR 0.40% on VDD
+and 0.34% on VSS, 43.76 mW) and then on the top (31 checks; setup +29.4 ps,
+hold +11.2 ps, IR 1.20% and 1.37%, 251.0 mW), followed by check-targets (every
+target met), the scan simulation of all 40 chains and the MBIST simulation of
+the whole routed netlist, with and without delays, whose bad case (SS delays
+on a 600 ps clock) failed as it must. The top's report, in part::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      18 of 18 items passed, 0 s
+    PASS  size         2 of 2 items passed, 44 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 52 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 107 s
+    PASS  placement    4 of 4 items passed, 124 s
+    PASS  coverage     3 of 3 items passed, 167 s
+    PASS  crossings    9 of 9 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  gatesim      24 of 24 items passed, 353 s
+    PASS  mutants      2 of 2 items passed, 760 s
+    PASS  rtl          7 of 7 items passed, 857 s
+    PASS  grid         7 of 7 items passed, 1069 s
+    PASS  lvs          7 of 7 items passed, 1107 s
+    PASS  power        5 of 5 items passed, 1358 s
+    PASS  macros       11 of 11 items passed, 1364 s
+    PASS  parasitics   3 of 3 items passed, 1578 s
+    PASS  electrical   19 of 19 items passed, 1580 s
+    PASS  slack        63 of 63 items passed, 1584 s
+    PASS  corners      14 of 14 items passed, 1585 s
+    PASS  ir           2 of 2 items passed, 1698 s
+    PASS  drc          3 of 3 items passed, 1913 s
+    PASS  exceptions   3 of 3 items passed, 5764 s
+    PASS  clocks       21 of 21 items passed, 5766 s
+    PASS  constrained  26 of 26 items passed, 5767 s
+    PASS  sdc          31 of 31 items passed, 5776 s
+    PASS  routing      6 of 6 items passed, 5983 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 35 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rpk_top: 31 passed; not applicable: frozen, antenna, record

@@ -169,6 +169,36 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0
      - n/a
+   * - Budgets, attempt 1 (split only)
+     - 10d5840 with the split
+     - slice, top
+     - GDS
+     - slice +14.1, top +35.1
+     - 0
+     - slice +5.9, top +11.5 (FF)
+     - none
+     - 0, 0
+     - 8,058 (slice, placed)
+   * - 400/395 split, again
+     - 10d5840 with the split of afee903
+     - slice
+     - detailed route, 698 markers; finish stopped
+     - n/a
+     - n/a
+     - n/a
+     - congestion 290
+     - 698
+     - 8,075 (placed)
+   * - Budgets, attempt 2 (budget views and split)
+     - 3dbf813 (its design files)
+     - slice, top
+     - GDS, whole runs with --record
+     - slice +22.3, top +15.5
+     - 0
+     - slice +6.4, top +12.1 (FF)
+     - none
+     - 0, 0
+     - 8,066 (slice, placed)
 
 Records:
 
@@ -185,3 +215,5 @@ Records:
 - Port buffer bands, one clock for both levels, and the doubled grid
 - Both whole runs after a rebuild
 - Release 1.0 runs
+- Release 1.1 budgets
+- Release 1.1 runs
