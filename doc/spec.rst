@@ -989,48 +989,62 @@ split is therefore judged at the slice's global route.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 16 16 16
+   :widths: 34 12 12 12 14 16
 
    * - Slice ports
      - Clock
      - Outside, max
      - Outside, min
      - Inside the slice
+     - Margin, max / min
    * - ``in_*``, ``out_ready``
      - ``clk``
      - 370 ps
      - -25 ps
      - 438 ps
+     - 23.9 / 28.4 ps
    * - ``out_*``, ``in_ready``
      - ``clk``
      - 390 ps
      - 0
      - 418 ps
+     - 15.6 / 38.8 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 470 ps
      - 0
      - 338 ps
+     - 57.3 / 37.8 ps
    * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
      - ``clk``
      - 575 ps
      - 0
      - 233 ps
+     - 43.7 / 41.4 ps
    * - ``tk_*``
      - ``clk``
      - 600 ps
      - 0
      - 208 ps
+     - 145.0 / 47.7 ps
    * - ``scan_in``, ``scan_en`` (``shift``)
      - ``clk`` at 10 ns
      - 5.25 ns
      - 0
      - 4.725 ns
+     - 504.0 / 63.4 ps
    * - ``scan_out`` (``shift``)
      - ``clk`` at 10 ns
      - 4.25 ns
      - 0
      - 5.725 ns
+     - 75.9 / 99.8 ps
+
+The margins are what the routed top of release 1.1 leaves each group, the
+worst port over the four slices, ``-max`` at SS and ``-min`` at FF, in
+``func`` but for the scan rows (hand-off budgets of 3dbf813). The test ports
+in ``func`` and ``mbist`` keep 450 ps, with margins of 89.8 ps at the inputs
+and 75.2 ps at the outputs.
 
 Each slice input goes into a register after at most a shallow gate, and each
 slice output comes from one. The 208 ps left inside the slice for ``tk_*``
