@@ -17,19 +17,24 @@ the netlist, the parasitics and the constraints of each mode. The top's GDS
 holds the slices, and its netlist instantiates ``rpk_slice``, whose netlist
 comes with the slice's views. The LEF, the constraints of each mode, the scan
 chain maps and the slice budgets are committed with the project (the Liberty
-views are not, at 7.0 to 12.9 MB each; the manifest holds their checksums), and
+views are not, at 6.8 to 13.2 MB each; the manifest holds their checksums), and
 sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
-levels (5 of 5 views at the slice and 18 of 18 at the top, in the release runs
-on commit 2ee912b).
+levels (5 of 5 views at the slice and 18 of 18 at the top, the slice budgets
+among them, in the whole runs with ``--record`` on commit 3dbf813 and the
+release runs on commit ad42a29).
 
-This note describes release 1.0: the top of commit 5f8cbb4 with the slice of
-commit 0688956, as rebuilt and signed off on commit 2ee912b. From an empty
-build folder, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels
-byte for byte as the manifest records them, and ``signoff run --release``
-ended in SIGNOFF PASS on the slice and then on the top, in every mode. Flat
-timing across both levels, equivalence, and the project's scan, four-state,
-MBIST and floorplan checks pass on these layouts, and the list of pending
-sign-off misses is empty. The open items are listed at the end.
+This note describes release 1.1: both levels as built by the flow and
+constraints of commit 3dbf813 and rebuilt and signed off on commit ad42a29,
+whose design files are the same. From an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt both levels byte for byte as the manifest
+records them, and ``signoff run --release`` ended in SIGNOFF PASS on the slice
+and then on the top, in every mode. Flat timing across both levels,
+equivalence, and the project's scan, four-state, MBIST and floorplan checks
+pass on these layouts, and the list of pending sign-off misses is empty.
+Release 1.1 keeps the RTL, the ports, the block's budgets, the die and the
+slice's outline of release 1.0; inside the block the top now keeps the slice's
+own budgets (Budgets below). The west and east pins of the top moved (Figures
+of the top). The open items are listed at the end.
 
 Figures that depend on the top's layout (its die, pin positions and clock
 arrival) stand together in the last section. Every other figure names its run
@@ -41,7 +46,7 @@ Pins
 The processing-block ports lie on the north edge (PB0 and PB1) and the south
 edge (PB2 and PB3), each over the slice that serves it. The warp scheduler port
 is on the east edge, and AXI4-Lite, clocks, resets and test on the west edge.
-The counts are those of the routed top of commit 5f8cbb4.
+The counts are those of the routed top of commit 3dbf813.
 
 .. list-table::
    :header-rows: 1
@@ -61,24 +66,24 @@ The counts are those of the routed top of commit 5f8cbb4.
      - 2,458
    * - East
      - ``ws_*``
-     - M4 (27), M6 (13)
+     - M4 (22), M6 (18)
      - 40
    * - West
      - ``s_axi_*``
-     - M4 (64), M6 (48)
+     - M4 (65), M6 (47)
      - 112
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
-     - M4 (45), M6 (36)
+     - M4 (48), M6 (33)
      - 81
    * - West
-     - ``clk``, ``axi_rst_n``, ``test_mode``
+     - ``clk``, ``axi_clk``, ``axi_rst_n``, ``test_mode``
      - M4
-     - 3
+     - 4
    * - West
-     - ``axi_clk``, ``test_clk``, ``rst_n``
+     - ``test_clk``, ``rst_n``
      - M6
-     - 3
+     - 2
    * - Top face
      - ``VDD``, ``VSS``
      - M9
@@ -133,7 +138,7 @@ and ``axi_clk`` early by the block's insertion delay. The top's Liberty views
 count the insertion delay into every arc, so a tree builder that reads the
 delay of a macro pin from its view balances the pin correctly, as the top does
 with the slices. The top's tree clocks the slices' registers together with its
-own, on average 6.0 ps later at SS and 11.6 ps later at FF, so the budgets hold
+own, on average 0.5 ps later at SS and 4.2 ps later at FF, so the budgets hold
 in the top's own timing and in flat timing alike. The insertion delays and the
 arrival at the slice registers, which sit behind the processing-block ports,
 are in the figures of the top at the end. The delay can shrink from SS to FF
@@ -203,9 +208,9 @@ Modes
 ``test_mode`` is static. The clock muxes have no glitch protection, so it must
 change only while the clocks are stopped. ``scan_en`` drives the scan flops and
 the test enable of the clock gates, so that registers behind a gate shift too.
-It has its own buffer tree at each level, with 657 buffers and inverters in 14
-levels in the top of commit 5f8cbb4 and 684 in 22 levels in the slice of
-commit 0688956 (clock tree reports of each level's flow). In ``func`` and
+It has its own buffer tree at each level, with 671 buffers and inverters in 13
+levels in the top and 658 in 15 levels in the slice of commit 3dbf813 (clock
+tree reports of each level's flow, after the shift mode's repair). In ``func`` and
 ``mbist`` it must be held at 0, which is how those modes are timed.
 
 Scan chains
@@ -215,7 +220,7 @@ Scan is full scan with 40 chains from ``scan_in[39:0]`` to ``scan_out[39:0]``.
 Chains 8s to 8s+7 run through slice ``s`` and chains 32 to 39 stay at the top.
 The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
 and all 40 shift in a simulation of the routed netlists (scan check on the top
-of commit 5f8cbb4 with the slice of commit 0688956). Chain 32 starts with the
+and slice of commit 3dbf813, in ``make signoff``). Chain 32 starts with the
 103 flops on the AXI4-Lite clock, followed by a lockup latch that is open
 while ``test_clk`` is low and then by core flops. Five flops are on no chain,
 the four of the two reset synchronizers and the gate flop of the warp
@@ -295,8 +300,8 @@ netlists below), against a limit of 12,000.
      - 0
      - ``q``: key queue ``q`` failed
 
-The MBIST check of the routed netlists (the top of commit 5f8cbb4 with four
-copies of the slice of commit 0688956) runs the test three times through
+The MBIST check of the routed netlists (the top of commit 3dbf813 with four
+copies of its slice, in ``make signoff``) runs the test three times through
 AXI4-Lite: with no fault, with a fault planted in one bank of each slice, and
 with faults in three key queues and one more bank. Each run reports every
 macro as expected, and traffic after the test delivers all 3,760 records
@@ -357,20 +362,19 @@ The static IR drop is limited to 3% per rail for the block as a whole, split
 into 1.0% for a slice and 2.0% for the top, because the two levels' drops add.
 Both levels were analysed with ideal supplies at their pins, so the parent's
 own drop up to the M9 straps comes on top of the 3% and belongs to the
-parent's budget. The slice drops 0.31% on VDD and 0.35% on VSS (sign-off ir
-check on the slice layout of 0688956). The top's drop on its present grid has
-not been measured with the slices' current, as explained under the open items.
+parent's budget. The slice drops 0.40% on VDD and 0.34% on VSS, and the top,
+with each slice's power counted, 1.20% and 1.37%, which makes 1.60% and 1.71%
+for the block (sign-off's ir check in the whole runs with ``--record`` on
+commit 3dbf813, and ``check-targets``).
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
 macros carry a placeholder clock energy (about 6.5 mW a bank and 3.2 mW a
 queue at 1.2 GHz), which the flow removes from its copies of the views. On
-the ``workload`` bench run at TT, sign-off reads 43.8 mW for a slice, 12.1 mW
-of it in its banks (whole sign-off of the slice of 4cf1e73). With each slice
-at that figure it reads 249.2 mW for the block, of which 74.1 mW are the top's
-own cells and queues and 10.0 mW the queues alone (sign-off power check on the
-top of 69b1a1e). The power check has not run on the layouts of 5f8cbb4 and
-0688956. The activity comes from a run without cell delays, so glitch power is
+the ``workload`` bench run at TT, sign-off reads 43.76 mW for a slice, 12.1 mW of
+it in its banks, and 251.0 mW for the block with each slice at that figure
+(sign-off's power check in the whole runs with ``--record`` on commit
+3dbf813). The activity comes from a run without cell delays, so glitch power is
 left out, and all these power figures are estimates.
 
 Keep-out and layers
@@ -380,7 +384,7 @@ A 24 x 24 um keep-out for the process monitor sits off centre in the east arm
 of the spine. It holds no cells and no rows, and no wire of the block on M1 to
 M7. Only the M8 and M9 supply straps cross it. Its position is in the figures
 of the top at the end, and the routed top has no cell and no signal wire
-inside it (the project's target check on the routed top of 5f8cbb4).
+inside it (the project's target check on the routed top of 3dbf813).
 
 The top's LEF blocks M1 to M9 over the whole die, and the parent routes
 nothing across the block. Inside, the slices route on M1 to M5 and the top on
@@ -430,15 +434,103 @@ input and a load of 4 fF on each output.
      - 4 ns
      - ``shift``
 
-Both levels meet timing with these budgets in every mode. The routed top of
-commit 5f8cbb4 has +38.5 ps of setup slack at SS and +9.0 ps of hold slack at
-FF in ``func`` and ``mbist``, and +9.5 ps of hold at FF in ``shift``. The slice
-of commit 0688956 has +31.4 ps and +6.3 ps (routed timing of each level's
-flow). Flat timing across both levels passes in every mode at SS and FF, with
-+31.4 ps of setup and +6.3 ps of hold, both on paths inside a slice (flat
-timing on the layouts of 5f8cbb4 and 0688956). Inside the block the top takes
-more than its share of some slice port budgets, and the slice's own slack
-covers the excess, as listed below.
+Both levels meet timing with these budgets in every mode. The routed top has +15.5 ps of setup slack at SS and
++12.1 ps of hold slack at FF in ``func``, ``mbist`` and ``shift``, and the slice
++22.3 ps and +6.4 ps (routed timing of each level's flow on commit 3dbf813);
+sign-off's slack check reads +29.4 ps and +11.2 ps at the top and +25.0 ps and
++5.4 ps at the slice at its own extraction. Flat timing across both levels
+passes in every mode at SS and FF, with +14.2 ps of setup and +6.4 ps of hold
+(flat timing on the layouts of 3dbf813).
+
+Slice budgets
+~~~~~~~~~~~~~
+
+Each slice is signed off against its own budgets (*Maconel-RPK
+specification*, Budgets), and the top keeps them: its layout stages time each
+slice by a view of the slice's abstract whose every port arc is at least as
+strict as the budget. ``make handoff`` measures what the routed top gives each
+of the four slices (``views/rpk_slice/budgets/margins.txt``, with one SDC of
+budgets a slice and mode beside it), maximum delays at SS and minimum delays at
+FF, counted from the clock arrival at the slice's reference register. A team
+that replaces the top, or reuses the slice elsewhere, has these numbers to
+keep. The table gives the worst port of each group over the four slices in
+``func``; ``mbist`` is the same to 0.1 ps, and ``shift`` differs by under 1 ps
+but in the test group (hand-off budgets of the layouts of this note).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Group
+     - Own max
+     - Given max
+     - Margin
+     - Own min
+     - Given min
+     - Margin
+   * - ``pb`` inputs
+     - 370 ps
+     - 346.1 ps
+     - 23.9 ps
+     - -25 ps
+     - 3.4 ps
+     - 28.4 ps
+   * - ``pb`` outputs
+     - 390 ps
+     - 374.4 ps
+     - 15.6 ps
+     - 0
+     - 38.8 ps
+     - 38.8 ps
+   * - Spine inputs
+     - 470 ps
+     - 412.7 ps
+     - 57.3 ps
+     - 0
+     - 37.8 ps
+     - 37.8 ps
+   * - Spine outputs
+     - 575 ps
+     - 531.3 ps
+     - 43.7 ps
+     - 0
+     - 41.4 ps
+     - 41.4 ps
+   * - ``tk_*``
+     - 600 ps
+     - 455.0 ps
+     - 145.0 ps
+     - 0
+     - 47.7 ps
+     - 47.7 ps
+   * - Test inputs (``func``)
+     - 450 ps
+     - 360.2 ps
+     - 89.8 ps
+     - 0
+     - 63.5 ps
+     - 63.5 ps
+   * - Test outputs (``func``)
+     - 450 ps
+     - 374.8 ps
+     - 75.2 ps
+     - 0
+     - 100.0 ps
+     - 100.0 ps
+   * - Scan inputs (``shift``)
+     - 5.25 ns
+     - 4.746 ns (``scan_en``)
+     - 504.0 ps
+     - 0
+     - 63.4 ps
+     - 63.4 ps
+   * - Scan outputs (``shift``)
+     - 4.25 ns
+     - 4.174 ns
+     - 75.9 ps
+     - 0
+     - 99.8 ps
+     - 99.8 ps
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
@@ -458,21 +550,19 @@ These items stay open or weak on the layouts of this note.
      - Figure
      - Run
    * - The top's static IR drop with the slices' current
-     - VDD 1.19% and VSS 1.35% against 2.0%, with each slice counted at its
-       run's 43.25 mW
-     - sign-off's ir check in the top's whole runs on the layouts of 2298b3e
-       (with ``--record``) and of 2ee912b (with ``--release``)
-   * - The top's share of the slice port budgets
-     - Processing-block inputs take up to 67.2 ps of their 50 ps
-       (``u_slice1/in_data[481]``). Spine inputs and outputs run 5.2 ps and
-       9.5 ps over, and ``scan_en`` 684 ps over in ``shift``. Flat timing
-       passes with these paths
-     - hand-off slice budgets of 5f8cbb4
+     - VDD 1.20% and VSS 1.37% against 2.0%, with each slice counted at its
+       run's 43.76 mW
+     - sign-off's ir check in the top's whole runs with ``--record`` on
+       3dbf813 and with ``--release`` on ad42a29
    * - Power
-     - 246.2 mW at TT on the workload, with each slice counted at its run's
-       43.25 mW
-     - sign-off's power check in the top's whole run with ``--record`` on
-       the layouts of 2298b3e
+     - 251.0 mW at TT on the workload, with each slice counted at its run's
+       43.76 mW
+     - sign-off's power check in the same runs
+   * - West and east pin positions
+     - Placed from the netlist at each layout; they moved from release 1.0 to
+       1.1 (the figures below), while the north and south pins and the slices
+       stayed
+     - the top's LEF of 3dbf813
    * - Surviving mutants
      - Two, kept as they are (*Maconel-RPK specification*, Verification)
      - mutant runs of 84df611
@@ -493,8 +583,7 @@ Besides these, the block has known limits:
 Figures of the top
 ------------------
 
-These figures belong to the routed top of commit 5f8cbb4 with the slice of
-commit 0688956. Positions are in um from the lower left corner of the die, in
+These figures belong to the routed top and slice of commit 3dbf813. Positions are in um from the lower left corner of the die, in
 the orientation of the LEF, and give the centres of the pins (the LEF and the
 routed layout).
 
@@ -517,16 +606,16 @@ routed layout).
    * - East pins, ``ws_*``
      - y 95.790 to 187.758
    * - West pins, ``s_axi_*``
-     - y 97.616 to 104.912
+     - y 97.998 to 186.030
    * - West pins, ``scan_in`` and ``scan_out``
      - Chains 0 to 15 at y 186.064 to 187.758, chains 16 to 31 and
-       ``scan_in`` of 32 to 39 at y 95.790 to 98.000, ``scan_out`` of 32 to
-       39 at y 132.176 to 145.902
+       ``scan_in`` of 32 to 39 at y 95.790 to 97.902, ``scan_out`` of 32 to
+       39 at y 131.982 to 145.518
    * - West pins, clocks and resets
-     - ``test_clk`` at y 121.168, ``clk`` 121.230, ``axi_clk`` 121.296,
-       ``axi_rst_n`` 169.902, ``rst_n`` 175.440
+     - ``test_clk`` at y 173.392, ``clk`` 173.070, ``axi_clk`` 173.838,
+       ``axi_rst_n`` 184.302, ``rst_n`` 183.504
    * - West pins, ``test_mode`` and ``scan_en``
-     - y 119.214 and 119.248
+     - y 157.614 and 141.774
    * - M9 straps, ``VSS``
      - 37, centred at x 2.0 + 10.8k (k = 0 to 36)
    * - M9 straps, ``VDD``
@@ -538,7 +627,7 @@ routed layout).
 
 Clock arrival is the late arrival of the rising edge after the clock pin. The
 flat figures are over all registers, with the 5% late derate (``make
-clock-report`` on the layouts of 5f8cbb4 and 0688956). The Liberty rows are
+clock-report`` on the layouts of 3dbf813). The Liberty rows are
 the clock tree paths that the top's hand-off Liberty views give for a 20 ps
 transition at the pin, which is what a tree builder of the parent reads.
 
@@ -551,30 +640,30 @@ transition at the pin, which is what a tree builder of the parent reads.
      - TT
      - FF
    * - ``clk``, min and max clock tree path (Liberty)
-     - 400.2 to 461.2 ps
-     - 313.3 to 366.6 ps
-     - 265.5 to 317.0 ps
+     - 405.0 to 457.7 ps
+     - 317.9 to 361.9 ps
+     - 270.6 to 311.7 ps
    * - ``axi_clk``, min and max clock tree path (Liberty)
-     - 401.4 to 434.2 ps
-     - 311.9 to 337.8 ps
-     - 265.6 to 287.7 ps
+     - 406.2 to 434.4 ps
+     - 315.0 to 337.4 ps
+     - 268.1 to 287.2 ps
    * - ``clk`` to the top's 11,955 registers, mean and range (flat)
-     - 457.9 ps (447.3 to 473.3)
+     - 464.0 ps (450.0 to 481.6)
      -
-     - 297.8 ps (289.4 to 309.3)
+     - 304.6 ps (294.7 to 320.9)
    * - ``axi_clk`` to the top's 105 registers, mean (flat)
-     - 453.4 ps
+     - 456.6 ps
      -
-     - 295.8 ps
+     - 296.9 ps
    * - ``clk`` to the four slice clock pins (flat)
-     - 198.9 to 207.1 ps
+     - 201.8 to 206.6 ps
      -
-     - 128.9 to 136.9 ps
+     - 132.9 to 136.7 ps
    * - ``clk`` to the 47,184 slice registers, mean and range (flat)
-     - 463.9 ps (445.5 to 480.7)
+     - 464.5 ps (451.3 to 480.5)
      -
-     - 309.4 ps (294.5 to 323.5)
+     - 308.8 ps (296.4 to 322.1)
    * - Slice registers after the top's, mean (flat)
-     - 6.0 ps
+     - 0.5 ps
      -
-     - 11.6 ps
+     - 4.2 ps

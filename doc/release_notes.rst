@@ -1,6 +1,133 @@
 Maconel-RPK release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL, the block's port budgets, clocks, uncertainty, OCV,
+die, slice outline, channels, keep-out and IR split of release 1.0. It changes
+how the budgets inside the block are split and kept, and with them both
+layouts: every budget that the top gives a slice now lies inside the slice's
+own constraints, in every mode, with maximum delays at SS and minimum delays
+at FF (*Maconel-RPK specification*, Budgets; the hand-off notes, Budgets).
+Its design files are those of commit ad42a29; the runs are recorded in the
+runs folder (*Release 1.1 budgets*, and the release runs in *Release 1.1
+runs*).
+
+What changed from 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+* The slice's budgets, re-split from what the routed top takes: processing-
+  block inputs 370 ps with a minimum of -25 ps (were 380 and 0), outputs 390
+  ps (380), spine inputs 470 ps (450), spine outputs 575 ps (550), scan
+  inputs in ``shift`` 5.25 ns (4.25). The minimum of -25 ps lets the slice
+  meet hold on its processing-block inputs itself, so the top no longer pads
+  those paths with hold buffers, which had taken them 17.2 ps over.
+* The top's placement, clock tree and route stages time each slice by a
+  budget view of its abstract, in which every port arc is at least as strict
+  as the slice's budget; the top's timing reports and sign-off still read the
+  abstracts.
+* The hand-off budgets (``margins.txt``) compute minimum delays at FF and
+  maximum delays at SS. At FF, release 1.0 showed one more miss: ``pb``
+  inputs arrived 5.1 ps before the slice's reference register.
+* The slice's outline is fixed in its floorplan script at that of release 1.0,
+  where it had been sized from the synthesized area.
+* The west and east pins of the top follow its netlist and moved; the north
+  and south pins and the slices' positions did not (hand-off notes, Figures
+  of the top).
+
+How it was built
+~~~~~~~~~~~~~~~~
+
+The split was decided by the runs of *Release 1.1 budgets*. With it, ``make
+signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record`` on commit 3dbf813 rebuilt
+both levels, wrote the hand-off, and ran both whole runs with ``--record``:
+SIGNOFF PASS on the slice (30 checks) and then on the top (31 checks). Then,
+in a fresh clone of commit ad42a29 with an empty build folder::
+
+    make -j 4 signoff-views
+    make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release
+
+This remade both levels to GDS, ran flat timing and ``make handoff``, then
+``signoff run --release`` on the slice and, after its pass, on the top, and
+then the target check, the scan simulation of the routed netlists and the
+MBIST simulation of the whole routed netlist with and without delays
+(*Release 1.1 runs*).
+
+Sign-off
+~~~~~~~~
+
+* ``rpk_slice``: 30 checks pass, in 20 minutes at ``-j 14``; not applicable:
+  lock, frozen, antenna (the kit has no antenna rules), levels (no hardened
+  block inside).
+* ``rpk_top``: 31 checks pass, in 75 minutes at ``-j 14``, after the slice's
+  run and with its report in place; not applicable: lock, frozen, antenna.
+
+The release clone had no lock folder beside it, so the lock check was not
+applicable in the release runs; ``signoff lock`` in that clone afterwards
+ended in LOCK PASS, and the whole runs with ``--record`` on 3dbf813 passed
+their lock check (2 of 2).
+
+Targets
+~~~~~~~
+
+======================================  ==========================================
+Target                                  Release 1.1
+======================================  ==========================================
+Slice budgets kept by the top           no negative margin; least 15.6 ps (max),
+                                        28.4 ps (min)
+Core clock 833 ps (1.2 GHz)             sign-off's slack: slice +25.0 / +5.4 ps,
+                                        top +29.4 / +11.2 ps (setup / hold)
+Flat timing, 3 modes, SS and FF         setup +14.2 ps, hold +6.4 ps
+Throughput                              4.000 cycles per warp; slice 16.000
+MBIST under 12,000 cycles               2,582 cycles
+Top die at most 113,000 um2             112,484 um2, 396.768 x 283.500 um
+Slice die at most 16,607 um2            16,607 um2, 185.160 x 89.688 um
+Static IR drop, 3% in total             VSS 1.71% (slice 0.34%, top 1.37%)
+Power at TT on the workload             251.0 mW
+Coverage, at least 90%                  slice 100% / 100%, top 99.4% / 99.5%
+Scan                                    40 chains of 1,471 to 1,507 flops
+======================================  ==========================================
+
+Each figure comes from the release runs of commit ad42a29, where the README's
+*Release 1.1* table names the check. Against release 1.0 the sign-off slack
+fell at the slice (+37.8 to +25.0 ps, now on a spine input path, whose budget
+grew by 20 ps) and at the top (+40.0 to +29.4 ps, on a path inside the
+directory), and flat timing's setup slack from +31.4 to +14.2 ps; the block's
+power rose by 4.8 mW.
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The budgets that the top gives each slice, which exceeded the slice's own
+  in release 1.0 by 17.2 ps at the processing-block inputs (and by 5.1 ps at
+  their FF minimum), 5.2 ps at the spine inputs, 9.5 ps at the spine outputs
+  and 684 ps for ``scan_en`` in shift. All lie inside the slice's own now, in
+  every mode, at both corners, for all four slices.
+
+Open and known limits
+~~~~~~~~~~~~~~~~~~~~~
+
+The list of pending sign-off misses is empty. These stay open or weak in
+release 1.1:
+
+* Two mutants survive the bench: the top's ``COMPLETED`` counter bit 20 and
+  the slice's ``tk_slot`` in an idle cycle, each with its reason in
+  *Maconel-RPK specification*, Verification.
+* The delays of the MBIST simulation with delays carry no OCV and no clock
+  uncertainty, and the memories have one typical delay at both corners.
+* The crossing from ``rst_n`` to ``u_ws_gate`` is listed as scheme other,
+  on its reason; sign-off prints it as listed and does not verify it.
+* The top's west and east pins are placed from the netlist at each layout and
+  moved from release 1.0; the hand-off notes give their positions.
+* The top's layout stages end at -12.8 ps in the budget views, on paths from
+  or to a die pin, where the views are stricter than the budgets by the slice
+  clock's spread at its pin (about 28 ps at SS); the budgets themselves hold
+  with at least 15.6 ps.
+* The memories are the kit's example macros with a typical Liberty view only
+  and behavioural models; their cells in the GDS are empty. The kit has no
+  antenna rules, so antennas are not checked.
+
 Release 1.0
 -----------
 

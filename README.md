@@ -12,16 +12,19 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: release 1.0, signed off at both levels.** On commit 2ee912b, with
-both levels rebuilt from an empty build folder byte for byte as the committed
-hand-off manifest records them, `make signoff SIGNOFF_JOBS=14
-SIGNOFF_FLAGS=--release` ran `signoff run --release`, which ended in SIGNOFF
-PASS on the slice (31 checks) and then on the top (32 checks), every mode at
-both levels. Flat timing of both levels closes in func, shift and mbist at SS
-and FF, and the MBIST simulation of the whole routed netlist passes with and
-without delays. The release is described below (*Release 1.0*) and in
-*Maconel-RPK release notes*; the runs are recorded in `runs/` (*Release 1.0
-runs*).
+**Status: release 1.1, signed off at both levels.** Release 1.1 keeps the
+RTL and every block-level target of release 1.0 and makes the top keep the
+slice's own port budgets: the hand-off budgets show no negative margin in any
+group, mode or limit, for all four slices (the least 15.6 ps, at the
+processing-block outputs). On commit ad42a29, in a fresh clone with an empty
+build folder, `make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release` rebuilt
+both levels and ran `signoff run --release`, which ended in SIGNOFF PASS on
+the slice (30 checks) and then on the top (31 checks), every mode at both
+levels. Flat timing of both levels closes in func, shift and mbist at SS and
+FF, and the MBIST simulation of the whole routed netlist passes with and
+without delays. The release is described below (*Release 1.1*) and in
+*Maconel-RPK release notes*; the runs are recorded in `runs/` (*Release 1.1
+budgets*, *Release 1.1 runs*).
 
 ## RTL freeze
 
@@ -37,66 +40,71 @@ failing test, named in its commit.
 
 ## Targets and results
 
-Every target below is met except where a row says open; what stays open or
-weak is listed under *Open items* (port budgets, two surviving mutants, MBIST
-delays without OCV, the reset crossing into `u_ws_gate` taken on its reason).
+Every target below is met; what stays open or weak is listed under *Open
+items* (two surviving mutants, MBIST delays without OCV, the reset crossing
+into `u_ws_gate` taken on its reason, the west and east pins that follow the
+netlist). The record runs are the whole runs with `--record` in `make signoff`
+on 3dbf813; the release runs are `make signoff SIGNOFF_FLAGS=--release` on
+ad42a29 (the same design files) from an empty build folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +31.4 ps at SS, hold +6.3 ps at FF; top setup +38.5 ps at SS, hold +9.0 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +37.8 ps, hold +5.9 ps; top 63 of 63 items, setup +40.0 ps, hold +9.6 ps | flow of the slice of 0688956 and the top of 5f8cbb4; whole runs with `--record` on the layouts of 2298b3e (`runs/signoff.csv`) |
-| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 31 checks; top: SIGNOFF PASS, 32 checks, both with `--release` | `make signoff SIGNOFF_FLAGS=--release` on 2ee912b from an empty build folder (layouts of the slice of 0688956 and the top of 5f8cbb4), `runs/`, *Release 1.0 runs* |
-| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +31.4 ps at SS, hold +6.3 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of 2ee912b (slice of 0688956, top of 5f8cbb4), in the release's `make signoff` on 2ee912b |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +291.0 ps setup, +9.5 ps hold | flow of 5f8cbb4 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns | open: in the SDC of both levels; the budgets that the top gives each slice exceed the slice's own by up to 17.2 ps (pb inputs), with flat timing passing (specification, Budgets) | hand-off budgets of 5f8cbb4 |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +22.3 ps at SS, hold +6.4 ps at FF; top setup +15.5 ps at SS, hold +12.1 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +25.0 ps, hold +5.4 ps; top setup +29.4 ps, hold +11.2 ps | flow of 3dbf813; record runs on 3dbf813 (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, both with `--release` | release runs on ad42a29 (`runs/`, *Release 1.1 runs*) |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +14.2 ps at SS, hold +6.4 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` in the release's `make signoff` on ad42a29 |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +550.8 ps setup, +12.1 ps hold | flow of 3dbf813 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice lie inside the slice's own in every group and mode, the least margin 15.6 ps (pb outputs, max at SS) and 28.4 ps at a minimum (pb inputs, at FF) | hand-off budgets of 3dbf813, `views/rpk_slice/budgets/margins.txt` |
 | Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
 | Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 5f8cbb4 and 0688956 |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan | target check of 5f8cbb4 |
-| Channels between slices | at most 12 um | 11.98 um | target check of 5f8cbb4 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 5f8cbb4; sign-off's goals in the release runs on 2ee912b |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 5f8cbb4 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.31%, VSS 0.35%. Top with each slice's 43.25 mW counted: VDD 1.19%, VSS 1.35% (2.19% and 2.06% before the grid was doubled) | sign-off's ir check in the whole runs on the layouts of 2298b3e (slice of 0688956, top of 5f8cbb4); `--only ir` on the grid before |
-| Scan | 8 chains per level, at most 1,600 flops | all 40 chains shift in a netlist simulation; chain map in `views/` | scan check and `make handoff` of 5f8cbb4 |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 3dbf813 |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0 | target check of 3dbf813 |
+| Channels between slices | at most 12 um | 11.98 um | target check of 3dbf813 |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 3dbf813; sign-off's goals in the record runs |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 3dbf813 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.40%, VSS 0.34%. Top with each slice's 43.76 mW counted: VDD 1.20%, VSS 1.37%; in total VDD 1.60%, VSS 1.71% | sign-off's ir check in the record runs on 3dbf813; `check-targets` |
+| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation; chain map in `views/` | `check-targets`, `scan-top` and `make handoff` of 3dbf813 |
 | Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056 | synthesis of 7912b4c |
-| SLVT share | at most 35% of cells | slice 3.6%, top 13.3% | target check of 5f8cbb4 |
+| SLVT share | at most 35% of cells | slice 6.0%, top 16.0% (routed) | target check of 3dbf813 |
 | Cells | slice about 58,000, top about 32,000 (plan) | synthesis: slice 44,441, top 57,866; the specification, Area, explains the difference by unit | synthesis of 7912b4c |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`, on the commit that records its runs; the design
-files are those of commit 2ee912b, on which the runs were made. The later
-commits change documents and one make rule only: `signoff-views` now also
-makes the slice's Liberty views, which the hand-off needs and which the
-release build had made by hand. With that rule, a fresh clone of 3542f06
-with an empty build folder ran `make signoff-views` and `make signoff
-SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release` to the end: SIGNOFF PASS at both
-levels again (slice 31 checks in 26 minutes, top 32 in 81 minutes), with the
-same GDS and figures (*Release 1.0 runs*, last section). Its notes, with the same lists, are
-*Maconel-RPK release notes*.
+Release 1.1 is tagged `v1.1`, on the commit that records its runs; the design
+files are those of commit ad42a29, on which the release runs were made (the
+record runs ran on 3dbf813, whose design files are the same but for the form
+of one make rule). What changed from release 1.0: the slice's budgets were
+re-split from what the routed top takes, with a minimum of -25 ps at the
+processing-block inputs so that the slice meets hold there itself; the top's
+layout stages time each slice by a budget view of its abstract, so that repair
+keeps the budgets; the hand-off budgets take minimum delays at FF; the slice's
+outline is frozen at that of release 1.0. Both layouts are new; the RTL, the
+block's budgets and every target are as in 1.0. The runs that decided the
+split are in `runs/`, *Release 1.1 budgets*, and the notes in *Maconel-RPK
+release notes*.
 
 | Target | Figure | Run |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, `--release`: slice 31 checks, top 32 checks | release runs on 2ee912b |
-| Core clock, 833 ps | sign-off's slack: slice setup +37.8 ps, hold +5.9 ps; top setup +40.0 ps, hold +9.6 ps | release runs on 2ee912b |
-| Flat timing, func, shift and mbist at SS and FF | setup +31.4 ps, hold +6.3 ps | `make flat-timing` in the release's `make signoff` on 2ee912b |
-| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs on 2ee912b |
-| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` on 2ee912b |
-| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs on 2ee912b |
-| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.35%, top 1.35%, total 1.70% | sign-off's ir check in the release runs on 2ee912b; `check-targets` there |
-| Power at TT on the workload | top 246.2 mW with each slice at 43.25 mW | sign-off's power check in the release runs on 2ee912b |
-| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` on 2ee912b |
-| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs on 2ee912b |
-| Cells | 235,221 logic cells in all (four slices of 44,383 and the top's 57,689); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs on 2ee912b |
+| Sign-off | SIGNOFF PASS, `--release`: slice 30 checks, top 31 checks | release runs on ad42a29 |
+| Slice budgets kept by the top | no negative margin in any group, mode or limit; least margins 15.6 ps at a maximum (pb outputs, SS) and 28.4 ps at a minimum (pb inputs, FF) | `margins.txt` of `make handoff` in the release's `make signoff` on ad42a29 |
+| Core clock, 833 ps | sign-off's slack: slice setup +25.0 ps, hold +5.4 ps; top setup +29.4 ps, hold +11.2 ps | release runs on ad42a29 (compared with the record of 3dbf813) |
+| Flat timing, func, shift and mbist at SS and FF | setup +14.2 ps, hold +6.4 ps | `make flat-timing` in the release's `make signoff` on ad42a29 |
+| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs on ad42a29 |
+| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` on ad42a29 |
+| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs on ad42a29 |
+| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.34%, top 1.37%, total 1.71% | sign-off's ir check in the release runs on ad42a29; `check-targets` there |
+| Power at TT on the workload | top 251.0 mW with each slice at 43.76 mW | sign-off's power check in the release runs on ad42a29 |
+| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` on ad42a29 |
+| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs on ad42a29 |
+| Cells | 234,798 logic cells in all (four slices of 44,281 and the top's 57,674); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs on ad42a29 |
 
-Closed in this release: SIGNOFF PASS at both levels with `--release`; flat
-timing in func, shift and mbist at SS and FF; the top's port buffer bands with
-a buffer on every `pb*` port, and the die goal; the `ws_*` setup miss, by the
-gate flop by the east pins; the hold reference of the top's tree; the IR margin
-at both levels; the slice's clock-tree leaf search merged; the MBIST
-simulation of the whole routed netlist, with faults in all five regions; the
-hand-off views and notes (`doc/handoff.rst`). Open: the items under *Open
-items* below.
+Closed in this release: the budgets that the top gives the slices, which in
+release 1.0 exceeded the slice's own at the processing-block inputs (17.2 ps,
+and 5.1 ps at a minimum at FF), spine inputs (5.2 ps), spine outputs (9.5 ps)
+and `scan_en` in shift (684 ps). Open: the items under *Open items* below.
+
+Release 1.0 (tag `v1.0`, design files of 2ee912b) is described in
+*Maconel-RPK release notes* and `runs/`, *Release 1.0 runs*.
 
 ## Building and testing
 
@@ -122,7 +130,7 @@ with a deliberately bad case that must fail.
 | `make early` | `signoff run --early` on each placed level |
 | `make signoff` | both levels to GDS, flat timing and the hand-off views, then the whole sign-off of the slice and then of the top, the target and scan checks, and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
 | `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and chain map; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
-| `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 7.0 to 7.3 MB at the slice and 12.6 to 12.9 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
+| `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
 
 The project's own checks of the routed levels (`make routed-checks`):
 
@@ -151,12 +159,15 @@ report as well: a top run that starts while the slice's run is going counts
 the slices at no power. `make signoff` keeps this order.
 
 The release runs, `signoff run --release` at both levels in `make signoff` on
-commit 2ee912b from an empty build folder, end in SIGNOFF PASS: the slice in
-23 minutes with 31 checks, the top in 70 minutes with 32 checks, at
-`-j 14`. A release run compares its figures with `runs/signoff.csv` (the
-record check) and allows no open item; the figures were written by the
-whole runs with `--record` on the same layouts (*Both whole runs after a
-rebuild*). Excerpts of both reports are in `runs/`, *Release 1.0 runs*.
+commit ad42a29 in a fresh clone with an empty build folder, end in SIGNOFF
+PASS: the slice in 20 minutes with 30 checks, the top in 75 minutes with
+31 checks, at `-j 14`. A release run compares its figures with
+`runs/signoff.csv` (the record check) and allows no open item; the figures
+were written by the whole runs with `--record` on 3dbf813 (slice 30 checks,
+top 31). The clone of the release runs had no lock folder beside it, so their
+lock check was not applicable; `signoff lock` in that clone then ended in LOCK
+PASS, and the record runs passed their lock check. Excerpts of both reports
+are in `runs/`, *Release 1.1 runs*.
 
 ## Open items
 
@@ -165,10 +176,10 @@ weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Budgets that the top gives the slices | over the slice's own by 17.2 ps at pb inputs, 5.2 ps at spine inputs, 9.5 ps at spine outputs, and 684 ps for `scan_en` in shift; each level's own timing and flat timing pass. A re-split to 400 ps gave a slice netlist that did not route | `views/rpk_slice/budgets/margins.txt` of 5f8cbb4, route of afee903 |
 | Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
 | Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the release run, `signoff/rpk_top.toml` |
+| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved between releases 1.0 and 1.1 (north and south pins and the slices did not); the hand-off notes give them | `views/rpk_top/rpk_top.lef` of 3dbf813 |
 
 ## Repository
 
