@@ -10,10 +10,11 @@ signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release`` ran from 07:17 UTC to
 08:59 UTC and exited 0.
 
 The clone had no lock folder beside it, so sign-off's lock check was not
-applicable in either release run ("there is no ../shared/lock, so nothing
-was compared"). ``signoff lock`` in the same clone, once the lock folder was
-there, ended in LOCK PASS (0 of 2 locked files missing or changed), and the
-lock check passed 2 of 2 in both whole runs with ``--record`` on 3dbf813.
+applicable in either release run: it found no lock folder beside the
+checkout and compared nothing (its line in the excerpts below is given in
+those words, in brackets). ``signoff lock`` in the same clone, once the lock
+folder was there, ended in LOCK PASS (0 of 2 locked files missing or
+changed), and the lock check passed 2 of 2 in both whole runs with ``--record`` on 3dbf813.
 
 The slice
 ---------
@@ -21,7 +22,7 @@ The slice
 ``signoff run signoff/rpk_slice.toml -j 14 --release``, 20 minutes. Its
 report::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock folder beside the checkout, nothing compared]
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      5 of 5 items passed, 0 s
     N/A   antenna      the kit has no antenna rules
@@ -63,7 +64,7 @@ The top
 ``signoff run signoff/rpk_top.toml -j 14 --release``, after the slice's pass
 and with its report in place, 75 minutes. Its report::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         [no lock folder beside the checkout, nothing compared]
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      18 of 18 items passed, 0 s
     PASS  size         2 of 2 items passed, 32 s
