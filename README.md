@@ -59,7 +59,7 @@ ad42a29 (the same design files) from an empty build folder.
 | MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 3dbf813 |
 | Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0 | target check of 3dbf813 |
 | Channels between slices | at most 12 um | 11.98 um | target check of 3dbf813 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 3dbf813; sign-off's goals in the record runs |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 3dbf813; sign-off's goals in the record runs on 3dbf813 |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 3dbf813 |
 | Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.40%, VSS 0.34%. Top with each slice's 43.76 mW counted: VDD 1.20%, VSS 1.37%; in total VDD 1.60%, VSS 1.71% | sign-off's ir check in the record runs on 3dbf813; `check-targets` |
 | Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation; chain map in `views/` | `check-targets`, `scan-top` and `make handoff` of 3dbf813 |
