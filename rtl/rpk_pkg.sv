@@ -1,3 +1,9 @@
+// The layout revision, bits 7:0 of the ID register (specification, Registers).
+// A build of the base layers sets RPK_LAYOUT_REVISION; release 1.2 is 8'h02.
+`ifndef RPK_LAYOUT_REVISION
+`define RPK_LAYOUT_REVISION 8'h02
+`endif
+
 package rpk_pkg;
 
   // sizes

@@ -1,5 +1,8 @@
 // Maconel-RPK top with the four slices, the key queues, the directory, the stage-2 rotation and the registers
-module rpk_top (
+module rpk_top #(
+  // layout revision, bits 7:0 of ID, set by metal in a metal-only revision
+  parameter logic [7:0] LAYOUT_REVISION = `RPK_LAYOUT_REVISION
+) (
   // clocks, resets and test
   input  logic         clk,
   input  logic         axi_clk,
@@ -190,6 +193,7 @@ module rpk_top (
   logic [5:0]                         open_count;
   logic [5:0]                         held_count;
   logic [31:0]                        completed;
+  logic [7:0]                         layout_revision;
   logic [15:0]                        idle_limit;
   logic                               ws_rel_ready_reg;
   logic                               ws_flush_ready_reg;
@@ -632,6 +636,13 @@ module rpk_top (
   // ------------------------------------------------------------------
   // AXI4-Lite registers
 
+  // Bits 7:0 of ID, from tie cells that a metal-only revision can rewire
+  rpk_revision #(
+    .REVISION (LAYOUT_REVISION)
+  ) u_revision (
+    .revision (layout_revision)
+  );
+
   top_axil u_axil (
     .axi_clk           (axi_clock),
     .axi_reset         (axi_reset),
@@ -662,6 +673,7 @@ module rpk_top (
     .mbist_fail_banks  (mbist_fail_banks),
     .mbist_fail_queues (mbist_fail_queues),
     .completed         (completed),
+    .layout_revision   (layout_revision),
     .idle_limit        (idle_limit),
     .flush_pulse       (flush_pulse),
     .start_pulse       (start_pulse)

@@ -36,12 +36,13 @@ module top_axil (
   input  logic [31:0]  mbist_fail_banks,
   input  logic [3:0]   mbist_fail_queues,
   input  logic [31:0]  completed,
+  input  logic [7:0]   layout_revision,
   output logic [15:0]  idle_limit,
   output logic         flush_pulse,
   output logic         start_pulse
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h52504B01;
+  localparam logic [23:0] BLOCK_ID = 24'h52504B;
   localparam logic [15:0] IDLE_DEFAULT = 16'h0100;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -192,7 +193,7 @@ module top_axil (
 
   always_comb begin
     case (read_word)
-      ID:                read_value = BLOCK_ID;
+      ID:                read_value = {BLOCK_ID, layout_revision};
       IDLE_LIMIT:        read_value = {16'd0, idle_limit};
       STATUS:            read_value = {15'd0, mbist_running, 2'd0, held_count, 2'd0, open_count};
       MBIST_STATUS:      read_value = {29'd0, mbist_failed, mbist_done, mbist_running};

@@ -7,6 +7,8 @@ module rpk_tb;
 
   // register offsets
   localparam bit [11:0] ID = 12'h000;
+  // block code and layout revision (specification, Registers)
+  localparam bit [31:0] ID_VALUE = {24'h52504B, 8'(`RPK_LAYOUT_REVISION)};
   localparam bit [11:0] CONTROL = 12'h004;
   localparam bit [11:0] IDLE_LIMIT = 12'h008;
   localparam bit [11:0] STATUS = 12'h00C;
@@ -1445,7 +1447,7 @@ module rpk_tb;
       read_expect(IDLE_LIMIT, 32'hFFFF, 32'h100, OKAY);
       write_expect(CONTROL, 32'h0, 4'hF, OKAY);
     join
-    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(ID, '1, ID_VALUE, OKAY);
 
     // again with the slave idle, its address and data readies high
     write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
@@ -1479,7 +1481,7 @@ module rpk_tb;
     start();
 
     // defaults
-    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(ID, '1, ID_VALUE, OKAY);
     read_expect(CONTROL, '1, 32'h0, OKAY);
     read_expect(IDLE_LIMIT, 32'hFFFF, 32'h100, OKAY);
     read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
@@ -1506,7 +1508,7 @@ module rpk_tb;
     // read-only registers ignore writes, unmapped offsets answer SLVERR
     foreach (read_only[i])
       write_expect(read_only[i], 32'hFFFF_FFFF, 4'hF, OKAY);
-    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(ID, '1, ID_VALUE, OKAY);
     read_expect(STATUS, 32'h1_3F3F, 32'd32 << 8, OKAY);
     read_expect(MBIST_STATUS, '1, 32'h0, OKAY);
     read_expect(MBIST_FAIL_BANKS, '1, 32'h0, OKAY);
@@ -1523,7 +1525,7 @@ module rpk_tb;
     response_ready_percent = 40;
     fork
       write_expect(IDLE_LIMIT, 32'h0, 4'hF, OKAY);
-      read_expect(ID, '1, 32'h52504B01, OKAY);
+      read_expect(ID, '1, ID_VALUE, OKAY);
     join
     response_ready_percent = 100;
 
@@ -1556,7 +1558,7 @@ module rpk_tb;
     read_expect(MBIST_FAIL_QUEUES, '1, 32'h0, SLVERR);
     write_expect(MBIST_CONTROL, 32'h1, 4'hF, SLVERR);
     write_expect(CONTROL, 32'h1, 4'hF, SLVERR);
-    read_expect(ID, '1, 32'h52504B01, OKAY);
+    read_expect(ID, '1, ID_VALUE, OKAY);
     write_expect(IDLE_LIMIT, 32'h77, 4'hF, OKAY);
     read_expect(IDLE_LIMIT, 32'hFFFF, 32'h77, OKAY);
     scheduler.paused = 1'b1;
