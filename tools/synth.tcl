@@ -1,14 +1,16 @@
 # Synthesis of one level at the SS corner
 
 # Arguments: TOP NETLIST REPORT_DIR [-sdc FILE] [-blackbox MODULE] [-lib FILE]
-# FILE..., from the repository's root. -lib adds a Liberty view (a hardened
-# level's) after the memories, -blackbox leaves a module as an instance.
+# [-define NAME=VALUE] FILE..., from the repository's root. -lib adds a Liberty
+# view (a hardened level's) after the memories, -blackbox leaves a module as an
+# instance, -define sets a macro of the RTL (the base layers' revision).
 set top [lindex $argv 0]
 set netlist [lindex $argv 1]
 set report_dir [lindex $argv 2]
 set sdc_files {}
 set black_boxes {}
 set extra_libs {}
+set defines {}
 set sources {}
 foreach word [lrange $argv 3 end] {
     if {[info exists option]} {
@@ -20,6 +22,7 @@ foreach word [lrange $argv 3 end] {
         -sdc { set option sdc_files }
         -blackbox { set option black_boxes }
         -lib { set option extra_libs }
+        -define { set option defines }
         default { lappend sources $word }
     }
 }
@@ -49,6 +52,9 @@ set read_options [list -top $top]
 foreach module $black_boxes {
     lappend read_options -blackbox $module
 }
+foreach define $defines {
+    lappend read_options -define $define
+}
 read_rtl {*}$read_options {*}$sources
 link_design $top
 
@@ -57,6 +63,12 @@ link_design $top
 set kit_cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 if {[llength $kit_cells]} {
     set_dont_touch $kit_cells
+}
+# The layout revision's bits stay nets of their own from the tie cells to the
+# ID read logic, so that a metal-only revision can rewire them.
+set revision_nets [get_nets -quiet u_revision/revision*]
+if {[llength $revision_nets]} {
+    set_dont_touch $revision_nets
 }
 
 # Constraints of the functional mode
