@@ -271,8 +271,10 @@ byte's strobe is set.
      - ``ID``
      - AXI
      - RO
-     - 0x52504B01
-     - Block identification.
+     - 0x52504B02
+     - Block identification. Bits 31:8 read 0x52504B. Bits 7:0 are the
+       layout revision, which a metal-only change can set (0x01 in the base
+       layers, 0x02 in release 1.2).
    * - 0x004
      - ``CONTROL``
      - core

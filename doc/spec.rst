@@ -462,6 +462,32 @@ reaches four times its lanes. It is reported on ``ws_done`` with its key and
 lane count, one at a time, and once the report is taken the block no longer
 holds the entry.
 
+Registers
+---------
+
+The register map is given in the interface notes, AXI4-Lite. ``ID`` reads
+0x52504B in bits 31:8, the block code, and the layout revision in bits 7:0.
+The revision is not a constant of the read logic. Each of its bits is driven
+by one of two tie cells of its own in ``rpk_revision``, a tie-high and a
+tie-low, and synthesis and layout keep both cells and the bit's net. The
+parameter ``LAYOUT_REVISION`` of ``rpk_top`` (default 0x02) chooses the cell
+that drives each bit at synthesis. After layout, a change of metal and vias
+alone moves a bit's net to the other cell, so that a metal-only revision of
+the base layers reads a new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Revision
+     - ``ID``
+   * - Base layers, built with ``RPK_LAYOUT_REVISION`` set to 0x01
+     - 0x01
+     - 0x52504B01
+   * - Release 1.2, the base layers with a metal-only ECO of the top
+     - 0x02
+     - 0x52504B02
+
 Clocks and modes
 ----------------
 
