@@ -146,6 +146,10 @@ $(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(stage))))
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/8_final.spef: $(TOP)/8_final.odb
 
+# The routed top as its layout stages time it, with the slices' budget views
+$(TOP)/reports/timing_budget_%.txt: $(call stamps,$(TOP)/8_final.odb $(TOP)/8_final.spef flow/top/timing_budget.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP))
+	MODE=$* BUILD=$(BUILD) $(PNR) flow/top/timing_budget.tcl > $(TOP_LOGS)/9_timing_budget_$*.log 2>&1
+
 # Timing after routing, one mode a session with SS and FF
 $(TOP)/reports/timing_routed_%_ss.txt $(TOP)/reports/timing_routed_%_ff.txt $(TOP)/rpk_top_%.sdc: \
   $(call stamps,$(TOP)/8_final.odb $(TOP)/8_final.spef flow/top/timing_routed.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP))
@@ -159,11 +163,12 @@ $(TOP)/final.gds: $(call stamps,$(TOP)/final.def $(BUILD)/slice/final.gds $(BUIL
 $(TOP)/routed.png: $(call stamps,$(TOP)/final.def flow/top/image.tcl)
 	BUILD=$(BUILD) IMAGE_DEF=final.def IMAGE_FILE=routed.png $(OPEN_GUI) flow/top/image.tcl > $(TOP_LOGS)/11_routed_png.log 2>&1
 
-.PHONY: top-cts top-route-final top-gds top-timing-routed top-routed
+.PHONY: top-cts top-route-final top-gds top-timing-routed top-timing-budget top-routed
 top-cts: $(TOP)/6_cts.odb
 top-route-final: $(TOP)/8_final.odb
 top-gds: $(TOP)/final.gds
 top-timing-routed: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_routed_$(mode)_ss.txt)
+top-timing-budget: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_budget_$(mode).txt)
 top-routed: top-gds top-timing-routed $(TOP)/routed.png
 
 # Abstract of the routed top: LEF, and Liberty at SS, FF and TT, each corner

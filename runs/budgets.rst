@@ -194,3 +194,61 @@ on a 600 ps clock) failed as it must. The top's report, in part::
     PASS  faults       5 of 5 items passed, 35 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS rpk_top: 31 passed; not applicable: frozen, antenna, record
+
+The spread at the slice clock pin
+---------------------------------
+
+The top's routed timing in the budget views (``make top-timing-budget``,
+``flow/top/timing_budget.tcl``, 4 threads, on 2026-12-23) sorts the failing
+setup ends at SS by what they pass. On the routed top of release 1.1 (the
+build of 3dbf813), mode ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failing ends
+     - Count
+     - WNS
+     - WNS without the hold buffers' delay
+   * - slice to die pin (``pb`` outputs), through hold buffers
+     - 1,150
+     - -12.8 ps
+     - +29.8 ps
+   * - die pin to slice (``pb`` inputs)
+     - 1,305
+     - -3.9 ps
+     - no hold buffers
+
+The two kinds have different causes.
+
+- ``pb`` outputs: the timer does credit the common clock path here. The
+  worst path, ``u_slice2/out_data[355]`` to ``pb2_out_data[355]``, takes 24.0
+  ps of clock reconvergence pessimism back, which is the spread of the tree
+  down to ``clkbuf_3_0__f``, shared by the slice pin and the top's reference
+  register. The view launches the output from the slice pin's late clock,
+  as a flat timer does. The hand-off budgets take the same required time,
+  credit included, and count the launch from the pin's early clock, so they
+  credit the 28.5 ps spread a second time. The view is right on these paths
+  and the budgets are lenient, so relaxing the view by the spread would let
+  the top take 28.5 ps that flat timing needs from the slice's own slack.
+  What failed is the top's own delay: every failing output passes a hold
+  buffer (42.7 ps on the worst path) that hold repair at global route put
+  in against its 10 ps margin. After routing the same path holds with 32.6
+  ps at FF, and without the buffer it would have about 16 ps.
+- ``pb`` inputs: the timer gives no credit for the common path to input
+  delays that count from a reference register (0.0 ps on
+  ``pb0_in_data[328]`` to ``u_slice0``), so here the view is stricter than
+  both the budgets and the clock tree by the 24 ps common part. Flat
+  sign-off timing has the same pessimism on these paths.
+
+The top rebuilt from synthesis on 2df8b74 (revision cells in, flow
+unchanged, ``make THREADS=4 top-timing-budget``) ends at -6.7 ps in ``func``
+and ``mbist`` (1,975 ends, all slice outputs to die pins, none through hold
+buffers, the worst through a 47.3 ps port buffer on ``pb2_out_slot[9]``) and
+meets in ``shift``. The hold at FF is +2.0 ps.
+
+A sound credit in the views is therefore limited to the ``pb`` inputs, and
+it would need the common-path spread of the finished tree, which the view
+cannot know when the layout stages start. The outputs need the top's own
+repair to meet the views, or budgets that count the launch from the slice
+pin's late clock. Neither was done in this run.
