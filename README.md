@@ -140,7 +140,7 @@ The project's own checks of the routed levels (`make routed-checks`):
 | `scan-top` | a shift simulation of the routed netlists through all 40 chains |
 | `fourstate-slice`, `fourstate-top` | no control output unknown after reset, in a four-state netlist simulation |
 | `flat-timing` | both levels flat, each slice's parasitics on its instance, setup and hold in every mode at SS and FF |
-| `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split |
+| `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split; on the routed levels also the spare cell clusters (content, tied inputs, open outputs, none in a macro halo, slice channel or the keep-out, every row site within 20 um of one) |
 | `equiv-slice`, `equiv-top` | the last netlist of each level proved equal to the RTL |
 | `clock-report` | skew and insertion delay at each level and across the levels |
 | `mbist-routed`, `mbist-routed-bad` | MBIST of the whole routed netlist through AXI4-Lite, each macro's result, faults in each slice and in the key queues, traffic after the test; a tied fail bit and a tied data bit must fail |
