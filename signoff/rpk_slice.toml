@@ -134,3 +134,7 @@ built = "build/handoff/rpk_slice/rpk_slice_*.sdc"
 [[rebuilt]]
 committed = "views/rpk_slice/rpk_slice_chains.txt"
 built = "build/handoff/rpk_slice/rpk_slice_chains.txt"
+
+[[rebuilt]]
+committed = "views/rpk_slice/rpk_slice_spares.txt"
+built = "build/handoff/rpk_slice/rpk_slice_spares.txt"

@@ -172,5 +172,9 @@ committed = "views/rpk_top/rpk_top_chains.txt"
 built = "build/handoff/rpk_top/rpk_top_chains.txt"
 
 [[rebuilt]]
+committed = "views/rpk_top/rpk_top_spares.txt"
+built = "build/handoff/rpk_top/rpk_top_spares.txt"
+
+[[rebuilt]]
 committed = "views/rpk_slice/budgets/*"
 built = "build/handoff/rpk_slice/budgets/*"

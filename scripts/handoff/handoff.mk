@@ -30,7 +30,7 @@ handoff_corner_tt := TT
 handoff_corner_ff := FF
 LABEL := python3 scripts/handoff/label.py
 
-.PHONY: handoff handoff-snapshot handoff-chains handoff-budgets handoff-gds handoff-flat handoff-bad handoff-views
+.PHONY: handoff handoff-snapshot handoff-chains handoff-spares handoff-budgets handoff-gds handoff-flat handoff-bad handoff-views
 .PHONY: chain-map-bad handoff-gds-bad
 
 handoff-snapshot:
@@ -84,6 +84,11 @@ handoff-chains: handoff-snapshot
 	  --out $(HANDOFF)/rpk_slice/rpk_slice_chains.txt
 	$(CHAIN_MAP) --level top --slice-netlist $(HANDOFF_BUILD)/slice/final.v --top-netlist $(HANDOFF_BUILD)/top/final.v \
 	  --top-report $(HANDOFF_BUILD)/top/reports/scan_chains.txt --out $(HANDOFF)/rpk_top/rpk_top_chains.txt
+
+# Spare cells with their masters, clusters and placement
+handoff-spares: handoff-snapshot
+	python3 scripts/handoff/spares.py $(HANDOFF_BUILD)/slice/final.def --out $(HANDOFF)/rpk_slice/rpk_slice_spares.txt
+	python3 scripts/handoff/spares.py $(HANDOFF_BUILD)/top/final.def --out $(HANDOFF)/rpk_top/rpk_top_spares.txt
 
 # Port budgets of each slice from the routed top, with the slice's model, against
 # the slice's own constraints: maximum delays at SS, minimum delays at FF, each
@@ -152,7 +157,7 @@ handoff-gds-bad: handoff-snapshot
 
 handoff-bad: chain-map-bad handoff-gds-bad
 
-handoff: handoff-bad $(HANDOFF_COPIES) $(HANDOFF_ABSTRACTS) handoff-chains handoff-budgets handoff-gds handoff-flat
+handoff: handoff-bad $(HANDOFF_COPIES) $(HANDOFF_ABSTRACTS) handoff-chains handoff-spares handoff-budgets handoff-gds handoff-flat
 	python3 scripts/handoff/manifest.py --handoff $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 	  --source "layouts of $(HANDOFF_SLICE_DIR) and $(HANDOFF_TOP_DIR)" --source "flat timing reports of $(FLAT_DIR)"
 	@du -sh $(HANDOFF)/rpk_slice $(HANDOFF)/rpk_top
@@ -161,6 +166,7 @@ handoff: handoff-bad $(HANDOFF_COPIES) $(HANDOFF_ABSTRACTS) handoff-chains hando
 # committed. The Liberty models (7 to 13 MB a corner), netlists, parasitics,
 # databases, GDS and timing reports stay in build/handoff.
 HANDOFF_COMMITTED := $(foreach level,$(HANDOFF_LEVELS),rpk_$(level)/rpk_$(level).lef rpk_$(level)/rpk_$(level)_chains.txt \
+  rpk_$(level)/rpk_$(level)_spares.txt \
   $(foreach mode,$(HANDOFF_MODES),rpk_$(level)/rpk_$(level)_$(mode).sdc)) rpk_slice/budgets
 handoff-views:
 	@test -f $(HANDOFF)/manifest.txt || { echo "handoff-views: no manifest in $(HANDOFF): run make handoff"; exit 1; }

@@ -24,6 +24,7 @@ KINDS = [
     ("budgets/*_*.sdc", "port budgets of {instance} that the top gives, mode {mode}, at SS"),
     ("budgets/margins.txt", "margins of the given port budgets against the slice's own"),
     ("*_chains.txt", "scan chain map"),
+    ("*_spares.txt", "spare cells with their masters, clusters and placement"),
     ("timing/flat_summary.txt", "flat timing summary"),
     ("timing/flat_*_*.txt", "flat timing report, mode {mode}, {corner}"),
     ("*_*.sdc", "constraints of mode {mode} as the timer holds them after routing"),

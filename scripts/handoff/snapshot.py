@@ -12,12 +12,12 @@ CORNERS = ("ss", "tt", "ff")
 STAGES = {"slice": "6_final", "top": "8_final"}
 
 # Files by folder. The flow writes the database first, then the netlist,
-# parasitics, GDS, constraints and models from it; the stitch report comes
-# before it.
+# DEF, parasitics, GDS, constraints and models from it; the stitch report
+# comes before it.
 LATER = {
-    "slice": ["6_final.spef", "final.v", "final.gds", *[f"rpk_slice_{mode}.sdc" for mode in MODES],
+    "slice": ["6_final.spef", "final.v", "final.def", "final.gds", *[f"rpk_slice_{mode}.sdc" for mode in MODES],
               *[f"rpk_slice_{corner}.lib" for corner in CORNERS]],
-    "top": ["8_final.spef", "final.v", "final.gds", *[f"rpk_top_{mode}.sdc" for mode in MODES]],
+    "top": ["8_final.spef", "final.v", "final.def", "final.gds", *[f"rpk_top_{mode}.sdc" for mode in MODES]],
 }
 EARLIER = {"slice": ["reports/scan_chains.txt"], "top": ["reports/scan_chains.txt"]}
 VIEWS = ["fakeregfile_128x64.lib", "fakeram_256x128.lib"]

@@ -129,8 +129,8 @@ with a deliberately bad case that must fail.
 | `make check-slack` | the flow's slack against `signoff/pending` |
 | `make early` | `signoff run --early` on each placed level |
 | `make signoff` | both levels to GDS, flat timing and the hand-off views, then the whole sign-off of the slice and then of the top, the target and scan checks, and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
-| `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and chain map; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
-| `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
+| `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, chain map and spare cell list; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
+| `make handoff-views` | copies the text views (LEF, SDC, chain maps, spare cell lists, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
 
 The project's own checks of the routed levels (`make routed-checks`):
 
