@@ -153,8 +153,8 @@ def main():
         # one more cluster in the halo of the first macro, beside its east edge
         macro_name, macro_box = next((where, box) for where, box in forbidden if where.startswith("the halo of"))
         halo = round(reach.halo_of(args.level, settings) * units)
-        row_height = round(sites[rows[0][1]][1] * units)
-        x = macro_box[2] - halo + 54
+        site_width, row_height = (round(size * units) for size in sites[rows[0][1]])
+        x = macro_box[2] - halo + site_width
         y = macro_box[1] + halo
         y -= y % row_height
         clusters[HALO_CLUSTER] = ((x, y, y + row_height, "N", "FS"), cluster_cells(HALO_CLUSTER, masters))
@@ -164,7 +164,7 @@ def main():
         if args.level == "top":
             for number, prefix in ((CHANNEL_CLUSTER, "the channel"), (KEEPOUT_CLUSTER, "the keep-out")):
                 where, box = next((where, box) for where, box in forbidden if where.startswith(prefix))
-                x = (box[0] + box[2]) // 2 // 54 * 54
+                x = (box[0] + box[2]) // 2 // site_width * site_width
                 y = (box[1] + box[3]) // 2 // row_height * row_height
                 clusters[number] = ((x, y, y + row_height, "N", "FS"), cluster_cells(number, masters))
                 faults.append(f"c{number} in {where}")
@@ -191,11 +191,11 @@ def main():
                 ties["L"].insert(0, f"( {name} L )")
                 continue
             for pin, direction in sorted(master.pins.items()):
-                if direction != "INPUT" or (number == OPEN_CLUSTER and args.bad and name.endswith("_inv_0") and pin == "A"):
+                if direction != "INPUT" or (args.bad and number == OPEN_CLUSTER and name.endswith("_inv_0") and pin == "A"):
                     continue
                 ties["H" if pin in TIED_HIGH else "L"].append(f"( {name} {pin} )")
-        for level, name in (("H", "high"), ("L", "low")):
-            net_lines.append(f"    - spare_c{number}_tie_{name} {' '.join(ties[level])} + USE SIGNAL ;")
+        for side, word in (("H", "high"), ("L", "low")):
+            net_lines.append(f"    - spare_c{number}_tie_{word} {' '.join(ties[side])} + USE SIGNAL ;")
 
     # Old spares out, new ones in
     spare_component = r"(?m)^\s*-\s+spare_c\d+_\S+\s[^;]*;\n"
