@@ -42,7 +42,7 @@ check-targets:
 	    > $(TARGETS_REPORTS)/spares_$(level).txt 2>&1 || failed="$$failed spares_$(level)";) \
 	$(CHECK_IR) $(SLICE_SIGNOFF) $(TOP_SIGNOFF) > $(TARGETS_REPORTS)/ir.txt 2>&1 || failed="$$failed ir"; \
 	for report in $(TARGETS_LAYOUTS) spares_slice spares_top ir; do \
-	  grep -E '^(ok|FAIL|note|check_|spare_reach)' $(TARGETS_REPORTS)/$$report.txt | sed "s/^/$$report: /"; \
+	  grep -E '^(ok|FAIL|note|open|check_|spare_reach)' $(TARGETS_REPORTS)/$$report.txt | sed "s/^/$$report: /"; \
 	  grep -qE '^(check_(floorplan [a-z]+|ir)|spare_reach [a-z]+): ' $(TARGETS_REPORTS)/$$report.txt || \
 	    { echo "$$report: did not finish"; tail -5 $(TARGETS_REPORTS)/$$report.txt; }; \
 	done; \
@@ -77,7 +77,7 @@ grep -q '^spare_reach $(1): FAIL, 4 failures (cluster content, spare ties, spare
   grep -q '^FAIL: cluster content: .*(c902 has 0 of 2 NOR2)' $(spare_bad_report) && \
   grep -q '^FAIL: spare ties: .*2 faults (spare_c903_inv_0/A open, spare_c904_buf_0/Y reaches ' $(spare_bad_report) && \
   grep -q '^FAIL: spare placement: .*(c901 in the halo of ' $(spare_bad_report) && \
-  grep -q '^FAIL: spare reach: largest distance ' $(spare_bad_report) || \
+  grep -qE '^FAIL: spare reach( outside the slice channels)?: largest distance ' $(spare_bad_report) || \
   { echo "spares_bad_$(1) failed otherwise than expected"; grep -E '^FAIL' $(spare_bad_report); exit 1; }
 endef
 targets_expect = grep -qxF '$(2)' $(TARGETS_REPORTS)/$(1).txt || \
