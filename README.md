@@ -129,8 +129,8 @@ with a deliberately bad case that must fail.
 | `make check-slack` | the flow's slack against `signoff/pending` |
 | `make early` | `signoff run --early` on each placed level |
 | `make signoff` | both levels to GDS, flat timing and the hand-off views, then the whole sign-off of the slice and then of the top, the target and scan checks, and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
-| `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and chain map; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
-| `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
+| `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, chain map and spare cell list; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
+| `make handoff-views` | copies the text views (LEF, SDC, chain maps, spare cell lists, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
 
 The project's own checks of the routed levels (`make routed-checks`):
 
@@ -140,7 +140,7 @@ The project's own checks of the routed levels (`make routed-checks`):
 | `scan-top` | a shift simulation of the routed netlists through all 40 chains |
 | `fourstate-slice`, `fourstate-top` | no control output unknown after reset, in a four-state netlist simulation |
 | `flat-timing` | both levels flat, each slice's parasitics on its instance, setup and hold in every mode at SS and FF |
-| `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split |
+| `check-targets` | utilization, channels, keep-out, pin sides, macro orientation, chains, routing layers, SLVT share and the IR split; on the routed levels also the spare cell clusters (content, tied inputs, open outputs, none in a macro halo, slice channel or the keep-out, every row site within 20 um of one) |
 | `equiv-slice`, `equiv-top` | the last netlist of each level proved equal to the RTL |
 | `clock-report` | skew and insertion delay at each level and across the levels |
 | `mbist-routed`, `mbist-routed-bad` | MBIST of the whole routed netlist through AXI4-Lite, each macro's result, faults in each slice and in the key queues, traffic after the test; a tied fail bit and a tied data bit must fail |
