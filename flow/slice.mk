@@ -63,9 +63,10 @@ slice_input_2_5_scan_swap := $(SLICE)/2_4_pins.odb
 slice_input_3_1_global := $(SLICE)/2_5_scan_swap.odb
 slice_input_3_2_stitched := $(SLICE)/3_1_global.odb
 slice_input_3_3_placed := $(SLICE)/3_2_stitched.odb
+slice_extra_3_3_placed := flow/spares.tcl
 
 define slice_stage
-$(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_script_$(1)).tcl $$(SLICE_SETUP)) $$(SLICE_VIEWS)
+$(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_script_$(1)).tcl $$(slice_extra_$(1)) $$(SLICE_SETUP)) $$(SLICE_VIEWS)
 	@mkdir -p $$(SLICE_LOGS)
 	BUILD=$$(BUILD) $$(PNR) flow/slice/$$(slice_script_$(1)).tcl > $$(SLICE_LOGS)/$(1).log 2>&1
 endef
