@@ -121,6 +121,7 @@ slice_input_5_2_route := $(SLICE)/5_1_grt.odb
 slice_input_6_final := $(SLICE)/5_2_route.odb
 slice_extra_4_1_cts := flow/clock_tree.tcl
 slice_extra_4_cts := flow/clock_tree.tcl
+slice_extra_5_2_route := flow/fill.tcl
 slice_extra_6_final := flow/fill.tcl
 
 define slice_route_stage

@@ -136,6 +136,7 @@ top_input_6_cts := $(TOP)/6_1_cts.odb
 top_input_7_1_grt := $(TOP)/6_cts.odb
 top_input_7_2_route := $(TOP)/7_1_grt.odb
 top_input_8_final := $(TOP)/7_2_route.odb
+top_extra_7_2_route := flow/fill.tcl
 top_extra_8_final := flow/fill.tcl
 
 define top_route_stage

@@ -16,7 +16,7 @@ close $report
 
 write_db $slice_dir/6_final.odb
 write_def $slice_dir/final.def
-write_verilog -remove_cells $fillers $slice_dir/final.v
+write_verilog -remove_cells [concat $fillers $decaps] $slice_dir/final.v
 
 # Parasitics for timing and the views, after the database and the DEF are
 # written: extraction drops the router's patches.

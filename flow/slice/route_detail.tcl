@@ -1,7 +1,9 @@
-# Detailed route
+# Decap, then detailed route
 
 source flow/slice/corners.tcl
+source flow/fill.tcl
 load_corners $slice_dir/5_1_grt.odb
+place_decaps
 
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 

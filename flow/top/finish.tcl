@@ -16,7 +16,7 @@ close $report
 
 write_db $top_dir/8_final.odb
 write_def $top_dir/final.def
-write_verilog -remove_cells $fillers $top_dir/final.v
+write_verilog -remove_cells [concat $fillers $decaps] $top_dir/final.v
 
 # Parasitics after the database and the DEF are written: extraction drops
 # the router's patches.

@@ -1,7 +1,9 @@
-# Top detailed route
+# Top decap, then detailed route
 
 source flow/top/corners.tcl
+source flow/fill.tcl
 load_corners $top_dir/7_1_grt.odb
+place_decaps
 
 detailed_route -output_drc $top_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
