@@ -273,8 +273,8 @@ proc next_scan_flop {net} {
                         lappend outputs [$other getNet]
                     }
                 }
-                # buffers and the lockup latches between clock domains
-                if {[llength $outputs] == 1 && [regexp {^(BUF|INV|HB|DLL)} [$master getName]]} {
+                # buffers, inverters and the lockup latches between clock domains
+                if {[llength $outputs] == 1 && [regexp {^(BUF|INV|CKINV|HB|DLL)} [$master getName]]} {
                     lappend next [lindex $outputs 0]
                 }
             }
