@@ -57,7 +57,7 @@ $(TOP)/2_scan_swap.odb: $(call stamps,$(TOP)/1_floorplan.odb flow/top/scan_swap.
 $(TOP)/3_grid.odb: $(call stamps,$(TOP)/2_scan_swap.odb flow/top/pdn.tcl $(TOP_SETUP))
 	BUILD=$(BUILD) $(PNR) flow/top/pdn.tcl > $(TOP_LOGS)/4_grid.log 2>&1
 
-$(TOP)/5_placed.odb $(TOP)/placed.def &: $(call stamps,$(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SETUP)) $(TOP_VIEWS)
+$(TOP)/5_placed.odb $(TOP)/placed.def &: $(call stamps,$(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/spares.tcl $(TOP_SETUP)) $(TOP_VIEWS)
 	BUILD=$(BUILD) $(PNR) flow/top/place.tcl > $(TOP_LOGS)/5_place.log 2>&1
 
 # Placed timing at SS in each mode

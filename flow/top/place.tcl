@@ -1,6 +1,7 @@
-# Top placement: global placement, scan stitch, repair and legal placement
+# Top placement: global placement, scan stitch, spare cells, repair and legal placement
 
 source flow/top/setup.tcl
+source flow/spares.tcl
 load_stage $top_dir/3_grid.odb
 set block [ord::get_db_block]
 
@@ -61,6 +62,67 @@ write_db $top_dir/4_global.odb
 
 source flow/top/scan_stitch.tcl
 
+# Revision cells in pairs
+# The cell of each bit that drives nothing goes beside the one that drives
+# the bit, so that a metal-only revision moves the bit's net by a short wire.
+# Both cells and the net are kept from repair, which leaves the net unbuffered.
+set revision_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$} [$inst getName] -> bit side]} {
+        dict set revision_cells $bit $side $inst
+    }
+}
+if {[dict size $revision_cells] != 8} {
+    error "[dict size $revision_cells] revision bits found, not 8"
+}
+set revision_pairs {}
+dict for {bit pair} $revision_cells {
+    set driver {}
+    set other {}
+    foreach inst [dict values $pair] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                set driver $inst
+                set bit_net $net
+            } else {
+                set other $inst
+            }
+        }
+    }
+    if {$driver eq {} || $other eq {}} {
+        error "revision bit $bit has no pair of one driving and one free cell"
+    }
+    lassign [$driver getLocation] x y
+    $other setOrient [$driver getOrient]
+    $other setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $other setPlacementStatus PLACED
+    $driver setDoNotTouch 1
+    $other setDoNotTouch 1
+    $bit_net setDoNotTouch 1
+    lappend revision_pairs $bit $driver $other
+}
+
+# Spare clusters over the die, clear of the macro halos, the channels
+# between the slices and the process monitor keep-out
+# Spares come after the chains are stitched, so their flops stay off them.
+set spare_closed [spare_halos $macro_halo]
+foreach {west east} {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    lappend spare_closed [list [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+        [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+}
+set margin [expr {round($keepout_row_margin * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spare_closed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set die [$block getDieArea]
+spare_clusters [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $spare_closed
+
 # Port buffers
 # Every port but the two clock roots gets a buffer at its pin, and the short
 # net between the two is held so that repair keeps the buffer. Those of the
@@ -105,6 +167,16 @@ detailed_placement
 repair_timing -setup
 detailed_placement
 check_placement -report_file_name $top_dir/reports/check_placement.txt
+spare_report $top_dir/reports/spares.txt $spare_closed
+
+set report [open $top_dir/reports/spares.txt a]
+foreach {bit driver other} $revision_pairs {
+    lassign [$driver getLocation] x0 y0
+    lassign [$other getLocation] x1 y1
+    puts $report [format "revision bit %d: %s drives it, %s stands %.2f um from it" $bit \
+        [[$driver getMaster] getName] [[$other getMaster] getName] [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]]
+}
+close $report
 
 # supply pins of the lockup latches and the repair buffers
 global_connect
