@@ -889,6 +889,95 @@ at the commit that added the bands.
      - 58,157
      - 57,866
 
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only changes. A cluster
+holds two each of ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each
+of ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``DFFASRHQNx1``, and its own
+``TIEHIx1`` and ``TIELOx1``, all RVT (14 cells, 1.52 um2). The kit has no MUX2
+in this library, so the XOR2 stands in for it. The flop is on the dont-use
+list only to keep it out of synthesis and repair. Every input is tied to the
+cluster's tie cells, the flop's clock low and its set and reset inactive, and
+the outputs are open. The instances are named ``spare_c<N>_<kind>_<k>``.
+
+The placement stage of each level adds the clusters after global placement
+and after the scan chains are stitched, so no spare flop joins a chain, and
+legalizes them with the rest. Repair may not remove or resize the spare gates
+and tie cells (dont_touch). The flops stay free, since a dont_touch flop stops
+the clock tree builder. The clusters stand on a staggered lattice, rows about
+15 um apart and clusters about 30 um apart along a row, every other row
+shifted by half, so that no point is more than about 15 um (Manhattan) from a
+cluster. A lattice point in a macro halo, in a channel between slices or by
+the process monitor keep-out moves to the nearest open row, and row ends that
+the lattice leaves beyond 15 um get a cluster of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Slice
+     - Top
+   * - Clusters (on the lattice, added)
+     - 70 (49, 21)
+     - 218 (142, 76)
+   * - Spare cells
+     - 980
+     - 3,052
+   * - Share of the routed level's cells, count and area
+     - 1.6%, 1.2%
+     - 3.5%, 2.8%
+   * - Spare area, share of the core
+     - 106.1 um2, 0.66%
+     - 330.6 um2, 0.29%
+   * - Farthest row point from a cluster's centre
+     - 14.8 um
+     - 15.0 um
+   * - Cells of a cluster from its centre
+     - up to 2.7 um
+     - up to 3.3 um
+
+The channels between the slices take no cluster, and rows in their middle lie
+up to 46.9 um from the nearest one. The two tie cells of each revision
+bit stand side by side, the one that drives the bit and the free one, so that
+a metal-only revision moves the bit's net by a short wire. Both cells and the
+net are dont_touch.
+
+Decap goes in before the detailed route, of the flavour of its neighbours as
+the fillers are, into every gap that ``DECAPx1`` (four sites) or a wider decap
+fits. We fill all such gaps, since decap there costs nothing that the checks
+measure: the kit's Liberty has no decap cells, so the power at TT and the
+static drop do not change, and a metal-only change needs no free sites. A
+change of the base layers removes decap as it removes fill. The fillers take
+the gaps of one to three sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Slice
+     - Top
+   * - Decap cells
+     - 18,111
+     - 92,129
+   * - Decap area, share of the free row area
+     - 2,471 um2, 84%
+     - 19,660 um2, 94%
+   * - Utilization, cells, taps and macros, without and with spares
+     - 65.1% and 65.8% placed, 71.5% and 72.1% routed
+     - 74.7% and 75.0% routed
+   * - Utilization routed, with decap
+     - 87.6%
+     - 92.5%
+
+The slice's utilization at floorplan stays 61.9% (the netlist and the taps),
+under the 64% that the frozen outline allows, since the spares come after the
+floorplan. The figures are from the placement and finishing reports of both
+levels, built with ``make slice-routed slice-abstract top-routed`` from the
+flow that added the spares and decap.
+
 Budgets
 -------
 
