@@ -57,7 +57,7 @@ $(TOP)/2_scan_swap.odb: $(call stamps,$(TOP)/1_floorplan.odb flow/top/scan_swap.
 $(TOP)/3_grid.odb: $(call stamps,$(TOP)/2_scan_swap.odb flow/top/pdn.tcl $(TOP_SETUP))
 	BUILD=$(BUILD) $(PNR) flow/top/pdn.tcl > $(TOP_LOGS)/4_grid.log 2>&1
 
-$(TOP)/5_placed.odb $(TOP)/placed.def &: $(call stamps,$(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SETUP)) $(TOP_VIEWS)
+$(TOP)/5_placed.odb $(TOP)/placed.def &: $(call stamps,$(TOP)/3_grid.odb flow/top/place.tcl flow/top/scan_stitch.tcl flow/spares.tcl $(TOP_SETUP)) $(TOP_VIEWS)
 	BUILD=$(BUILD) $(PNR) flow/top/place.tcl > $(TOP_LOGS)/5_place.log 2>&1
 
 # Placed timing at SS in each mode
@@ -136,6 +136,7 @@ top_input_6_cts := $(TOP)/6_1_cts.odb
 top_input_7_1_grt := $(TOP)/6_cts.odb
 top_input_7_2_route := $(TOP)/7_1_grt.odb
 top_input_8_final := $(TOP)/7_2_route.odb
+top_extra_7_2_route := flow/fill.tcl
 top_extra_8_final := flow/fill.tcl
 
 define top_route_stage
