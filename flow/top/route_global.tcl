@@ -21,7 +21,10 @@ report_slack "func mode at global route, before repair"
 # Timing only: the placed design's wires already meet their limits, and
 # buffering by length here put 38,000 buffers on long spine nets that met
 # them and cost 70 ns of negative slack.
+# Hold goes first as well: the setup repair is taken back whole when it
+# costs hold slack while hold already misses.
 global_route -start_incremental
+repair_timing -hold -hold_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 detailed_placement
