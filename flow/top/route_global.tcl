@@ -24,6 +24,17 @@ report_slack "func mode at global route, before repair"
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
+
+# Setup again, with the clock as extraction will see it
+# Global-route parasitics put the top's registers' clock some 19 ps later
+# than extraction does and the slice pins' only 8 ps, so the paths from slice
+# pins to die pins, whose output delay counts from a register, read some 16
+# ps better here than they end. The placement estimate, with the clock on M5,
+# reads them within 4 ps of extraction and on the safe side, but it reads
+# long nets short, so this pass only speeds cells up and gives nothing back.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -skip_size_down -skip_vt_swap -skip_buffer_removal -skip_pin_swap
+estimate_parasitics -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $top_dir/reports/congestion_repaired.rpt
 check_placement -verbose
