@@ -976,10 +976,10 @@ maximum delays and early at FF for minimum delays, and the hand-off budgets
 The top's layout stages time each slice by a budget view of its abstract,
 in which every port arc is at least as strict as the slice's budget, so that
 repair holds the ports to the budgets and does not spend the slack that the
-slice's own logic leaves. The view is stricter than the
-budgets by the clock's early-to-late spread at the slice pin, about 28 ps at
-SS, on the paths that start or end at a die pin, where the timer gives no
-credit for the common clock path.
+slice's own logic leaves. The budgets count from the slice pin's clock as
+a flat timer takes it for the slice's registers, late where they launch at
+setup or capture at hold and early otherwise, so on the ``pb`` ports the
+views and the margins agree.
 
 * ``pb`` inputs pass the top through a port buffer in the band, about 9 ps at
   FF. The top's registers are clocked some 15 ps before the slice's at FF, so

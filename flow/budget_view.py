@@ -17,9 +17,10 @@ T and the uncertainties are the slice's own, the insertion is the clock's
 arrival at the slice's reference register (the register that the budgets
 count from) after its clock pin, and the derates are the top's, which the
 top's timer puts on the view's delays but not on its checks. The top's timer
-compares the view with the clock's early arrival at the slice pin where the
-budgets take the late one (and the other way round for hold), so a top that
-meets this view gives every slice its budgets with that spread to spare.
+clocks the view from the slice pin's late arrival where the slice's registers
+launch at setup or capture at hold, and from its early one otherwise, as the
+hand-off budgets count, so a top that meets this view gives every slice its
+processing-block budgets.
 
 The abstract holds early clock-to-output times in the groups with an
 sdf_cond and late ones in the others. Only the top's layout stages read this

@@ -86,19 +86,27 @@ def read_pins(path, corner):
 def given(direction, slow, fast, period, uncertainty):
     """-max and -min delays for the slice that reproduce the top's times, None where the top times nothing.
 
-    slow and fast are (times, late, early): the pin's times in the top and
-    the reference register's late and early clock arrival in the top's frame,
-    at SS for the -max delay and at FF for the -min delay. The slice's timer
-    adds a budget to the reference register's late clock arrival for input
-    -max and output -min, and to its early one otherwise, and takes its own
-    period and uncertainty off output budgets."""
-    (arrival_max, _, required_max, _), late_max, early_max = slow
-    (_, arrival_min, _, required_min), late_min, early_min = fast
+    slow and fast are (times, pin, reference): the pin's times in the top,
+    the late and early clock arrival at the slice's clk pin in the top, and
+    the reference register's late and early arrival after that pin, at SS
+    for the -max delay and at FF for the -min delay. The slice's timer adds a
+    budget to the reference register's late clock arrival for input -max and
+    output -min, and to its early one otherwise, and takes its own period and
+    uncertainty off output budgets.
+
+    A flat timer clocks the slice's own registers from the clk pin's late
+    arrival where they launch at setup or capture at hold, and from its early
+    one otherwise, so the budgets take the pin's arrival that way. The top's
+    required times already hold its credit for the clock path that the pin
+    shares with the top's registers, so the pin's spread is not credited
+    again."""
+    (arrival_max, _, required_max, _), (pin_late_max, pin_early_max), (late_max, early_max) = slow
+    (_, arrival_min, _, required_min), (pin_late_min, pin_early_min), (late_min, early_min) = fast
     if direction == "input":
-        return (None if arrival_max is None else arrival_max - late_max,
-                None if arrival_min is None else arrival_min - early_min)
-    return (None if required_max is None else period + early_max - uncertainty["setup"] - required_max,
-            None if required_min is None else late_min + uncertainty["hold"] - required_min)
+        return (None if arrival_max is None else arrival_max - pin_early_max - late_max,
+                None if arrival_min is None else arrival_min - pin_late_min - early_min)
+    return (None if required_max is None else period + pin_late_max + early_max - uncertainty["setup"] - required_max,
+            None if required_min is None else pin_early_min + late_min + uncertainty["hold"] - required_min)
 
 
 def write_sdc(path, instance, mode, references, clocks, budgets, untimed):
@@ -177,8 +185,7 @@ def main():
             fail(f"mode {mode}: the slices or pins at SS and FF differ")
         rows = {}
         for instance in sorted(pins["SS"]):
-            frame = {corner: (clocks[corner][instance][0] + references[corner][1],
-                              clocks[corner][instance][1] + references[corner][2]) for corner in ("SS", "FF")}
+            frame = {corner: (clocks[corner][instance], references[corner][1:]) for corner in ("SS", "FF")}
             budgets = []
             untimed = []
             for port in sorted(pins["SS"][instance]):
