@@ -252,3 +252,125 @@ it would need the common-path spread of the finished tree, which the view
 cannot know when the layout stages start. The outputs need the top's own
 repair to meet the views, or budgets that count the launch from the slice
 pin's late clock. Neither was done in this run.
+
+The pin's spread in the budgets, and repair after hold
+------------------------------------------------------
+
+The hand-off budgets did credit the slice clock pin's spread twice, on
+outputs, and on inputs they credited it once where no timer does. Take
+``u_slice0/out_valid`` on the top of 5d2d4cb (``make handoff-budgets``,
+mode ``func``, SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ps
+   * - Required time at the slice pin, in the top
+     - 847.96
+   * - Common-path credit already in it (top tree down to ``clkbuf_3_0__f``)
+     - 23.6
+   * - Clock at ``u_slice0/clk``, late and early
+     - 202.83, 174.81
+   * - Reference register after the pin, late and early
+     - 267.58, 228.72
+   * - Budget as the script gave it, from the pin's early clock
+     - 363.9 (margin +26.1)
+   * - Budget from the pin's late clock
+     - 391.9 (margin -1.9)
+
+The slice's register launches ``out_valid`` from the pin's late arrival
+in a flat timer, and the required time already holds the credit for the
+clock path that the pin shares with the top's reference register. Counting
+the launch from the pin's early arrival credited the 28.0 ps spread again,
+23.6 ps of it common path and 4.4 ps below the branch, which no timer
+credits. Inputs had the mirror fault: a slice register captures them from
+the pin's early arrival at setup and its late one at hold, and an input
+delay that counts from a register gets no common-path credit, so the
+budgets were lenient by the full spread there too. ``budgets.py`` now takes
+the pin's late arrival for output ``-max`` and input ``-min`` and its early
+one otherwise. The margins then match the top's slack in the budget views to
+0.1 ps (``pb`` outputs -1.9 against -1.8, ``pb`` inputs 11.6 against 11.7,
+``pb`` input minimum 1.9 against a hold slack of 1.9 at FF). For inputs
+from a top register the budgets now give up the top's common-path credit,
+which they cannot see, so they are on the safe side there. The committed
+budgets of release 1.1 came from the script as it was. Going by that
+layout's views (-12.8 ps on ``pb`` outputs, -3.9 ps on ``pb`` inputs), the
+script as it is would give both groups negative margins there; that was not
+run.
+
+One leniency is left, in the views and the budgets alike. The slice's own
+timer credits the clock path that a launching register shares with the
+reference register against an output delay, which a flat timer does not:
+15.6 ps on ``out_valid`` and ``in_ready``, 12.3 ps on ``out_slot[9]``, and
+at most the reference register's own spread, 38.9 ps at SS. The slice's own
+slack on these ports (95.7 to 163.4 ps at its budgets) covers it many
+times, but the margins do not show it.
+
+In the top's layout, global-route parasitics put the top's registers'
+clock about 19 ps later than extraction does and the slice pins' 8 ps, so
+the slice outputs to die pins read 12.3 ps of slack at global route and
+-4.0 ps after extraction, while the placement estimate read -7.7 ps (the
+routed top of the second run below). The runs, each ``make THREADS=4
+top-routed top-timing-budget`` from the global route on 2026-12-23, the
+first on the rebuilt top of 2df8b74:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route repair
+     - Views, SS setup (``func``)
+     - Failing ends
+     - Views, FF hold
+     - Model, SS setup and FF hold
+   * - Setup margin 5, then hold (before)
+     - -6.7
+     - 1,975
+     - 2.0
+     - 7.0, 6.3
+   * - Setup margin 25, then hold
+     - -4.0
+     - 819
+     - 3.1
+     - 16.1, 6.5
+   * - Margin 5, hold, then setup on the placement estimate, all moves
+     - -107.9
+     - 374
+     - 2.9
+     - -65.6, 5.9
+   * - The same, speed moves only (5d2d4cb)
+     - -1.8
+     - 8
+     - 1.9
+     - 8.5, 5.5
+
+The third run gave back slack on long nets, which the placement estimate
+reads short (12,261 cells sized down, 18,141 moved to a slower threshold).
+``mbist`` matches ``func``, and ``shift`` meets in every run. On 5d2d4cb
+``make flat-timing`` passed in every mode (setup +8.5 ps at SS, hold +6.4 ps
+at FF) and ``make handoff-budgets`` wrote (``func``)::
+
+    group          own max  given max  margin  own min  given min  margin
+    pb_inputs      370      358.4      11.6    -25      -23.1      1.9
+    pb_outputs     390      391.9      -1.9    0        25.0       25.0
+    spine_inputs   470      408.7      61.3    0        12.1       12.1
+    spine_outputs  575      544.7      30.3    0        27.7       27.7
+    taken_outputs  600      513.7      86.3    0        30.2       30.2
+    test_inputs    450      403.5      46.5    0        42.3       42.3
+    test_outputs   450      429.8      20.2    0        92.0       92.0
+    negative margins (mode, group and limit): 3
+
+The script as it was gives 26.1 ps on ``pb`` outputs and 39.3 ps on ``pb``
+inputs from the same files. ``make handoff`` itself stops at the spare
+check, as this build has no spare cells.
+
+What remains is -1.8 ps in the views (``func`` and ``mbist``) and -1.9 ps
+of margin (-1.8 ps in ``shift``) on the eight handshake outputs,
+``pbN_out_valid`` and ``pbN_in_ready``. Each passes the ``core_open`` AND gate
+(``AND2x4_ASAP7_75t_SL``, 19.9 ps) and its port buffer (``BUFx6f_ASAP7_75t_SL``,
+18.2 ps), both beside the pin, where the budgets leave 36.9 ps. The data
+outputs, with the port buffer alone, meet. Closing the last 2 ps needs the
+slice pins clocked a few ps earlier against the top's registers (the ``pb``
+inputs have 11.6 ps to give), or no port buffer behind those gates. Neither
+was done here: another size of the slices' leaf clock buffer only made the
+pins later (probed on the routed top).
