@@ -1500,15 +1500,30 @@ Scripts of the project cover what the sign-off command does not:
   routing layers and the SLVT share. It runs in CI, and a bad case kept with
   the tests must make it fail.
 
-Two mutants of sign-off's draw survive the testbench, and we keep them as
-they are. In the slice, an inverted bit of ``tk_slot`` in an idle cycle is not
-seen, because ``tk_slot`` is defined only for the lanes that ``tk_lane_valid``
-marks in a cycle with ``tk_valid``, and the top reads it only there. In the top,
-bit 20 of ``COMPLETED`` first rises after 1,048,576 reported warps, which at one
-warp every 4 cycles would take one run over 800 s of simulation against about
-40 s for all runs together. The ``registers`` run compares the low bits that the
-runs reach with the reference count. Both come from the mutant runs of commit
-84df611.
+One mutant of sign-off's draw survives the slice's testbench, and we keep it
+as it is. An inverted bit of ``tk_slot`` in an idle cycle is not seen, because
+``tk_slot`` is defined only for the lanes that ``tk_lane_valid`` marks in a
+cycle with ``tk_valid``, and the top reads it only there. It comes from the
+mutant runs of commit 84df611.
+
+In the top, bit 20 of ``COMPLETED`` held at 0 survives the testbench and is
+caught by a second bench of the top, ``rpk_count_tb``. ``COMPLETED`` has no
+preset and clears only at a core reset, so bit 20 first rises after 1,048,576
+reports on ``ws_done``. Reaching it takes over 2 million core cycles, while all
+runs of the testbench together must stay within about 40 s. The second bench
+has one run. Each lane group of its warps is active with a key of its own and
+``IDLE_LIMIT`` is 1, so that every key beat becomes a destination warp of eight
+lanes that closes on the next cycle. The block then reports a warp every two
+cycles, as fast as ``ws_done`` goes, against four for warps of 32 lanes. The
+run sends 65,540 warps from each block and checks the key and lane count of each
+of the 1,048,640 reports, the records taken at egress, and ``COMPLETED`` every
+65,536 cycles and at the end, where it must equal the count with bit 20 set. It
+takes 2,097,496 core cycles and 144 s of simulation. In the top's mutant check
+of commit eaea3dc it catches the mutant, whose ``COMPLETED`` reads 0x00000040
+at the end instead of 0x00100040, and the top's 30 mutants are all caught.
+Sign-off counts this bench for coverage and mutants but not at a release, so a
+release run still lists the mutant as a survivor, with 29 of 30 caught against
+a bar of 26.
 
 The sign-off command checks both levels for the testbench on RTL and netlists,
 coverage, mutants, equivalence, clock-domain crossings, timing in all modes at

@@ -62,3 +62,42 @@ which takes it from RTL freeze on):
      - 99.5% (427 of 429)
      - a branch of the AXI4-Lite write path (``top_axil``) and one case item
        of the directory
+
+The completion counter's bit 20
+-------------------------------
+
+Bit 20 of ``COMPLETED`` held at 0 is caught by a second bench of the top,
+``rpk_count_tb`` (commit eaea3dc), listed as an extra bench in the top's
+sign-off configuration. Its one run, ``test=completed``, sets ``IDLE_LIMIT`` to
+1 and sends 65,540 warps from each block with one key for each lane group, so
+that every key beat becomes a destination warp of eight lanes. The block
+reports one every 2.0 cycles. Sign-off's checks of the top on eaea3dc, with at
+most three jobs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - design, bench
+     - pass, the twelve runs of the main bench unchanged
+     - 4 s, 97 s
+   * - coverage
+     - pass, 99.4% of lines (1,245 of 1,252) and 99.5% of branches (427 of
+       429), the same as the main bench alone
+     - 265 s
+   * - mutants
+     - pass, 30 of 30 and 20 of 20 caught, one set aside (a key queue RAM's
+       enable while idle). Mutant 28, bit 20, is caught by
+       ``rpk_count_tb.test=completed``, whose last read of ``COMPLETED`` gives
+       0x00000040 after 1,048,640 completions instead of 0x00100040. The main
+       bench alone catches 29 of 30 (96.7%) and 20 of 20
+     - 920 s
+
+The run itself takes 2,097,496 core cycles: 144 s of simulation without a
+mutant, 170 s with mutant 28, and 162 s in the coverage build. The mutant check
+runs it once without a mutant and once for each mutant that the main bench
+misses (28, and the set-aside 16). Sign-off does not count an extra bench at a
+release, so a release run still lists mutant 28 as a survivor, at 29 of 30,
+above the bar of 26.
