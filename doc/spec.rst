@@ -1521,6 +1521,8 @@ of the 1,048,640 reports, the records taken at egress, and ``COMPLETED`` every
 takes 2,097,496 core cycles and 144 s of simulation. In the top's mutant check
 of commit eaea3dc it catches the mutant, whose ``COMPLETED`` reads 0x00000040
 at the end instead of 0x00100040, and the top's 30 mutants are all caught.
+The bench makes that check 920 s long instead of 584 s, and the coverage check
+265 s instead of 151 s.
 Sign-off counts this bench for coverage and mutants but not at a release, so a
 release run still lists the mutant as a survivor, with 29 of 30 caught against
 a bar of 26.

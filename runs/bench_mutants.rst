@@ -72,7 +72,8 @@ sign-off configuration. Its one run, ``test=completed``, sets ``IDLE_LIMIT`` to
 1 and sends 65,540 warps from each block with one key for each lane group, so
 that every key beat becomes a destination warp of eight lanes. The block
 reports one every 2.0 cycles. Sign-off's checks of the top on eaea3dc, with at
-most three jobs:
+most three jobs, and for comparison the same checks with the extra bench left
+out of a copy of the configuration:
 
 .. list-table::
    :header-rows: 1
@@ -80,13 +81,16 @@ most three jobs:
    * - Check
      - Result
      - Time
+     - Without the extra bench
    * - design, bench
      - pass, the twelve runs of the main bench unchanged
      - 4 s, 97 s
+     - not run
    * - coverage
      - pass, 99.4% of lines (1,245 of 1,252) and 99.5% of branches (427 of
        429), the same as the main bench alone
      - 265 s
+     - 151 s
    * - mutants
      - pass, 30 of 30 and 20 of 20 caught, one set aside (a key queue RAM's
        enable while idle). Mutant 28, bit 20, is caught by
@@ -94,6 +98,7 @@ most three jobs:
        0x00000040 after 1,048,640 completions instead of 0x00100040. The main
        bench alone catches 29 of 30 (96.7%) and 20 of 20
      - 920 s
+     - 584 s, mutant 28 survives
 
 The run itself takes 2,097,496 core cycles: 144 s of simulation without a
 mutant, 170 s with mutant 28, and 162 s in the coverage build. The mutant check
