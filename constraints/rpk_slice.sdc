@@ -50,17 +50,11 @@ set outside [at_mean_arrival clk]
 # registers are clocked some 15 ps before the slice's, and its inputs pass
 # only a port buffer, so hold is met inside the slice.
 set pb_inputs [get_ports {in_valid in_first in_data* in_key* in_mask* out_ready}]
-set pb_outputs [get_ports {out_data* out_lane_valid* out_slot* out_group* out_record*}]
+set pb_outputs [get_ports {in_ready out_valid out_data* out_lane_valid* out_slot* out_group* out_record*}]
 set_input_delay {*}$outside -max 370 $pb_inputs
 set_input_delay {*}$outside -min -25 $pb_inputs
 set_output_delay {*}$outside -max 390 $pb_outputs
 set_output_delay {*}$outside -min 0 $pb_outputs
-
-# The two handshake outputs also pass the top's core_open gate ahead of
-# their port buffer, so the top takes 30 ps more of them.
-set pb_handshake [get_ports {in_ready out_valid}]
-set_output_delay {*}$outside -max 420 $pb_handshake
-set_output_delay {*}$outside -min 0 $pb_handshake
 
 # Spine, from top registers
 set spine_inputs [get_ports {rst_n asg_* perm_* s2i_* bist_run}]

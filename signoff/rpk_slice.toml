@@ -32,15 +32,10 @@ name = ["clk", "test_mode"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["in_valid", "in_first", "in_data*", "in_key*", "in_mask*", "out_ready", "out_data*", "out_lane_valid*", "out_slot*", "out_group*", "out_record*"]
+name = ["in_valid", "in_first", "in_data*", "in_key*", "in_mask*", "out_ready", "in_ready", "out_valid", "out_data*", "out_lane_valid*", "out_slot*", "out_group*", "out_record*"]
 input_ns = [-0.025, 0.37]
 output_ns = [0.0, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = ["in_ready", "out_valid"]
-output_ns = [0.0, 0.42]
 load_ff = 4
 
 [[timing.port]]
