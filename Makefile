@@ -9,8 +9,10 @@ SLICE_RTL := $(call json_list,designs/rpk_slice.json,["files"])
 TOP_RTL := $(call json_list,design.json,["files"])
 BENCH := $(call json_list,design.json,["bench"]["files"])
 
+include flow/top_final.mk
 include flow/slice.mk
 include flow/top.mk
+include eco/eco.mk
 include scripts/targets/targets.mk
 include scripts/scan/scan.mk
 include scripts/layout/layout.mk
@@ -33,7 +35,9 @@ help:
 	@echo "make bench      the bench at both levels (sign-off's design and bench checks)"
 	@echo "make slice top  the flow of each level through placement"
 	@echo "make slice-routed top-routed   each level to GDS"
-	@echo "make signoff    every level to GDS, the whole sign-off of both, the target and scan checks"
+	@echo "make top-eco    the released top: the base top's revision set by a metal-only ECO, in build/top_eco"
+	@echo "make signoff    every level to GDS, the whole sign-off of the slice, the base top and the released"
+	@echo "                top, and the target, scan, MBIST and flat timing checks of both tops"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, parasitics and SDC of each level in build/handoff"
 
 # Sign-off checks that need only the sources
@@ -55,15 +59,18 @@ early: $(BUILD)/slice/3_3_placed.def $(BUILD)/top/placed.def
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/slice/3_3_placed.def --out $(BUILD)/signoff/early_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/top/placed.def --out $(BUILD)/signoff/early_top
 
-# Flow slack against the open items, after routing. The placed reports stay
-# for reading only: before the top's tree its ideal clocks cannot stand for
-# the slices' own insertion delay and the port references at once.
+# Flow slack against the open items, after routing, of the base top and the
+# released one. The placed reports stay for reading only: before the top's
+# tree its ideal clocks cannot stand for the slices' own insertion delay and
+# the port references at once.
 ROUTED_CORNERS := ss ff
 routed_reports = $(foreach mode,$(2),$(foreach corner,$(ROUTED_CORNERS),$(BUILD)/$(1)/reports/timing_routed_$(mode)_$(corner).txt))
 .PHONY: check-slack
-check-slack: $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,top,$(TOP_MODES))
+check-slack: $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,top,$(TOP_MODES)) \
+  $(call routed_reports,top_eco,$(TOP_MODES))
 	tclsh scripts/check_slack.tcl rpk_slice $(call routed_reports,slice,$(SLICE_MODES))
 	tclsh scripts/check_slack.tcl rpk_top $(call routed_reports,top,$(TOP_MODES))
+	tclsh scripts/check_slack.tcl rpk_top $(call routed_reports,top_eco,$(TOP_MODES))
 
 # Coverage of the bench at both levels
 .PHONY: coverage
@@ -71,29 +78,38 @@ coverage: bench
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --only coverage --out $(BUILD)/signoff/coverage_top
 
-# The project's checks of the routed levels, once both are routed
+# The project's checks of the routed levels, once both are routed, on the
+# released top (TOP_FINAL, build/top_eco unless given)
 ROUTED_CHECKS := check-layout-slice check-layout-top scan-top scan-bad check-layout-bad check-targets-bad flat-timing \
   fourstate-slice fourstate-top fourstate-bad equiv-slice equiv-top equiv-bad mbist-routed mbist-routed-bad check-rails
 .PHONY: routed-checks
-routed-checks: slice-routed top-routed
+routed-checks: slice-routed top-routed top-eco
 	$(MAKE) $(ROUTED_CHECKS)
 
 .PHONY: ci
 ci: check-tools bench mutants coverage slice top check-slack early check-floorplan-bad routed-checks
 
-# Whole sign-off, the slice first: the top's levels check reads the slice's
-# run in its default folder. Both runs compare the committed views with the
-# hand-off's, which needs flat timing of the routed levels and the slice's
-# Liberty views at all three corners (slice-abstract).
-.PHONY: signoff signoff-views signoff-slice signoff-top
-signoff-views: slice-routed slice-abstract top-routed
+# Whole sign-off, the slice first: the tops' levels check reads the slice's
+# run in its default folder. Then the base top, and the released top, the
+# base with its ECO. The slice's and the released top's runs compare the
+# committed views with the hand-off's, which needs flat timing of the routed
+# levels and the slice's Liberty views at all three corners (slice-abstract).
+# The project's own checks of the routed top run on both tops, the base's
+# with TOP_FINAL=$(BUILD)/top.
+TOP_CHECKS := check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad flat-timing
+.PHONY: signoff signoff-views signoff-slice signoff-top-base signoff-top
+signoff-views: slice-routed slice-abstract top-routed top-eco
 	$(MAKE) flat-timing
 	$(MAKE) handoff
 signoff-slice: signoff-views
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff-top: signoff-slice
+signoff-top-base: signoff-slice
+	signoff run signoff/rpk_top_base.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-top: signoff-top-base
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-signoff: signoff-top check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad
+signoff: signoff-top
+	$(MAKE) TOP_FINAL=$(BUILD)/top $(TOP_CHECKS)
+	$(MAKE) $(TOP_CHECKS)
 
 # Hand-off views of each level
 include scripts/handoff/handoff.mk

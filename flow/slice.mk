@@ -117,7 +117,7 @@ slice_input_4_1_cts := $(SLICE)/3_3_placed.odb
 slice_input_4_cts := $(SLICE)/4_1_cts.odb
 slice_input_5_1_grt := $(SLICE)/4_cts.odb
 slice_input_5_2_route := $(SLICE)/5_1_grt.odb
-slice_input_6_final := $(SLICE)/5_2_route.odb
+slice_input_6_final := $(SLICE)/5_3_eco.odb
 slice_extra_4_1_cts := flow/clock_tree.tcl
 slice_extra_4_cts := flow/clock_tree.tcl
 slice_extra_6_final := flow/fill.tcl
@@ -128,6 +128,11 @@ $(SLICE)/$(1).odb: $$(call stamps,$$(slice_input_$(1)) flow/slice/$$(slice_scrip
 	BUILD=$$(BUILD) $$(PNR) flow/slice/$$(slice_script_$(1)).tcl > $$(SLICE_LOGS)/$(1).log 2>&1
 endef
 $(foreach stage,$(SLICE_ROUTE_STAGES),$(eval $(call slice_route_stage,$(stage))))
+
+# Timing ECO after the detailed route, func then shift, each mode on the
+# database of the one before (eco/timing.tcl)
+$(SLICE)/5_3_eco.odb: $(call stamps,$(SLICE)/5_2_route.odb eco/timing.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP)) $(SLICE_VIEWS)
+	$(call eco_timing,slice,$(SLICE)/5_2_route.odb,$@,$(SLICE)/reports/eco_timing.txt,$(SLICE_LOGS)/5_3_eco)
 
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
 

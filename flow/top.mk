@@ -39,11 +39,18 @@ $(BUILD)/slice/budget_view_ss.lib $(BUILD)/slice/budget_view_ff.lib: $(BUILD)/sl
 	  --reference $(BUILD)/slice/reference_clock_$*.txt --own $(BUILD)/slice/rpk_slice_func.sdc \
 	  --late-derate $(call top_derate,late) --early-derate $(call top_derate,early) --out $@
 
-# Synthesis at SS, the slice by its placed timing view
-$(TOP)/synth.v: $(call stamps,$(TOP_RTL) $(SYNTH_SCRIPT) flow/common.tcl constraints/rpk_top.sdc $(TOP_SLICE)) $(TOP_VIEWS)
+# Synthesis at SS, the slice by its placed timing view. The base layers carry
+# layout revision 0x01; a release sets its own revision by a metal-only ECO.
+BASE_REVISION := 8'h01
+$(STAMPS)/base_revision.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(BASE_REVISION)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/synth.v: $(call stamps,$(TOP_RTL) $(SYNTH_SCRIPT) flow/common.tcl constraints/rpk_top.sdc $(TOP_SLICE)) $(STAMPS)/base_revision.txt $(TOP_VIEWS)
 	@mkdir -p $(TOP_LOGS) $(TOP)/reports
 	$(SYNTH) $(SYNTH_SCRIPT) rpk_top $@ $(TOP)/reports -sdc constraints/rpk_top.sdc -blackbox rpk_slice \
-	  -lib $(BUILD)/slice/rpk_slice_ss.lib $(TOP_RTL) > $(TOP_LOGS)/1_synth.log 2>&1
+	  -lib $(BUILD)/slice/rpk_slice_ss.lib -define "RPK_LAYOUT_REVISION=$(BASE_REVISION)" $(TOP_RTL) > $(TOP_LOGS)/1_synth.log 2>&1
 
 # Layout stages, each from the database of the one before
 $(TOP)/1_floorplan.odb: $(call stamps,$(TOP)/synth.v $(TOP_SLICE) $(TOP_SETUP) \
@@ -135,7 +142,7 @@ top_input_6_1_cts := $(TOP)/5_placed.odb
 top_input_6_cts := $(TOP)/6_1_cts.odb
 top_input_7_1_grt := $(TOP)/6_cts.odb
 top_input_7_2_route := $(TOP)/7_1_grt.odb
-top_input_8_final := $(TOP)/7_2_route.odb
+top_input_8_final := $(TOP)/7_3_eco.odb
 top_extra_8_final := flow/fill.tcl
 
 define top_route_stage
@@ -143,6 +150,12 @@ $(TOP)/$(1).odb: $$(call stamps,$$(top_input_$(1)) flow/top/$$(top_script_$(1)).
 	BUILD=$$(BUILD) $$(PNR) flow/top/$$(top_script_$(1)).tcl > $$(TOP_LOGS)/$(1).log 2>&1
 endef
 $(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(stage))))
+
+# Timing ECO after the detailed route, as at the slice; it times the slices
+# by their abstracts, as the routed timing does
+$(TOP)/7_3_eco.odb: $(call stamps,$(TOP)/7_2_route.odb eco/timing.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP) \
+    $(BUILD)/slice/rpk_slice_ss.lib) $(TOP_VIEWS)
+	$(call eco_timing,top,$(TOP)/7_2_route.odb,$@,$(TOP)/reports/eco_timing.txt,$(TOP_LOGS)/7_3_eco)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/8_final.spef: $(TOP)/8_final.odb
 

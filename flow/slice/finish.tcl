@@ -2,7 +2,7 @@
 
 source flow/slice/corners.tcl
 source flow/fill.tcl
-load_corners $slice_dir/5_2_route.odb
+load_corners $slice_dir/5_3_eco.odb
 
 filler_placement $fillers
 global_connect

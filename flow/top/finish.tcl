@@ -2,7 +2,7 @@
 
 source flow/top/corners.tcl
 source flow/fill.tcl
-load_corners $top_dir/7_2_route.odb
+load_corners $top_dir/7_3_eco.odb
 
 filler_placement $fillers
 global_connect

@@ -4,10 +4,11 @@
 set slice_view model
 source flow/top/corners.tcl
 set sdc_mode $::env(MODE)
-load_corners $top_dir/8_final.odb $sdc_mode 1 $top_dir/8_final.spef
+set routed_dir [expr {[info exists ::env(ROUTED_DIR)] ? $::env(ROUTED_DIR) : $top_dir}]
+load_corners $routed_dir/8_final.odb $sdc_mode 1 $routed_dir/8_final.spef
 
 foreach corner {SS FF} {
-    set file $top_dir/reports/timing_routed_${sdc_mode}_[string tolower $corner].txt
+    set file $routed_dir/reports/timing_routed_${sdc_mode}_[string tolower $corner].txt
     set report [open $file w]
     puts $report "rpk_top routed, mode $sdc_mode, $corner corner"
     puts $report "setup WNS [format %.1f [worst_slack -max -corner $corner]] ps, TNS [format %.1f [total_negative_slack -max -corner $corner]] ps"
@@ -18,7 +19,7 @@ foreach corner {SS FF} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -digits 1 >> $file
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 >> $file
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $top_dir/reports/timing_routed_${sdc_mode}_ss.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $routed_dir/reports/timing_routed_${sdc_mode}_ss.txt
 
 # Constraints of the mode as the timer holds them, for the hand-off
-write_sdc -digits 3 $top_dir/rpk_top_$sdc_mode.sdc
+write_sdc -digits 3 $routed_dir/rpk_top_$sdc_mode.sdc
