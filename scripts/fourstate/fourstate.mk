@@ -5,10 +5,13 @@ BUILD ?= build
 ifeq ($(origin SIM),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
 FOURSTATE ?= $(BUILD)/fourstate
 FOURSTATE_SLICE_NETLIST ?= $(BUILD)/slice/final.v
-FOURSTATE_TOP_NETLIST ?= $(BUILD)/top/final.v
+FOURSTATE_TOP_NETLIST ?= $(TOP_FINAL)/final.v
 FOURSTATE_SEED ?= 1
 FOURSTATE_THREADS ?= 3
 FOURSTATE_SECONDS ?= 900
@@ -33,6 +36,8 @@ fourstate_list = printf '%s\n' $(1) > $(2)
 fourstate_run = timeout $(FOURSTATE_SECONDS) $(SIM) -f $(1) --top tb --seed $(FOURSTATE_SEED) $(SIM_NETLIST) \
   $(call SIM_THREADS,$(FOURSTATE_THREADS)) > $(2) 2>&1
 
+FOURSTATE_TOP := $(FOURSTATE)/top$(TOP_FINAL_SUFFIX).f
+FOURSTATE_TOP_LOG := $(FOURSTATE)/top$(TOP_FINAL_SUFFIX).log
 .PHONY: fourstate-slice fourstate-top fourstate-bad
 fourstate-slice: $(FOURSTATE)/cells_L.v $(FOURSTATE)/cells_SL.v
 	$(call fourstate_list,$(FOURSTATE_SLICE_FILES) $(FOURSTATE_SLICE_NETLIST) scripts/fourstate/slice_tb.sv,$(FOURSTATE)/slice.f)
@@ -41,10 +46,10 @@ fourstate-slice: $(FOURSTATE)/cells_L.v $(FOURSTATE)/cells_SL.v
 	@grep "FOURSTATE rpk_slice" $(FOURSTATE)/slice.log
 
 fourstate-top: $(FOURSTATE)/cells_L.v $(FOURSTATE)/cells_SL.v
-	$(call fourstate_list,$(FOURSTATE_TOP_FILES) $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST) scripts/fourstate/top_tb.sv,$(FOURSTATE)/top.f)
-	@$(call fourstate_run,$(FOURSTATE)/top.f,$(FOURSTATE)/top.log) && grep -qx "FOURSTATE PASS" $(FOURSTATE)/top.log || \
-	  { grep -E "FOURSTATE|rror" $(FOURSTATE)/top.log | head -30; echo "fourstate-top failed, see $(FOURSTATE)/top.log"; exit 1; }
-	@grep "FOURSTATE rpk_top" $(FOURSTATE)/top.log
+	$(call fourstate_list,$(FOURSTATE_TOP_FILES) $(FOURSTATE_SLICE_NETLIST) $(FOURSTATE_TOP_NETLIST) scripts/fourstate/top_tb.sv,$(FOURSTATE_TOP))
+	@$(call fourstate_run,$(FOURSTATE_TOP),$(FOURSTATE_TOP_LOG)) && grep -qx "FOURSTATE PASS" $(FOURSTATE_TOP_LOG) || \
+	  { grep -E "FOURSTATE|rror" $(FOURSTATE_TOP_LOG) | head -30; echo "fourstate-top failed, see $(FOURSTATE_TOP_LOG)"; exit 1; }
+	@grep "FOURSTATE rpk_top" $(FOURSTATE_TOP_LOG)
 
 # The bad case is the slice netlist with the driver of in_ready cut and the
 # port tied to X. The check must fail on exactly that output.

@@ -5,6 +5,9 @@ BUILD ?= build
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
 # The layouts are not prerequisites, so that a hand-off never starts a layout
 # run. The hand-off first copies what it reads into a snapshot laid out like
@@ -16,9 +19,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_BUILD := $(HANDOFF_WORK)/build
 HANDOFF_SLICE_DIR ?= $(BUILD)/slice
-HANDOFF_TOP_DIR ?= $(BUILD)/top
+HANDOFF_TOP_DIR ?= $(TOP_FINAL)
 HANDOFF_VIEWS_DIR ?= $(BUILD)/views
-FLAT_DIR ?= $(BUILD)/flat
+FLAT_DIR ?= $(BUILD)/flat$(TOP_FINAL_SUFFIX)
 HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func mbist shift

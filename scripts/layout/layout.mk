@@ -4,6 +4,9 @@ BUILD ?= build
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
 LAYOUT_REPORTS ?= $(BUILD)/layout
 LAYOUT_THREADS ?= 2
@@ -12,8 +15,8 @@ LAYOUT_PENDING ?= signoff/pending
 
 LAYOUT_SLICE_ODB ?= $(BUILD)/slice/6_final.odb
 LAYOUT_SLICE_SPEF ?= $(BUILD)/slice/6_final.spef
-LAYOUT_TOP_ODB ?= $(BUILD)/top/8_final.odb
-LAYOUT_TOP_SPEF ?= $(BUILD)/top/8_final.spef
+LAYOUT_TOP_ODB ?= $(TOP_FINAL)/8_final.odb
+LAYOUT_TOP_SPEF ?= $(TOP_FINAL)/8_final.spef
 
 # One timing session a mode, then the layout session, then the report. A
 # session that fails leaves no result, and the report fails that check. A
@@ -39,9 +42,10 @@ check-layout-slice: $(LAYOUT_SLICE_ODB)
 
 # The top's final database is checked where it exists and is not built for
 # the check, since that takes the whole route of the top.
+check-layout-top: LAYOUT_REPORTS := $(LAYOUT_REPORTS)$(TOP_FINAL_SUFFIX)
 check-layout-top: $(wildcard $(LAYOUT_TOP_ODB))
 	@test -f $(LAYOUT_TOP_ODB) || { echo "check_layout rpk_top: FAIL, no routed top at $(LAYOUT_TOP_ODB)"; exit 1; }
-	@$(call layout_check,rpk_top,top,$(LAYOUT_TOP_ODB),$(LAYOUT_TOP_SPEF),constraints/rpk_top.sdc,$(BUILD)/top/reports/finish.txt,$(LAYOUT_PENDING))
+	@$(call layout_check,rpk_top,top,$(LAYOUT_TOP_ODB),$(LAYOUT_TOP_SPEF),constraints/rpk_top.sdc,$(TOP_FINAL)/reports/finish.txt,$(LAYOUT_PENDING))
 
 # The bad copy of the routed slice must fail every check, each in exactly
 # the way that its faults call for, and no open item may excuse it.

@@ -4,11 +4,14 @@ BUILD ?= build
 ifeq ($(origin SIM),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
-MBIST := $(BUILD)/mbist
+MBIST := $(BUILD)/mbist$(TOP_FINAL_SUFFIX)
 MBIST_THREADS ?= 3
 MBIST_SLICE_NETLIST ?= $(BUILD)/slice/final.v
-MBIST_TOP_NETLIST ?= $(BUILD)/top/final.v
+MBIST_TOP_NETLIST ?= $(TOP_FINAL)/final.v
 MBIST_MODELS := tb/models/rpk_fault_pkg.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv
 MBIST_CHECK = python3 scripts/mbist/mbist_check.py \
   --sim "$(SIM) $(SIM_NETLIST) $(call SIM_THREADS,$(MBIST_THREADS)) --top mbist_tb" \
@@ -57,7 +60,7 @@ mbist-routed-bad:
 # next one, the processing blocks' port budgets. The macro models take their
 # clock to read data delay at their pins.
 MBIST_CORNERS := SS FF
-MBIST_TOP_SPEF ?= $(BUILD)/top/8_final.spef
+MBIST_TOP_SPEF ?= $(TOP_FINAL)/8_final.spef
 MBIST_SLICE_SPEF ?= $(BUILD)/slice/6_final.spef
 MBIST_LATENCY_SS ?= 0.430
 MBIST_LATENCY_FF ?= 0.290

@@ -4,11 +4,15 @@ BUILD ?= build
 ifeq ($(origin SIM),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
 SCAN := $(BUILD)/scan
 SCAN_THREADS ?= 2
 SCAN_SLICE_NETLIST ?= $(BUILD)/slice/final.v
-SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/top/final.v) $(BUILD)/top/placed.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_FINAL)/final.v) $(BUILD)/top/placed.v)
+SCAN_TOP_REPORT ?= $(if $(wildcard $(TOP_FINAL)/final.v),$(TOP_FINAL),$(BUILD)/top)/reports/scan_chains.txt
 SCAN_MODELS := tb/models/rpk_fault_pkg.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv
 SCAN_CHECK = python3 scripts/scan/scan_check.py \
   --sim "$(SIM) $(SIM_NETLIST) $(call SIM_THREADS,$(SCAN_THREADS)) --top scan_tb" \
@@ -23,7 +27,7 @@ scan-slice:
 
 scan-top:
 	$(SCAN_CHECK) --level top --slice-netlist $(SCAN_SLICE_NETLIST) \
-	  --top-netlist $(SCAN_TOP_NETLIST) --top-report $(BUILD)/top/reports/scan_chains.txt --out $(SCAN)/top
+	  --top-netlist $(SCAN_TOP_NETLIST) --top-report $(SCAN_TOP_REPORT) --out $(SCAN)/top$(TOP_FINAL_SUFFIX)
 
 # Each bad case must fail on its broken chain and pass the other seven. The
 # cut chain finds no match, and the swapped one fails on its length.

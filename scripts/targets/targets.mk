@@ -5,10 +5,13 @@ BUILD ?= build
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
-TARGETS_REPORTS ?= $(BUILD)/targets
+TARGETS_REPORTS ?= $(BUILD)/targets$(TOP_FINAL_SUFFIX)
 SLICE_SIGNOFF ?= $(BUILD)/signoff/rpk_slice
-TOP_SIGNOFF ?= $(BUILD)/signoff/rpk_top
+TOP_SIGNOFF ?= $(BUILD)/signoff/rpk_top$(TOP_FINAL_SUFFIX)
 CHECK_LAYOUT := $(PNR) -threads 2 scripts/check_floorplan.tcl
 CHECK_IR := tclsh scripts/targets/check_ir.tcl
 
@@ -17,7 +20,7 @@ TARGETS_LAYOUTS := slice_placed slice_routed top_placed top_routed
 targets_def_slice_placed := $(BUILD)/slice/3_3_placed.def
 targets_def_slice_routed := $(BUILD)/slice/final.def
 targets_def_top_placed := $(BUILD)/top/placed.def
-targets_def_top_routed := $(BUILD)/top/final.def
+targets_def_top_routed := $(TOP_FINAL)/final.def
 targets_env_slice := CHECK_LEVEL=slice CHECK_NETLIST=$(BUILD)/slice/synth.v
 targets_env_top := CHECK_LEVEL=top CHECK_SLICE_LEF=$(BUILD)/slice/rpk_slice.lef
 targets_level = $(firstword $(subst _, ,$(1)))

@@ -5,14 +5,17 @@ BUILD ?= build
 ifeq ($(origin PNR),undefined)
 include tools/tools.mk
 endif
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 
-# Inputs. The top is timed from its placement until its flow writes its own
-# SPEF, and from then on with that SPEF, its final netlist and a propagated
+# Inputs. The top is timed from its placement until its final folder holds
+# a SPEF, and from then on with that SPEF, its final netlist and a propagated
 # clock (FLAT_PROPAGATED = 1 or 0 overrides this). The placed netlist and
 # database must come from the same run, or the estimate misses nets.
-FLAT_DIR ?= $(BUILD)/flat
-FLAT_TOP_SPEF ?= $(wildcard $(BUILD)/top/8_final.spef)
-FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SPEF),$(BUILD)/top/final.v,$(BUILD)/top/placed.v)
+FLAT_DIR ?= $(BUILD)/flat$(TOP_FINAL_SUFFIX)
+FLAT_TOP_SPEF ?= $(wildcard $(TOP_FINAL)/8_final.spef)
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_SPEF),$(TOP_FINAL)/final.v,$(BUILD)/top/placed.v)
 FLAT_TOP_ODB ?= $(BUILD)/top/5_placed.odb
 FLAT_SLICE_NETLIST ?= $(BUILD)/slice/final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/slice/6_final.spef
