@@ -48,6 +48,7 @@ lock:
 bench: lock
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_slice
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top
+	signoff run signoff/rpk_top_base.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/bench_top_base
 
 mutants: bench
 	signoff run signoff/rpk_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff/mutants_slice

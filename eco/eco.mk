@@ -17,10 +17,10 @@ define eco_timing
 	@grep -h "^timing ECO" $(5)_func.log $(5)_shift.log
 endef
 
-# Demonstration of the repair path on a copy: the routed slice with hold
-# asked to keep 25 ps more than the flow's routed timing gives it
+# Demonstration of the repair path on a copy of the routed slice, with hold
+# asked to keep 9 ps of slack at FF, which 18 endpoints miss as routed
 ECO_DEMO := $(BUILD)/eco_demo
-ECO_DEMO_HOLD_MARGIN := 25
+ECO_DEMO_HOLD_MARGIN := 9
 .PHONY: eco-timing-demo
 eco-timing-demo: $(SLICE)/5_2_route.odb
 	$(MAKE) --no-print-directory ECO_HOLD_MARGIN=$(ECO_DEMO_HOLD_MARGIN) $(ECO_DEMO)/5_3_eco.odb

@@ -77,6 +77,7 @@ if {"hold" in $misses} {
 # already routed next to it.
 set changed {}
 set decaps {}
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -86,6 +87,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 detailed_placement
@@ -97,10 +99,8 @@ foreach {name location} $decaps {
         incr removed
     }
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
