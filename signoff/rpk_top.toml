@@ -6,10 +6,23 @@ patience = 3
 # times the paths between them as synchronous (specification, Clocks and modes).
 related_clocks = [["axi_clk", "clk"]]
 
+# Release 1.2: the base layers (rpk_top_base) with the layout revision set
+# to 0x02 by a metal-only ECO (eco/revision.tcl), so that ID reads 0x52504B02.
+# Equivalence compares with the release RTL synthesized as the base is.
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "build/top_eco/synth.v"
+def = "build/top_eco/final.def"
+gds = "build/top_eco/final.gds"
+
+# The ECO moves the bit nets of the revision cells from one tie cell of each
+# pair to the other, destroys their wires and routes them again. Cells, fill,
+# ports, pins and the clock tree stay, and so do the layers above the top's
+# routing layers.
+[frozen]
+start = "build/top/final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the rerouted revision nets, and any neighbour that the router moves to make way, may change the wires on M2 to M7 (the top's routing layers), the vias V1 to V6, and M1 where a via meets a tie cell's pin; the grid's mesh on M8 and M9 and its vias V7 and V8 stay as in the base"
 
 [[macro]]
 name = "rpk_slice"
@@ -129,17 +142,17 @@ needs = ["build/slice/3_3_placed.def", "build/slice/synth.v", "build/top/placed.
 # MBIST of the routed netlist: a bank's fail bit tied low, and an egress data bit
 [[fault]]
 name = "mbist_fail_bit"
-build = "python3 scripts/mbist/tie_net.py --netlist build/top/final.v --fail-bit 2 5 --out build/top/final_tied.v && mv build/top/final_tied.v build/top/final.v"
+build = "python3 scripts/mbist/tie_net.py --netlist build/top_eco/final.v --fail-bit 2 5 --out build/top_eco/final_tied.v && mv build/top_eco/final_tied.v build/top_eco/final.v"
 command = "make -f scripts/mbist/mbist.mk mbist-routed"
 says = "slices slice2.bank5: reads pass, expected FAIL"
-needs = ["build/slice/final.v", "build/top/final.v"]
+needs = ["build/slice/final.v", "build/top_eco/final.v"]
 
 [[fault]]
 name = "mbist_record_bit"
-build = "python3 scripts/mbist/tie_net.py --netlist build/top/final.v --output 'pb0_out_data[40]' --out build/top/final_tied.v && mv build/top/final_tied.v build/top/final.v"
+build = "python3 scripts/mbist/tie_net.py --netlist build/top_eco/final.v --output 'pb0_out_data[40]' --out build/top_eco/final_tied.v && mv build/top_eco/final_tied.v build/top_eco/final.v"
 command = "make -f scripts/mbist/mbist.mk mbist-routed"
 says = "pb0_out position 0 (entry 1 lane 0 record 0)"
-needs = ["build/slice/final.v", "build/top/final.v"]
+needs = ["build/slice/final.v", "build/top_eco/final.v"]
 
 # Scan shift through all 40 chains, with chain 3 of the slice cut
 [[fault]]
@@ -147,7 +160,7 @@ name = "scan_cut"
 build = "python3 tests/cases/scan_bad/make_bad.py --mode cut --netlist build/slice/final.v --out build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
 command = "make scan-top"
 says = "scan chain 27: no match"
-needs = ["build/slice/final.v", "build/slice/reports/scan_chains.txt", "build/top/final.v", "build/top/reports/scan_chains.txt"]
+needs = ["build/slice/final.v", "build/slice/reports/scan_chains.txt", "build/top_eco/final.v", "build/top_eco/reports/scan_chains.txt"]
 
 # Four-state reset, with in_ready of the slice left unknown
 [[fault]]
@@ -155,7 +168,15 @@ name = "fourstate_in_ready"
 build = "python3 tests/cases/fourstate_bad/cut_driver.py build/slice/final.v in_ready build/slice/final_cut.v && mv build/slice/final_cut.v build/slice/final.v"
 command = "make fourstate-top"
 says = "FOURSTATE FAIL: control outputs unknown after reset, first pb0_in_ready"
-needs = ["build/slice/final.v", "build/top/final.v"]
+needs = ["build/slice/final.v", "build/top_eco/final.v"]
+
+# The frozen check must fail where the ECO moves one base cell: here the
+# spare tie cell of bit 0, by one site.
+[[fault]]
+name = "eco_moved_cell"
+build = "make top-eco-moved ECO_MOVE='u_revision.g_bit[0].u_high'"
+fails = "frozen"
+needs = ["build/top/8_final.odb", "build/top/final.def", "build/slice/rpk_slice.lef", "build/slice/budget_view_ss.lib", "build/slice/budget_view_ff.lib", "build/slice/rpk_slice_ss.lib", "build/slice/rpk_slice_ff.lib", "build/views/fakeregfile_128x64.lib", "build/views/fakeram_256x128.lib"]
 
 # Hand-off views in views/rpk_top, and the slices' port budgets that the top
 # gives, against those that make handoff writes
