@@ -536,6 +536,56 @@ The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
 ready (``workload`` bench run on the RTL of a61a03e).
 
+Spare cells and ECO
+-------------------
+
+Release 1.2 is built in two steps. The base layers are the top as the flow
+builds it, synthesized with layout revision 0x01, so that ID reads 0x52504B01
+(``make top-routed``, in ``build/top``). The released top is the base's final
+database with the revision set to 0x02 by a metal-only ECO, so that ID reads
+0x52504B02 (``make top-eco``, in ``build/top_eco``). The slices are the same
+in both, with the same GDS. Both steps start from committed files, so a clean
+checkout builds the two tops with ``make top-routed top-eco``.
+
+Each bit of the revision has a tie-high and a tie-low cell
+(``u_revision.g_bit[i].u_high`` and ``.u_low``), and only one of them drives
+the bit's net into the ID read logic. For every bit whose value changes, the
+ECO moves that net to the pin of the other cell, destroys its wires and routes
+it again incrementally. It adds, removes, moves or resizes no cell and keeps
+the fill. It writes its own database, DEF, netlist, parasitics, GDS, routed
+timing reports and the constraints of each mode into ``build/top_eco``, and
+synthesizes the release RTL into ``build/top_eco/synth.v`` for equivalence.
+``ECO_REVISION=8'hNN`` sets another revision. In the ECO of commit b8dd355
+two nets were rerouted (bits 0 and 1), the router left no marker, and the
+routed timing of every mode stayed as in the base (func setup 15.3 ps at SS
+against 15.2 ps, hold 11.1 ps at FF in both).
+
+The released top's sign-off configuration compares its layout with the base's
+routed DEF in the frozen check. The check holds the base layers (every cell
+and filler in its place), the placement, the clock tree, the ports, the pin
+shapes and order, the outline, and the layers above the top's routing layers
+(V7, M8, V8 and M9) to the base. Wires on M1 to M7 and the vias V1 to V6 may
+change, since the rerouted nets and the neighbours that the router moves for
+them lie there. A fault of that configuration runs the ECO with one base cell
+moved by one site (``make top-eco-moved ECO_MOVE=INSTANCE``), and the frozen
+check must fail on it.
+
+The flow also ends the routing of each level with a timing ECO (stages
+``5_3_eco`` of the slice and ``7_3_eco`` of the top). It times func, setup at
+SS and hold at FF, then shift, hold at FF, on extracted parasitics. Where
+nothing misses it writes the database unchanged, as on the layouts of this
+note. Otherwise it repairs without a new placement: the unchanged cells stay
+locked, decap cells that legalization has to move for a new cell are
+removed, and only the touched nets are routed again. ``ECO_SETUP_MARGIN`` and
+``ECO_HOLD_MARGIN`` (ps) raise what counts as a miss. ``make eco-timing-demo``
+runs the stage on a copy of the routed slice asking for 9 ps of hold slack at
+FF, which 18 endpoints miss as routed. On commit b8dd355 it inserted 950 hold
+buffers and resized 17 cells, routed them with no marker, and took hold from
+6.4 to 9.6 ps and setup at SS from 23.5 to 22.9 ps.
+
+The cluster plan of the spare cells and the list of spares are given here
+with the layout that places them.
+
 Known limits and open items
 ---------------------------
 
