@@ -125,14 +125,19 @@ with a deliberately bad case that must fail.
 |---|---|
 | `make bench`, `make mutants`, `make coverage` | sign-off's bench, mutant and coverage checks at both levels |
 | `make slice`, `make top` | each level through placement, with its timing and pictures |
-| `make slice-routed`, `make top-routed` | each level to GDS, with routed timing in every mode |
+| `make slice-routed`, `make top-routed` | each level to GDS, with routed timing in every mode; `make top-routed` builds the base layers (layout revision 0x01) in `build/top` |
+| `make top-eco` | the released top: the base top's revision set to 0x02 by a metal-only ECO (`ECO_REVISION` for another), with its GDS, routed timing and the release RTL's synthesis, in `build/top_eco` |
+| `make eco-timing-demo` | the flow's timing ECO stage on a copy of the routed slice that asks for 9 ps of hold slack at FF, in `build/eco_demo` |
 | `make check-slack` | the flow's slack against `signoff/pending` |
 | `make early` | `signoff run --early` on each placed level |
-| `make signoff` | both levels to GDS, flat timing and the hand-off views, then the whole sign-off of the slice and then of the top, the target and scan checks, and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
+| `make signoff` | both levels to GDS and the released top, flat timing and the hand-off views, then the whole sign-off of the slice, of the base top (`rpk_top_base`) and of the released top (`rpk_top`), and for both tops the target, scan and flat timing checks and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
 | `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode and chain map; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
 | `make handoff-views` | copies the text views (LEF, SDC, chain maps, budgets, manifest) into `views/`, which sign-off's rebuilt check compares with a fresh hand-off; the Liberty views are left out, since each is 6.8 to 7.1 MB at the slice and 13.1 to 13.2 MB at the top, more than the few MB a committed view may have, and the manifest holds their checksums |
 
-The project's own checks of the routed levels (`make routed-checks`):
+The project's own checks of the routed levels (`make routed-checks`). The
+top's checks read its final folder `TOP_FINAL`, the released top in
+`build/top_eco` unless given; `make TOP_FINAL=build/top TARGET` runs them on
+the base layers, with results in folders whose names end in `_base`.
 
 | Target | What it checks |
 |---|---|
