@@ -32,7 +32,6 @@ $(ECO_DEMO)/5_3_eco.odb: FORCE
 # Release layers: the base top's final database with the layout revision set
 # by metal alone (eco/revision.tcl), in a folder of its own
 TOP_ECO := $(BUILD)/top_eco
-ECO_REVISION ?= 8'h02
 $(STAMPS)/eco_revision.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(ECO_REVISION)" > $@.new

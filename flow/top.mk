@@ -40,8 +40,10 @@ $(BUILD)/slice/budget_view_ss.lib $(BUILD)/slice/budget_view_ff.lib: $(BUILD)/sl
 	  --late-derate $(call top_derate,late) --early-derate $(call top_derate,early) --out $@
 
 # Synthesis at SS, the slice by its placed timing view. The base layers carry
-# layout revision 0x01; a release sets its own revision by a metal-only ECO.
-BASE_REVISION := 8'h01
+# layout revision BASE_REVISION; a release sets its own by a metal-only ECO.
+ifeq ($(origin TOP_FINAL_SUFFIX),undefined)
+include flow/top_final.mk
+endif
 $(STAMPS)/base_revision.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(BASE_REVISION)" > $@.new

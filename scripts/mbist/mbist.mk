@@ -12,10 +12,12 @@ MBIST := $(BUILD)/mbist$(TOP_FINAL_SUFFIX)
 MBIST_THREADS ?= 3
 MBIST_SLICE_NETLIST ?= $(BUILD)/slice/final.v
 MBIST_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+# ID reads the layout revision of the top under test.
+MBIST_REVISION := +layout_revision=$(subst 8'h,,$(TOP_FINAL_REVISION))
 MBIST_MODELS := tb/models/rpk_fault_pkg.sv tb/models/fakeregfile_128x64.sv tb/models/fakeram_256x128.sv
 MBIST_CHECK = python3 scripts/mbist/mbist_check.py \
   --sim "$(SIM) $(SIM_NETLIST) $(call SIM_THREADS,$(MBIST_THREADS)) --top mbist_tb" \
-  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models $(MBIST_MODELS)
+  --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models $(MBIST_MODELS) --plusargs $(MBIST_REVISION)
 
 # The netlists are not prerequisites, so that a check never starts a layout
 # run. A missing netlist fails the check.
@@ -71,7 +73,7 @@ mbist_timed_check = python3 scripts/mbist/mbist_check.py \
   --sim "$(SIM) $(call SIM_SDF,$(MBIST_DELAYS_$(1)),$(MBIST_MACRO_MODULES)) $(call SIM_THREADS,$(MBIST_THREADS)) --top mbist_tb" \
   --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell --models $(MBIST_MODELS) \
   --slice-netlist $(MBIST_SLICE_NETLIST) --top-netlist $(MBIST_TOP_NETLIST) --sdf $(MBIST)/sdf/rpk_top_$(1).sdf \
-  --plusargs +latency_ns=$(MBIST_LATENCY_$(1)) +drive_ns=0.330 +sample_ns=0.503
+  --plusargs +latency_ns=$(MBIST_LATENCY_$(1)) +drive_ns=0.330 +sample_ns=0.503 $(MBIST_REVISION)
 
 MBIST_SDF_TARGETS := $(MBIST_CORNERS:%=mbist-sdf-%)
 MBIST_TIMED_TARGETS := $(MBIST_CORNERS:%=mbist-timed-%)

@@ -18,7 +18,12 @@ module mbist_tb;
   localparam bit [11:0] MBIST_FAIL_BANKS = 12'h018;
   localparam bit [11:0] MBIST_FAIL_QUEUES = 12'h01C;
   localparam bit [11:0] COMPLETED = 12'h020;
-  localparam bit [31:0] ID_VALUE = 32'h52504B01;
+  localparam bit [23:0] ID_CODE = 24'h52504B;
+
+  // The layout revision in ID bits 7:0 is the release's unless
+  // +layout_revision=HH names that of the netlist under test.
+  bit [7:0] layout_revision = 8'h02;
+  initial void'($value$plusargs("layout_revision=%h", layout_revision));
 
   localparam int OKAY = 0;
   localparam int NO_RESPONSE = -1;
@@ -736,7 +741,7 @@ module mbist_tb;
     axi_rst_n = 1'b1;
     wait_drop(40);
     wait_releases(200);
-    read_expect(ID, '1, ID_VALUE, "ID");
+    read_expect(ID, '1, {ID_CODE, layout_revision}, "ID");
   endtask
 
   // MBIST
