@@ -5,6 +5,10 @@
 #   $(1) level, $(2) detail-routed database, $(3) result, $(4) report, $(5) log prefix
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
+$(STAMPS)/eco_margins.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 eco_timing_env = LEVEL=$(1) ECO_REPORT=$(4) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) BUILD=$(BUILD)
 define eco_timing
 	@mkdir -p $(dir $(4)) $(dir $(5))

@@ -131,7 +131,8 @@ $(foreach stage,$(SLICE_ROUTE_STAGES),$(eval $(call slice_route_stage,$(stage)))
 
 # Timing ECO after the detailed route, func then shift, each mode on the
 # database of the one before (eco/timing.tcl)
-$(SLICE)/5_3_eco.odb: $(call stamps,$(SLICE)/5_2_route.odb eco/timing.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP)) $(SLICE_VIEWS)
+$(SLICE)/5_3_eco.odb: $(call stamps,$(SLICE)/5_2_route.odb eco/timing.tcl $(SLICE_SETUP) $(SLICE_ROUTE_SETUP)) \
+    $(STAMPS)/eco_margins.txt $(SLICE_VIEWS)
 	$(call eco_timing,slice,$(SLICE)/5_2_route.odb,$@,$(SLICE)/reports/eco_timing.txt,$(SLICE_LOGS)/5_3_eco)
 
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
