@@ -96,8 +96,8 @@ ci: check-tools bench mutants coverage slice top check-slack early check-floorpl
 # committed views with the hand-off's, which needs flat timing of the routed
 # levels and the slice's Liberty views at all three corners (slice-abstract).
 # The project's own checks of the routed top run on both tops, the base's
-# with TOP_FINAL=$(BUILD)/top.
-TOP_CHECKS := check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad flat-timing
+# with TOP_FINAL=$(BUILD)/top and its own flat timing.
+TOP_CHECKS := check-targets scan-top mbist-routed mbist-routed-sdf mbist-timed-bad
 .PHONY: signoff signoff-views signoff-slice signoff-top-base signoff-top
 signoff-views: slice-routed slice-abstract top-routed top-eco
 	$(MAKE) flat-timing
@@ -109,7 +109,7 @@ signoff-top-base: signoff-slice
 signoff-top: signoff-top-base
 	signoff run signoff/rpk_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff: signoff-top
-	$(MAKE) TOP_FINAL=$(BUILD)/top $(TOP_CHECKS)
+	$(MAKE) TOP_FINAL=$(BUILD)/top flat-timing $(TOP_CHECKS)
 	$(MAKE) $(TOP_CHECKS)
 
 # Hand-off views of each level
