@@ -43,6 +43,7 @@ $(STAMPS)/eco_revision.txt: FORCE
 
 # The stitch report comes with the placement, which the ECO keeps; its date
 # stays older than the database's, as the hand-off asks.
+$(TOP)/reports/scan_chains.txt: $(TOP)/5_placed.odb ;
 $(TOP_ECO)/reports/scan_chains.txt: $(TOP)/reports/scan_chains.txt
 	@mkdir -p $(@D)
 	cp -p $< $@
