@@ -30,6 +30,14 @@ name = "fakeram_256x128"
 model = ["tb/models/rpk_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
 lib = "build/views/fakeram_256x128.lib"
 
+# A bench of one long run that carries COMPLETED past bit 20, which the main
+# bench's 40 s cannot reach (specification, Verification). It counts for the
+# coverage and mutant checks, but not at a release.
+[[extra_bench]]
+top = "rpk_count_tb"
+files = ["tb/models/rpk_fault_pkg.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/fakeram_256x128.sv", "tb/rpk_count_tb.sv"]
+plusargs = ["+test=completed"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rpk_top.sdc"]
