@@ -63,12 +63,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
     } else {
         lassign [list $low_pin $low_net $high_pin $high_net] from_pin bit_net to_pin spare_net
     }
+    # The layout keeps both cells and the bit's net from repair; the ECO
+    # lifts that for the swap and sets it again after.
+    set pair [list [$high_pin getInst] [$low_pin getInst]]
+    foreach inst $pair {
+        $inst setDoNotTouch 0
+    }
+    $bit_net setDoNotTouch 0
     $from_pin disconnect
     if {$spare_net ne "NULL"} {
         $to_pin disconnect
         $from_pin connect $spare_net
     }
     $to_pin connect $bit_net
+    foreach inst $pair {
+        $inst setDoNotTouch 1
+    }
+    $bit_net setDoNotTouch 1
     odb::dbWire_destroy [$bit_net getWire]
     lappend rerouted [$bit_net getName]
     set from [string map {\\ {}} [[$from_pin getInst] getName]]/[[$from_pin getMTerm] getName]

@@ -8,9 +8,11 @@ set checks [expr {$sdc_mode eq "func" ? {setup hold} : {hold}}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 
-# The top is timed with the slices' abstracts, as its routed timing is.
+# The top times the slices by their budget views, as its layout stages do,
+# so that the routed top keeps each slice's budgets (margins.txt); the
+# routed timing and sign-off read the abstracts, which are less strict.
 if {$level eq "top"} {
-    set slice_view model
+    set slice_view budget
 }
 source flow/$level/corners.tcl
 set level_dir [expr {$level eq "top" ? $top_dir : $slice_dir}]

@@ -155,9 +155,9 @@ endef
 $(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(stage))))
 
 # Timing ECO after the detailed route, as at the slice; it times the slices
-# by their abstracts, as the routed timing does
+# by their budget views, as the layout stages do
 $(TOP)/7_3_eco.odb: $(call stamps,$(TOP)/7_2_route.odb eco/timing.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP) \
-    $(BUILD)/slice/rpk_slice_ss.lib) $(STAMPS)/eco_margins.txt $(TOP_VIEWS)
+    $(BUILD)/slice/rpk_slice_ss.lib $(BUILD)/slice/budget_view_ss.lib) $(STAMPS)/eco_margins.txt $(TOP_VIEWS)
 	$(call eco_timing,top,$(TOP)/7_2_route.odb,$@,$(TOP)/reports/eco_timing.txt,$(TOP_LOGS)/7_3_eco)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/8_final.spef: $(TOP)/8_final.odb
