@@ -38,6 +38,7 @@
       "rtl/top_dir.sv",
       "rtl/top_xbar.sv",
       "rtl/top_ws.sv",
+      "rtl/rpk_revision.sv",
       "rtl/top_axil.sv",
       "rtl/top_bist.sv",
       "rtl/rpk_top.sv",

@@ -951,31 +951,36 @@ the lattice leaves beyond 15 um get a cluster of their own.
    * - Spare cells
      - 980
      - 3,052
-   * - Share of the routed level's cells, count and area
-     - 1.6%, 1.2%
-     - 3.5%, 2.8%
+   * - Share of the level's standard cells, count and area
+     - 1.5%, 1.1%
+     - 3.4%, 2.5%
    * - Spare area, share of the core
      - 106.1 um2, 0.66%
      - 330.6 um2, 0.29%
-   * - Farthest row point from a cluster's centre
+   * - Farthest row point from a cluster's centre, outside the channels
      - 14.8 um
-     - 15.0 um
+     - 15.1 um
    * - Cells of a cluster from its centre
      - up to 2.7 um
-     - up to 3.3 um
+     - up to 3.6 um
 
-The channels between the slices take no cluster, and rows in their middle lie
-up to 46.9 um from the nearest one. The two tie cells of each revision
-bit stand side by side, the one that drives the bit and the free one, so that
-a metal-only revision moves the bit's net by a short wire. Both cells and the
-net are dont_touch.
+The channels between the slices take no cluster, and their rows lie up to
+about 47 um from the nearest one, since the channels run the full height of
+a slice and only their ends meet open rows. So the 20 um reach holds on every
+row outside the channels, and inside them it is not met. The target check
+judges the reach outside the channels and reports the channel rows as open.
+
+The two tie cells of each revision bit stand side by side, the one that
+drives the bit and the free one, so that a metal-only revision moves the
+bit's net by a short wire. Both cells and the net are dont_touch.
 
 Decap goes in before the detailed route, of the flavour of its neighbours as
 the fillers are, into every gap that ``DECAPx1`` (four sites) or a wider decap
-fits. We fill all such gaps, since decap there costs nothing that the checks
-measure: the kit's Liberty has no decap cells, so the power at TT and the
-static drop do not change, and a metal-only change needs no free sites. A
-change of the base layers removes decap as it removes fill. The fillers take
+fits. We fill all such gaps, since the kit's Liberty has no decap cells, so
+the power at TT and the static drop do not change, and a metal-only change
+needs no free sites. Decap does block some M1 inside its outline, so a
+crowded spot routes with less room than before. A change of the base layers
+removes decap as it removes fill. The fillers take
 the gaps of one to three sites.
 
 .. list-table::
@@ -987,22 +992,22 @@ the gaps of one to three sites.
      - Top
    * - Decap cells
      - 18,111
-     - 92,129
+     - 88,008
    * - Decap area, share of the free row area
      - 2,471 um2, 84%
-     - 19,660 um2, 94%
-   * - Utilization, cells, taps and macros, without and with spares
+     - 18,868 um2, 95%
+   * - Utilization of the slice, cells, taps and macros, without and with spares
      - 65.1% and 65.8% placed, 71.5% and 72.1% routed
-     - 74.7% and 75.0% routed
-   * - Utilization routed, with decap
+     -
+   * - Utilization of the slice routed, with decap
      - 87.6%
-     - 92.5%
+     -
 
 The slice's utilization at floorplan stays 61.9% (the netlist and the taps),
 under the 64% that the frozen outline allows, since the spares come after the
-floorplan. The figures are from the placement and finishing reports of both
-levels, built with ``make slice-routed slice-abstract top-routed`` from the
-flow that added the spares and decap.
+floorplan. The figures are from the placement and finishing reports and the
+final DEFs of the base layers of release 1.2 (``make slice-routed
+slice-abstract top-routed``).
 
 Budgets
 -------
