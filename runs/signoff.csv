@@ -4,18 +4,18 @@ rpk_slice,bench_mbist_cycles,2582
 rpk_slice,bench_slice_cycles_per_warp,16
 rpk_slice,bench_workload_end_ns,1791.4
 rpk_slice,bench_workload_start_ns,457
-rpk_slice,cell_area_um2,9055.62
+rpk_slice,cell_area_um2,9191.63
 rpk_slice,core_area_um2,16004.6
 rpk_slice,die_area_um2,16606.6
 rpk_slice,excepted_endpoints,0
 rpk_slice,exceptions,1
-rpk_slice,hold_slack_ns,0.005396
+rpk_slice,hold_slack_ns,0.006888
 rpk_slice,period_ns,0.83334
-rpk_slice,power_mw,43.7587
-rpk_slice,setup_slack_ns,0.024957
+rpk_slice,power_mw,43.9691
+rpk_slice,setup_slack_ns,0.020017
 rpk_slice,synth_cells,44324
 rpk_slice,timed_endpoints,88579
-rpk_slice,wire_length_um,512686
+rpk_slice,wire_length_um,517798
 rpk_top,bench_cycles_per_warp,4
 rpk_top,bench_mbist_cycles,2582
 rpk_top,bench_slice_cycles_per_warp,16
