@@ -7,7 +7,8 @@ find faults they could show. Each row below is such a case, with the fix that
 the specification now carries. Rows 1 to 12 come from the first review and rows
 13 to 17 from a second one. Rows 18 to 23 come from reading the sign-off
 reports of the first full layout, row 24 from the top's whole run on the
-final layout, and row 25 from the hand-off budgets of release 1.0. Later changes to the architecture get the
+final layout, row 25 from the hand-off budgets of release 1.0, and rows 26 to
+29 from the review of release 1.1. Later changes to the architecture get the
 same review.
 
 .. list-table::
@@ -244,3 +245,47 @@ same review.
      - Hand-off budgets of the release 1.1 layouts: no negative margin in any
        group, mode or limit, the least 15.6 ps (``pb`` outputs); whole runs
        with ``--record`` (run record, Release 1.1 budgets).
+   * - 26
+     - Release 1.1 could not take a metal-only change. Neither level had spare
+       cells, the layouts had plain fillers and no decap, the ``ID`` value was
+       a constant folded into the read logic, and the flow had no stage that
+       edits a routed database, so any late fix needed new base layers.
+     - serious
+     - Base layers with spare clusters at both levels, decap before the
+       detailed route, and ``ID`` bits 7:0 on kept tie-cell pairs
+       (``rpk_revision``, 890a3af); a timing ECO as the last routing stage of
+       each level and a metal-only revision ECO of the top (``eco/``).
+       Release 1.2 is the base top with revision 0x02 set by that ECO. The
+       spare reach of 20 um is not met in the channels between slices, which
+       take no cluster (specification, Floorplan).
+     - The frozen check of the released top (start at the base's routed
+       DEF, base layers, placement, pins and outline kept), with its fault of
+       a moved base cell; the target check's spare reach with its bad case;
+       ``make mbist-routed`` reads ID 0x52504B02 on the released netlist.
+   * - 27
+     - The top's layout stages ended at -12.8 ps in the slices' budget views.
+       The hand-off budgets had counted the slice clock pin's spread twice on
+       outputs and once on inputs, so ``margins.txt`` showed +15.6 ps where
+       the top gave more than the slice's budget.
+     - serious
+     - ``budgets.py`` counts from the pin's late clock where a flat timer
+       does; hold repair ahead of setup repair at global route, and a second
+       setup pass there; the top's timing ECO in the budget views. Two groups
+       stay negative at SS (``pb`` outputs -6.9 ps, ``pb`` inputs -0.7 ps),
+       after three attempts, on the handshake outputs' gate and port buffer
+       (runs, Release 1.2 base layers and revision).
+     - Hand-off budgets of the base layers; flat timing across both levels.
+   * - 28
+     - The release runs of 1.1 ran in a clone with no lock folder beside it,
+       so their lock check was not applicable.
+     - minor
+     - The release runs of 1.2 are to run with the lock beside the clone.
+     - Not yet run (README, Open items).
+   * - 29
+     - The mutant at bit 20 of ``COMPLETED`` survived as a gap in the tests.
+     - minor
+     - An extra bench of the top, ``rpk_count_tb``, carries the counter past
+       bit 20 through the fastest reporting path (1,048,640 completions in
+       2.1 million cycles). It counts for mutants and coverage, but not at a
+       release, where the mutant counts as a survivor again.
+     - The top's mutant check, 30 of 30 (runs, Bench and mutants).
