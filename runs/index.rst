@@ -199,6 +199,46 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0, 0
      - 8,066 (slice, placed)
+   * - Spares and decap, first top
+     - 0c389da
+     - slice, top
+     - GDS
+     - slice +18.3, top -39.9
+     - top -955
+     - slice +7.0, top +9.8 (FF)
+     - none
+     - 0, 0
+     - n/a
+   * - Hold ahead of setup at global route
+     - d17db91
+     - top
+     - GDS
+     - +23.0
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0
+     - n/a
+   * - Handshake outputs at 420 ps
+     - 74a16e9
+     - slice
+     - detailed route, 58 markers; finish stopped
+     - n/a
+     - n/a
+     - n/a
+     - 85 gcells in one column
+     - 58
+     - n/a
+   * - Base layers and revision ECO of release 1.2
+     - ab282a4
+     - slice, top, released top
+     - GDS, whole runs with --record
+     - slice +18.3, top +18.4
+     - 0
+     - slice +7.0, top +6.0 (FF)
+     - none
+     - 0, 0, 0
+     - n/a
 
 Records:
 
@@ -217,3 +257,4 @@ Records:
 - Release 1.0 runs
 - Release 1.1 budgets
 - Release 1.1 runs
+- Release 1.2 base layers and revision

@@ -76,7 +76,7 @@ $(PLANT_SPARES) $(1) $(targets_def_$(1)_routed) $(SPARE_BAD_OUT)/bad_$(1).def --
 if $(SPARE_REACH) $(1) $(SPARE_BAD_OUT)/bad_$(1).def $(spare_inputs_$(1)) > $(spare_bad_report) 2>&1; then \
   echo "the spare check passed the bad $(1)"; exit 1; \
 fi; \
-grep -q '^spare_reach $(1): FAIL, 4 failures (cluster content, spare ties, spare placement, spare reach), ' $(spare_bad_report) && \
+grep -qE '^spare_reach $(1): FAIL, 4 failures \(cluster content, spare ties, spare placement, spare reach( outside the slice channels)?\), ' $(spare_bad_report) && \
   grep -q '^FAIL: cluster content: .*(c902 has 0 of 2 NOR2)' $(spare_bad_report) && \
   grep -q '^FAIL: spare ties: .*2 faults (spare_c903_inv_0/A open, spare_c904_buf_0/Y reaches ' $(spare_bad_report) && \
   grep -q '^FAIL: spare placement: .*(c901 in the halo of ' $(spare_bad_report) && \
