@@ -13,28 +13,36 @@ seen at its ports is given in *Maconel-RPK interface*, and how it works in
 
 This note is for the team that places the block in the shader core. The views
 come from ``make handoff``, for each level: GDS, LEF, Liberty at SS, FF and TT,
-the netlist, the parasitics and the constraints of each mode. The top's GDS
-holds the slices, and its netlist instantiates ``rpk_slice``, whose netlist
-comes with the slice's views. The LEF, the constraints of each mode, the scan
-chain maps and the slice budgets are committed with the project (the Liberty
-views are not, at 6.8 to 13.2 MB each; the manifest holds their checksums), and
-sign-off's rebuilt check found them equal to a fresh ``make handoff`` at both
-levels (5 of 5 views at the slice and 18 of 18 at the top, the slice budgets
-among them, in the whole runs with ``--record`` on commit 3dbf813 and the
-release runs on commit ad42a29).
+the netlist, the parasitics, the constraints of each mode and the list of
+spare cells. The top's views are those of the released top. Its GDS holds the
+slices, and its netlist instantiates ``rpk_slice``, whose netlist comes with
+the slice's views. The LEF, the constraints of each mode, the scan chain maps,
+the spare cell lists and the slice budgets are committed with the project (the
+Liberty views are not, at 6.8 to 13.0 MB each, and the manifest holds their
+checksums). Sign-off's rebuilt check found the slice's 6 committed views (the
+LEF, the constraints of the three modes, the chain map and the spare list)
+equal to a fresh ``make handoff`` in the slice's whole run with ``--record`` on
+the files of commit 2b8edbc. The top's views and the slice budgets are
+compared in the top's whole runs.
 
-This note describes release 1.1: both levels as built by the flow and
-constraints of commit 3dbf813 and rebuilt and signed off on commit ad42a29,
-whose design files are the same. From an empty build folder, ``make signoff
-SIGNOFF_FLAGS=--release`` rebuilt both levels byte for byte as the manifest
-records them, and ``signoff run --release`` ended in SIGNOFF PASS on the slice
-and then on the top, in every mode. Flat timing across both levels,
-equivalence, and the project's scan, four-state, MBIST and floorplan checks
-pass on these layouts, and the list of pending sign-off misses is empty.
-Release 1.1 keeps the RTL, the ports, the block's budgets, the die and the
-slice's outline of release 1.0; inside the block the top now keeps the slice's
-own budgets (Budgets below). The west and east pins of the top moved (Figures
-of the top). The open items are listed at the end.
+This note describes release 1.2. Its design files are those of commit ab282a4,
+from which both levels were built on 2026-12-23, and later commits changed only
+documents, views, a bench file list and run records. Release 1.2 gives both
+levels clusters of spare cells and decap, and puts a layout revision in bits
+7:0 of ``ID`` on pairs of tie cells, so that a metal-only change can set it.
+The base layers are built with revision 0x01 (``ID`` 0x52504B01), and the
+released top is the base top with the revision set to 0x02 by a metal-only ECO
+(``ID`` 0x52504B02). The slices are the same in both, with the same GDS. The
+RTL changes only by the revision (commit 890a3af), and the ports, the block's
+budgets, the die, the slice's outline and the keep-out stay as in release 1.1.
+The west and east pins of the top moved again (Figures of the top).
+
+The hand-off budgets of the slices are now counted from the slice pin's clock
+as a flat timer takes it, and two groups show negative margins, while flat
+timing across both levels passes in every mode (Budgets below). The slice's
+whole run with ``--record`` on the files of commit 2b8edbc ended in SIGNOFF
+PASS with 30 checks. The top's whole runs are recorded in *Release 1.2 record
+runs*. The open items are listed at the end.
 
 Figures that depend on the top's layout (its die, pin positions and clock
 arrival) stand together in the last section. Every other figure names its run
@@ -46,7 +54,8 @@ Pins
 The processing-block ports lie on the north edge (PB0 and PB1) and the south
 edge (PB2 and PB3), each over the slice that serves it. The warp scheduler port
 is on the east edge, and AXI4-Lite, clocks, resets and test on the west edge.
-The counts are those of the routed top of commit 3dbf813.
+The counts are those of the released top's LEF, on the layouts of commit
+ab282a4.
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +75,24 @@ The counts are those of the routed top of commit 3dbf813.
      - 2,458
    * - East
      - ``ws_*``
-     - M4 (22), M6 (18)
+     - M4 (24), M6 (16)
      - 40
    * - West
      - ``s_axi_*``
-     - M4 (65), M6 (47)
+     - M4 (63), M6 (49)
      - 112
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
-     - M4 (48), M6 (33)
+     - M4 (46), M6 (35)
      - 81
    * - West
-     - ``clk``, ``axi_clk``, ``axi_rst_n``, ``test_mode``
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``
      - M4
-     - 4
+     - 5
    * - West
-     - ``test_clk``, ``rst_n``
+     - ``test_clk``
      - M6
-     - 2
+     - 1
    * - Top face
      - ``VDD``, ``VSS``
      - M9
@@ -96,8 +105,8 @@ the wire runs straight across the band. The ready and valid outputs also pass
 a gate of the top that closes them in reset, and lie among the other pins of
 their block. Every other port has a buffer of the top at its pin, except
 ``clk`` and ``axi_clk``, which go straight to the clock muxes. That makes 5,153
-port buffers, 4,908 of them in the two bands. The bit order along each edge is
-in the LEF.
+port buffers, 4,916 of them in the two bands (the released top's DEF). The bit
+order along each edge is in the LEF.
 
 Clocks
 ------
@@ -137,13 +146,13 @@ these interfaces together with the block's port registers, and drive ``clk``
 and ``axi_clk`` early by the block's insertion delay. The top's Liberty views
 count the insertion delay into every arc, so a tree builder that reads the
 delay of a macro pin from its view balances the pin correctly, as the top does
-with the slices. The top's tree clocks the slices' registers together with its
-own, on average 0.5 ps later at SS and 4.2 ps later at FF, so the budgets hold
-in the top's own timing and in flat timing alike. The insertion delays and the
-arrival at the slice registers, which sit behind the processing-block ports,
-are in the figures of the top at the end. The delay can shrink from SS to FF
-by another factor inside the block than in the parent's tree, so hold on the
-processing-block ports must be checked at FF with the block's FF view.
+with the slices. The top's tree balances the slices' clock pins in this way,
+and flat timing across both levels meets in every mode. The insertion delays
+and the arrival at the slices' clock pins, behind which sit the registers of
+the processing-block ports, are in the figures of the top at the end. The
+delay can shrink from SS to FF by another factor inside the block than in the
+parent's tree, so hold on the processing-block ports must be checked at FF
+with the block's FF view.
 
 Resets
 ------
@@ -208,10 +217,11 @@ Modes
 ``test_mode`` is static. The clock muxes have no glitch protection, so it must
 change only while the clocks are stopped. ``scan_en`` drives the scan flops and
 the test enable of the clock gates, so that registers behind a gate shift too.
-It has its own buffer tree at each level, with 671 buffers and inverters in 13
-levels in the top and 658 in 15 levels in the slice of commit 3dbf813 (clock
-tree reports of each level's flow, after the shift mode's repair). In ``func`` and
-``mbist`` it must be held at 0, which is how those modes are timed.
+It has its own buffer tree at each level, with 669 buffers and inverters in 14
+levels in the top and 601 in 19 levels in the slice (clock tree reports of each
+level's flow on the layouts of ab282a4, after the shift mode's repair). In
+``func`` and ``mbist`` it must be held at 0, which is how those modes are
+timed.
 
 Scan chains
 -----------
@@ -219,12 +229,15 @@ Scan chains
 Scan is full scan with 40 chains from ``scan_in[39:0]`` to ``scan_out[39:0]``.
 Chains 8s to 8s+7 run through slice ``s`` and chains 32 to 39 stay at the top.
 The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
-and all 40 shift in a simulation of the routed netlists (scan check on the top
-and slice of commit 3dbf813, in ``make signoff``). Chain 32 starts with the
-103 flops on the AXI4-Lite clock, followed by a lockup latch that is open
-while ``test_clk`` is low and then by core flops. Five flops are on no chain,
-the four of the two reset synchronizers and the gate flop of the warp
-scheduler port (``u_ws_gate``), which ``rst_n`` clears asynchronously.
+and all 40 shift in a simulation of the routed netlists (scan check on the
+released top and on the base top of ab282a4, each with the slice of the same
+build). Chain 32 starts with the 103 flops on the AXI4-Lite clock, followed by
+a lockup latch that is open while ``test_clk`` is low and then by core flops.
+Five flops of the design are on no chain, the four of the two reset
+synchronizers and the gate flop of the warp scheduler port (``u_ws_gate``),
+which ``rst_n`` clears asynchronously. The spare flops (218 in the top and 70
+in each slice) are on no chain either, since they are placed after the chains
+are stitched.
 
 Each scan flop (``SDFHx1``) has only an inverted output, so every stage of a
 chain inverts. A chain passes its input inverted when its count of inversions
@@ -300,12 +313,14 @@ netlists below), against a limit of 12,000.
      - 0
      - ``q``: key queue ``q`` failed
 
-The MBIST check of the routed netlists (the top of commit 3dbf813 with four
-copies of its slice, in ``make signoff``) runs the test three times through
+The MBIST check of the routed netlists (the released top and the base top of
+ab282a4, each with four copies of its slice) runs the test three times through
 AXI4-Lite: with no fault, with a fault planted in one bank of each slice, and
 with faults in three key queues and one more bank. Each run reports every
 macro as expected, and traffic after the test delivers all 3,760 records
-correctly.
+correctly. The check also reads ``ID`` with the revision of the netlist under
+test (0x52504B02 and 0x52504B01). It passes without delays and with the delays
+of SS and FF, and its bad case fails as it must.
 
 .. list-table::
    :header-rows: 1
@@ -362,20 +377,20 @@ The static IR drop is limited to 3% per rail for the block as a whole, split
 into 1.0% for a slice and 2.0% for the top, because the two levels' drops add.
 Both levels were analysed with ideal supplies at their pins, so the parent's
 own drop up to the M9 straps comes on top of the 3% and belongs to the
-parent's budget. The slice drops 0.40% on VDD and 0.34% on VSS, and the top,
-with each slice's power counted, 1.20% and 1.37%, which makes 1.60% and 1.71%
-for the block (sign-off's ir check in the whole runs with ``--record`` on
-commit 3dbf813, and ``check-targets``).
+parent's budget. The slice drops 0.36% on VDD and 0.35% on VSS (sign-off's ir
+check in the slice's whole run with ``--record`` on the files of 2b8edbc). The
+top's drop with each slice's power counted, and so the block's, comes with the
+top's whole runs (*Release 1.2 record runs*).
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
 macros carry a placeholder clock energy (about 6.5 mW a bank and 3.2 mW a
 queue at 1.2 GHz), which the flow removes from its copies of the views. On
-the ``workload`` bench run at TT, sign-off reads 43.76 mW for a slice, 12.1 mW of
-it in its banks, and 251.0 mW for the block with each slice at that figure
-(sign-off's power check in the whole runs with ``--record`` on commit
-3dbf813). The activity comes from a run without cell delays, so glitch power is
-left out, and all these power figures are estimates.
+the ``workload`` bench run at TT, sign-off reads 43.97 mW for a slice, 12.1 mW
+of it in its banks (sign-off's power check in the slice's whole run on the
+files of 2b8edbc). The block's power, with each slice at that figure, comes
+with the top's whole runs. The activity comes from a run without cell delays,
+so glitch power is left out, and all these power figures are estimates.
 
 Keep-out and layers
 -------------------
@@ -383,8 +398,11 @@ Keep-out and layers
 A 24 x 24 um keep-out for the process monitor sits off centre in the east arm
 of the spine. It holds no cells and no rows, and no wire of the block on M1 to
 M7. Only the M8 and M9 supply straps cross it. Its position is in the figures
-of the top at the end, and the routed top has no cell and no signal wire
-inside it (the project's target check on the routed top of 3dbf813).
+of the top at the end. The released top's DEF holds a placement blockage and
+blockages on M1 to M7 over it (layouts of ab282a4). The project's target
+check, which looks for cells and signal wires inside, runs after the top's
+whole runs in ``make signoff`` and was not run on these layouts for this
+note.
 
 The top's LEF blocks M1 to M9 over the whole die, and the parent routes
 nothing across the block. Inside, the slices route on M1 to M5 and the top on
@@ -434,28 +452,36 @@ input and a load of 4 fF on each output.
      - 4 ns
      - ``shift``
 
-Both levels meet timing with these budgets in every mode. The routed top has +15.5 ps of setup slack at SS and
-+12.1 ps of hold slack at FF in ``func``, ``mbist`` and ``shift``, and the slice
-+22.3 ps and +6.4 ps (routed timing of each level's flow on commit 3dbf813);
-sign-off's slack check reads +29.4 ps and +11.2 ps at the top and +25.0 ps and
-+5.4 ps at the slice at its own extraction. Flat timing across both levels
-passes in every mode at SS and FF, with +14.2 ps of setup and +6.4 ps of hold
-(flat timing on the layouts of 3dbf813).
+Both levels meet timing with these budgets in every mode. The routed top, the
+base and the released alike, has +18.4 ps of setup slack at SS and +6.0 ps of
+hold slack at FF in ``func`` and ``mbist``, and +489.8 ps and +7.6 ps in
+``shift``. The slice has +18.3 ps and +7.0 ps (routed timing of each level's
+flow on the layouts of ab282a4). Sign-off's slack check reads +20.0 ps and
++6.9 ps at the slice at its own extraction (the slice's whole run on the files
+of 2b8edbc), and the top's figures come with its whole runs. Flat timing across
+both levels passes in every mode at SS and FF, with +18.4 ps of setup and
++7.0 ps of hold (flat timing on the layouts of ab282a4, with the released
+top).
 
 Slice budgets
 ~~~~~~~~~~~~~
 
 Each slice is signed off against its own budgets (*Maconel-RPK
-specification*, Budgets), and the top keeps them: its layout stages time each
-slice by a view of the slice's abstract whose every port arc is at least as
-strict as the budget. ``make handoff`` measures what the routed top gives each
-of the four slices (``views/rpk_slice/budgets/margins.txt``, with one SDC of
-budgets a slice and mode beside it), maximum delays at SS and minimum delays at
-FF, counted from the clock arrival at the slice's reference register. A team
-that replaces the top, or reuses the slice elsewhere, has these numbers to
-keep. The table gives the worst port of each group over the four slices in
-``func``; ``mbist`` is the same to 0.1 ps, and ``shift`` differs by under 1 ps
-but in the test group (hand-off budgets of the layouts of this note).
+specification*, Budgets), and the top's layout stages time each slice by a
+view of the slice's abstract whose every port arc is at least as strict as the
+budget. ``make handoff`` measures what the routed top gives each of the four
+slices (``views/rpk_slice/budgets/margins.txt``, with one SDC of budgets a
+slice and mode beside it), maximum delays at SS and minimum delays at FF,
+given from the clock arrival at the slice's reference register. Since release
+1.2 the script (``scripts/handoff/budgets.py``) takes the slice pin's clock as
+a flat timer takes it for the slice's registers, the late arrival for output
+maximum and input minimum delays and the early one otherwise (*Release 1.1
+budgets*, The pin's spread in the budgets, and repair after hold). The margins
+of release 1.1 credited the pin's spread where no timer does, so the two
+releases cannot be compared line by line. The table gives the worst port of
+each group over the four slices in ``func``. ``mbist`` is the same, and
+``shift`` differs by 0.5 ps at most but in the test group (hand-off budgets of
+the layouts of ab282a4).
 
 .. list-table::
    :header-rows: 1
@@ -470,67 +496,83 @@ but in the test group (hand-off budgets of the layouts of this note).
      - Margin
    * - ``pb`` inputs
      - 370 ps
-     - 346.1 ps
-     - 23.9 ps
+     - 370.7 ps
+     - -0.7 ps
      - -25 ps
-     - 3.4 ps
-     - 28.4 ps
+     - -24.4 ps
+     - 0.6 ps
    * - ``pb`` outputs
      - 390 ps
-     - 374.4 ps
-     - 15.6 ps
+     - 396.9 ps
+     - -6.9 ps
      - 0
-     - 38.8 ps
-     - 38.8 ps
+     - 30.9 ps
+     - 30.9 ps
    * - Spine inputs
      - 470 ps
-     - 412.7 ps
-     - 57.3 ps
+     - 422.4 ps
+     - 47.6 ps
      - 0
-     - 37.8 ps
-     - 37.8 ps
+     - 3.3 ps
+     - 3.3 ps
    * - Spine outputs
      - 575 ps
-     - 531.3 ps
-     - 43.7 ps
+     - 536.6 ps
+     - 38.4 ps
      - 0
-     - 41.4 ps
-     - 41.4 ps
+     - 30.1 ps
+     - 30.1 ps
    * - ``tk_*``
      - 600 ps
-     - 455.0 ps
-     - 145.0 ps
+     - 459.9 ps
+     - 140.1 ps
      - 0
-     - 47.7 ps
-     - 47.7 ps
+     - 33.3 ps
+     - 33.3 ps
    * - Test inputs (``func``)
      - 450 ps
-     - 360.2 ps
-     - 89.8 ps
+     - 392.2 ps
+     - 57.8 ps
      - 0
-     - 63.5 ps
-     - 63.5 ps
+     - 32.9 ps
+     - 32.9 ps
    * - Test outputs (``func``)
      - 450 ps
-     - 374.8 ps
-     - 75.2 ps
+     - 415.7 ps
+     - 34.3 ps
      - 0
-     - 100.0 ps
-     - 100.0 ps
+     - 94.4 ps
+     - 94.4 ps
    * - Scan inputs (``shift``)
      - 5.25 ns
-     - 4.746 ns (``scan_en``)
-     - 504.0 ps
+     - 4.855 ns (``scan_en``)
+     - 395.3 ps
      - 0
-     - 63.4 ps
-     - 63.4 ps
+     - 32.4 ps
+     - 32.4 ps
    * - Scan outputs (``shift``)
      - 4.25 ns
-     - 4.174 ns
-     - 75.9 ps
+     - 4.216 ns
+     - 34.3 ps
      - 0
-     - 99.8 ps
-     - 99.8 ps
+     - 93.8 ps
+     - 93.8 ps
+
+Two groups have negative margins, at SS. The top gives the ``pb`` outputs
+396.9 ps against the slice's own 390 ps, worst on ``u_slice0/out_valid``, and
+the ``pb`` inputs 370.7 ps against 370 ps, worst on ``u_slice3/in_key[39]``
+(-7.0 ps and -1.2 ps in ``shift``). Every minimum margin is positive. Both
+misses appeared when the budgets stopped crediting the spread of the slice's
+clock pin. The worst outputs are the handshake outputs ``pbN_out_valid`` and
+``pbN_in_ready``, which pass the top's ``core_open`` gate and a port buffer
+beside the pin, both already the fastest cells. Slice budgets that left those
+outputs 420 ps at the top gave a slice that did not route, and the top's
+timing ECO in the budget views found no move, so the margins stand as they are
+(*Release 1.2 base layers and revision*, The budgets, counted soundly). Flat
+timing times the slices' own paths together with the top's, and it passes in
+every mode, so the block meets timing on the slices' own slack. A team that
+replaces the top, or reuses the slice elsewhere, should keep to the slice's own
+budgets.
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
@@ -540,25 +582,96 @@ Spare cells and ECO
 -------------------
 
 Release 1.2 is built in two steps. The base layers are the top as the flow
-builds it, synthesized with layout revision 0x01, so that ID reads 0x52504B01
-(``make top-routed``, in ``build/top``). The released top is the base's final
-database with the revision set to 0x02 by a metal-only ECO, so that ID reads
-0x52504B02 (``make top-eco``, in ``build/top_eco``). The slices are the same
-in both, with the same GDS. Both steps start from committed files, so a clean
-checkout builds the two tops with ``make top-routed top-eco``.
+builds it, synthesized with layout revision 0x01, so that ``ID`` reads
+0x52504B01 (``make top-routed``, in ``build/top``). The released top is the
+base's final database with the revision set to 0x02 by a metal-only ECO, so
+that ``ID`` reads 0x52504B02 (``make top-eco``, in ``build/top_eco``). The
+slices are the same in both, with the same GDS. Both steps start from
+committed files, so a clean checkout builds the two tops with ``make
+top-routed top-eco``.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells for metal-only changes
+(*Maconel-RPK specification*, Floorplan). A cluster holds two each of
+``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AOI22x1``,
+``OAI22x1``, ``XOR2x1`` and ``DFFASRHQNx1``, and its own ``TIEHIx1`` and
+``TIELOx1``, all RVT, 14 cells named ``spare_c<N>_<kind>_<k>``. Every input is
+tied to the cluster's tie cells, the flop's clock low and its set and reset
+inactive, and the outputs are open. The placement stage of each level adds the
+clusters after global placement and after the scan chains are stitched, on a
+staggered lattice, and gives row ends and holes that the lattice leaves out a
+cluster of their own. The figures come from the spare reports of each level's
+flow on the layouts of ab282a4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Slice
+     - Top
+   * - Clusters (on the lattice, added)
+     - 70 (49, 21)
+     - 218 (142, 76)
+   * - Spare cells (flops among them)
+     - 980 (70)
+     - 3,052 (218)
+   * - Spare area, share of the core
+     - 106.1 um2, 0.66%
+     - 330.6 um2, 0.29%
+   * - Lattice rows apart, clusters apart along a row
+     - 14.58 um, 28.15 um
+     - 14.92 um, 29.39 um
+   * - Farthest row point from a cluster's centre, outside the channels
+     - 14.8 um
+     - 15.1 um
+   * - Cells of a cluster from its centre
+     - up to 2.7 um
+     - up to 3.6 um
+
+The channels between the slices take no cluster, and their rows lie up to
+47.5 um from the nearest one (2,988 row points in the top's report). The reach
+of 20 um is therefore met outside the channels only, and the target check
+(``scripts/targets/spare_reach.py``) judges it there and reports the channel
+rows as open.
+
+The spare cell lists ``views/rpk_slice/rpk_slice_spares.txt`` and
+``views/rpk_top/rpk_top_spares.txt`` are written from each level's final DEF,
+one cell a line with its instance, master, cluster, placement origin in um and
+orientation. The slice's list holds its 980 spares in the slice's own
+coordinates, and the top's list the top's 3,052, without those of the slices.
+
+Decap goes in before the detailed route, into the gaps that the cells leave.
+The slice holds 18,111 decap cells (2,471.1 um2) and the top 88,008
+(18,868.4 um2) (finish reports of each level's flow on the layouts of
+ab282a4).
+
+The revision ECO
+~~~~~~~~~~~~~~~~
 
 Each bit of the revision has a tie-high and a tie-low cell
-(``u_revision.g_bit[i].u_high`` and ``.u_low``), and only one of them drives
-the bit's net into the ID read logic. For every bit whose value changes, the
-ECO moves that net to the pin of the other cell, destroys its wires and routes
-it again incrementally. It adds, removes, moves or resizes no cell and keeps
-the fill. It writes its own database, DEF, netlist, parasitics, GDS, routed
-timing reports and the constraints of each mode into ``build/top_eco``, and
+(``u_revision.g_bit[i].u_high`` and ``.u_low``), which stand 0.16 um apart,
+and only one of them drives the bit's net into the ``ID`` read logic. Both
+cells and the net are dont_touch. For every bit whose value changes, the ECO
+lifts dont_touch from the pair and the net, moves the net to the pin of the
+other cell, destroys its wires and routes it again incrementally, then sets
+dont_touch again. It adds, removes, moves or resizes no cell and keeps the
+fill. It writes its own database, DEF, netlist, parasitics, GDS, routed timing
+reports and the constraints of each mode into ``build/top_eco``, and
 synthesizes the release RTL into ``build/top_eco/synth.v`` for equivalence.
-``ECO_REVISION=8'hNN`` sets another revision. In the ECO of commit b8dd355
-two nets were rerouted (bits 0 and 1), the router left no marker, and the
-routed timing of every mode stayed as in the base (func setup 15.3 ps at SS
-against 15.2 ps, hold 11.1 ps at FF in both).
+``ECO_REVISION=8'hNN`` sets another revision. On the base top of ab282a4 it
+rerouted two nets::
+
+    bit 0: 1 to 0, net _09845_ from u_revision.g_bit[0].u_high/H to u_revision.g_bit[0].u_low/L
+    bit 1: 0 to 1, net _10268_ from u_revision.g_bit[1].u_low/L to u_revision.g_bit[1].u_high/H
+    revision 0x01 to 0x02, 2 nets rerouted
+
+The released top keeps the base's 52,013 fillers and 88,008 decaps, the router
+left no marker, and the routed timing of every mode and corner equals the
+base's (``func`` setup +18.4 ps at SS and hold +6.0 ps at FF, ``shift`` +489.8
+ps and +7.6 ps).
 
 The released top's sign-off configuration compares its layout with the base's
 routed DEF in the frozen check. The check holds the base layers (every cell
@@ -566,31 +679,38 @@ and filler in its place), the placement, the clock tree, the ports, the pin
 shapes and order, the outline, and the layers above the top's routing layers
 (V7, M8, V8 and M9) to the base. Wires on M1 to M7 and the vias V1 to V6 may
 change, since the rerouted nets and the neighbours that the router moves for
-them lie there. A fault of that configuration runs the ECO with one base cell
-moved by one site (``make top-eco-moved ECO_MOVE=INSTANCE``), and the frozen
-check must fail on it.
+them lie there. A fault of that configuration (``eco_moved_cell``) runs the
+ECO with one base cell moved by one site (``make top-eco-moved
+ECO_MOVE=INSTANCE``, with ``u_revision.g_bit[0].u_high``), and the frozen check
+must fail on it.
+
+Timing ECO
+~~~~~~~~~~
 
 The flow also ends the routing of each level with a timing ECO (stages
-``5_3_eco`` of the slice and ``7_3_eco`` of the top). It times func, setup at
-SS and hold at FF, then shift, hold at FF, on extracted parasitics. Where
-nothing misses it writes the database unchanged, as on the layouts of this
-note. Otherwise it repairs without a new placement: the unchanged cells stay
-locked, decap cells that legalization has to move for a new cell are
-removed, and only the touched nets are routed again. ``ECO_SETUP_MARGIN`` and
-``ECO_HOLD_MARGIN`` (ps) raise what counts as a miss. ``make eco-timing-demo``
-runs the stage on a copy of the routed slice asking for 9 ps of hold slack at
-FF, which 18 endpoints miss as routed. On commit b8dd355 it inserted 950 hold
-buffers and resized 17 cells, routed them with no marker, and took hold from
-6.4 to 9.6 ps and setup at SS from 23.5 to 22.9 ps.
+``5_3_eco`` of the slice and ``7_3_eco`` of the top). It times ``func``, setup
+at SS and hold at FF, then ``shift``, on extracted parasitics. The top's stage
+times the slices by their budget views, as its layout stages do (commit
+ab282a4). Where nothing misses it writes the database unchanged. Otherwise it
+repairs without a new placement: the unchanged cells stay locked, decap cells
+that legalization has to move for a new cell are removed, and only the touched
+nets are routed again. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps) raise
+what counts as a miss. On the layouts of ab282a4 nothing missed at the slice.
+The top read -4.8 ps of setup at SS in ``func`` in the budget views, worst on
+``pb0_out_valid``, and the repair found no move there, with no cell new or
+resized and no net rerouted (``eco_timing.txt`` in each level's reports).
 
-The cluster plan of the spare cells and the list of spares are given here
-with the layout that places them.
+``make eco-timing-demo`` runs the stage on a copy of the routed slice asking
+for 9 ps of hold slack at FF. On the slice of commit b8dd355, where 18
+endpoints missed that, it inserted 950 hold buffers and resized 17 cells,
+routed them with no marker, and took hold from 6.4 to 9.6 ps and setup at SS
+from 23.5 to 22.9 ps. It was not run on the layouts of this note.
 
 Known limits and open items
 ---------------------------
 
-The list of pending sign-off misses is empty, and both release runs pass.
-These items stay open or weak on the layouts of this note.
+The list of pending sign-off misses is empty, and the slice's whole run
+passes. These items stay open or weak on the layouts of this note.
 
 .. list-table::
    :header-rows: 1
@@ -599,23 +719,35 @@ These items stay open or weak on the layouts of this note.
    * - Item
      - Figure
      - Run
-   * - The top's static IR drop with the slices' current
-     - VDD 1.20% and VSS 1.37% against 2.0%, with each slice counted at its
-       run's 43.76 mW
-     - sign-off's ir check in the top's whole runs with ``--record`` on
-       3dbf813 and with ``--release`` on ad42a29
-   * - Power
-     - 251.0 mW at TT on the workload, with each slice counted at its run's
-       43.76 mW
-     - sign-off's power check in the same runs
+   * - Slice budgets at SS
+     - Two negative margins, ``pb`` outputs -6.9 ps (``u_slice0/out_valid``)
+       and ``pb`` inputs -0.7 ps, while flat timing passes on the slices' own
+       slack (Budgets)
+     - hand-off budgets and flat timing of the layouts of ab282a4
+   * - The top's layout stages in the budget views
+     - ``func`` and ``mbist`` end at -7.2 ps of setup at SS (638 ends, worst
+       ``pb0_out_valid``) and -0.2 ps of hold at FF, while the top's own
+       timing with the abstracts meets
+     - the top's routed timing in the budget views of ab282a4
+   * - Spare reach in the channels
+     - The channel rows lie up to 47.5 um from a cluster, against 20 um
+       elsewhere, and the target check reports them as open
+     - spare report of the top of ab282a4
+   * - The top's IR drop and power with the slices counted
+     - Come with the top's whole runs
+     - *Release 1.2 record runs*
    * - West and east pin positions
-     - Placed from the netlist at each layout; they moved from release 1.0 to
-       1.1 (the figures below), while the north and south pins and the slices
-       stayed
-     - the top's LEF of 3dbf813
+     - Placed from the netlist at each layout, they moved again from release
+       1.1 to 1.2 (the figures below), while the north and south pins and the
+       slices stayed
+     - the top's LEF of ab282a4
    * - Surviving mutants
-     - Two, kept as they are (*Maconel-RPK specification*, Verification)
-     - mutant runs of 84df611
+     - ``tk_slot`` in an idle cycle at the slice, kept as it is. ``COMPLETED``
+       bit 20 at the top is caught by the extra bench ``rpk_count_tb``, which
+       sign-off leaves out at a release, where it counts as a survivor again
+       (*Maconel-RPK specification*, Verification)
+     - the slice's whole run on 2b8edbc's files (29 of 30 caught), the top's
+       mutant check of eaea3dc
 
 Besides these, the block has known limits:
 
@@ -623,6 +755,12 @@ Besides these, the block has known limits:
   (timed with a 10% derate) and behavioural models. Timing into and out of
   them, MBIST results, power and IR drop rest on these models. They ship no
   layout, so the 36 memory cells of the GDS are empty.
+* The MBIST simulation with delays carries no OCV and no clock uncertainty,
+  and the memories have one typical delay at both corners.
+* The crossing from ``rst_n`` to ``u_ws_gate`` is listed as a crossing of
+  another scheme, with its reason. Sign-off prints it as listed and does not
+  verify it, and the bench's ``core_reset`` and ``mbist_traffic`` runs test
+  the assertion and the opening.
 * The kit has no antenna rules, so antennas are not checked.
 * ``pbN_in_ready`` is decided a beat ahead and can drop for beat 15 of a warp
   when no warp slot is free. The source must then hold beat 15 and send it
@@ -633,9 +771,10 @@ Besides these, the block has known limits:
 Figures of the top
 ------------------
 
-These figures belong to the routed top and slice of commit 3dbf813. Positions are in um from the lower left corner of the die, in
-the orientation of the LEF, and give the centres of the pins (the LEF and the
-routed layout).
+These figures belong to the released top and its slices, on the layouts of
+commit ab282a4. Positions are in um from the lower left corner of the die, in
+the orientation of the LEF, and give the centres of the pins (the LEF, and the
+DEF for the slices and the keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -654,18 +793,18 @@ routed layout).
    * - South pins of PB2 and PB3 (M5)
      - x 9.360 to 190.464 and 206.496 to 387.552
    * - East pins, ``ws_*``
-     - y 95.790 to 187.758
+     - y 95.790 to 108.078
    * - West pins, ``s_axi_*``
-     - y 97.998 to 186.030
+     - y 97.360 to 104.814
    * - West pins, ``scan_in`` and ``scan_out``
      - Chains 0 to 15 at y 186.064 to 187.758, chains 16 to 31 and
-       ``scan_in`` of 32 to 39 at y 95.790 to 97.902, ``scan_out`` of 32 to
-       39 at y 131.982 to 145.518
+       ``scan_in`` of 32 to 39 at y 95.790 to 100.944, ``scan_out`` of 32 to
+       39 at y 129.232 to 145.326
    * - West pins, clocks and resets
-     - ``test_clk`` at y 173.392, ``clk`` 173.070, ``axi_clk`` 173.838,
-       ``axi_rst_n`` 184.302, ``rst_n`` 183.504
+     - ``test_clk`` at y 105.808, ``clk`` 106.062, ``axi_clk`` 105.678,
+       ``axi_rst_n`` 98.190, ``rst_n`` 97.902
    * - West pins, ``test_mode`` and ``scan_en``
-     - y 157.614 and 141.774
+     - y 119.214 and 119.248
    * - M9 straps, ``VSS``
      - 37, centred at x 2.0 + 10.8k (k = 0 to 36)
    * - M9 straps, ``VDD``
@@ -676,10 +815,11 @@ routed layout).
      - x 365.904 to 389.904, y 129.870 to 153.870
 
 Clock arrival is the late arrival of the rising edge after the clock pin. The
-flat figures are over all registers, with the 5% late derate (``make
-clock-report`` on the layouts of 3dbf813). The Liberty rows are
-the clock tree paths that the top's hand-off Liberty views give for a 20 ps
-transition at the pin, which is what a tree builder of the parent reads.
+flat figures are over the registers of the top and the clock pins of the
+slices, with the 5% late derate (``make clock-report`` on the layouts of
+ab282a4, with the released top). The Liberty rows are the clock tree paths
+that the top's hand-off Liberty views give for a 20 ps transition at the pin,
+which is what a tree builder of the parent reads.
 
 .. list-table::
    :header-rows: 1
@@ -690,30 +830,34 @@ transition at the pin, which is what a tree builder of the parent reads.
      - TT
      - FF
    * - ``clk``, min and max clock tree path (Liberty)
-     - 405.0 to 457.7 ps
-     - 317.9 to 361.9 ps
-     - 270.6 to 311.7 ps
+     - 382.9 to 456.0 ps
+     - 298.8 to 363.0 ps
+     - 254.0 to 314.0 ps
    * - ``axi_clk``, min and max clock tree path (Liberty)
-     - 406.2 to 434.4 ps
-     - 315.0 to 337.4 ps
-     - 268.1 to 287.2 ps
+     - 389.0 to 414.4 ps
+     - 302.7 to 321.3 ps
+     - 258.2 to 272.9 ps
    * - ``clk`` to the top's 11,955 registers, mean and range (flat)
-     - 464.0 ps (450.0 to 481.6)
+     - 439.1 ps (424.4 to 459.5)
      -
-     - 304.6 ps (294.7 to 320.9)
+     - 286.3 ps (276.6 to 299.5)
    * - ``axi_clk`` to the top's 105 registers, mean (flat)
-     - 456.6 ps
+     - 434.8 ps
      -
-     - 296.9 ps
+     - 283.2 ps
    * - ``clk`` to the four slice clock pins (flat)
-     - 201.8 to 206.6 ps
+     - 201.1 to 208.3 ps
      -
-     - 132.9 to 136.7 ps
-   * - ``clk`` to the 47,184 slice registers, mean and range (flat)
-     - 464.5 ps (451.3 to 480.5)
+     - 130.9 to 138.2 ps
+   * - ``clk`` to the slices' 64 bank clock pins, mean and range (flat)
+     - 476.2 ps (462.4 to 483.6)
      -
-     - 308.8 ps (296.4 to 322.1)
-   * - Slice registers after the top's, mean (flat)
-     - 0.5 ps
+     - 323.8 ps (310.7 to 330.4)
+   * - ``clk`` to the slices' 47,184 registers, mean and range (flat)
+     - 458.7 ps (443.6 to 475.6)
      -
-     - 4.2 ps
+     - 308.1 ps (290.7 to 329.2)
+
+The slices' registers are clocked on average 19.6 ps after the top's at SS and
+21.9 ps after at FF (0.5 and 4.2 ps in release 1.1). The report leaves out
+the spare flops, whose clock is tied low.

@@ -9,6 +9,10 @@ proc clock_sinks {{prefix ""}} {
             continue
         }
         set cell [get_cells -of_objects $pin]
+        # Spare flops have their clock tied low and no arrival.
+        if {[string match spare_c* [get_name $cell]]} {
+            continue
+        }
         if {![get_property $cell is_memory] && ![get_property $cell is_macro]} {
             dict lappend sinks flops $pin
         }
@@ -28,7 +32,13 @@ proc clock_sinks {{prefix ""}} {
 
 # Late arrival of the rising edge at each pin, less an offset
 proc latencies {pins {offset 0.0}} {
-    lmap pin $pins { expr {[get_property $pin arrival_max_rise] - $offset} }
+    lmap pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) == Inf} {
+            error "clock report: no clock arrival at [get_full_name $pin]"
+        }
+        expr {$arrival - $offset}
+    }
 }
 
 proc latency_header {} {
