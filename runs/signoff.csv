@@ -21,16 +21,16 @@ rpk_top,bench_mbist_cycles,2582
 rpk_top,bench_slice_cycles_per_warp,16
 rpk_top,bench_workload_end_ns,1791.4
 rpk_top,bench_workload_start_ns,457
-rpk_top,cell_area_um2,12369.2
+rpk_top,cell_area_um2,12893.4
 rpk_top,core_area_um2,112261
 rpk_top,die_area_um2,112484
 rpk_top,excepted_endpoints,30
 rpk_top,exceptions,4
-rpk_top,hold_slack_ns,0.011177
+rpk_top,hold_slack_ns,0.001073
 rpk_top,max_delays_ns,0.8
 rpk_top,period_ns,0.833335
-rpk_top,power_mw,251.019
-rpk_top,setup_slack_ns,0.029361
-rpk_top,synth_cells,57795
+rpk_top,power_mw,251.398
+rpk_top,setup_slack_ns,0.03142
+rpk_top,synth_cells,57939
 rpk_top,timed_endpoints,109332
-rpk_top,wire_length_um,1.5198e+06
+rpk_top,wire_length_um,1.50473e+06
