@@ -1122,49 +1122,55 @@ split is therefore judged at the slice's global route.
      - 370 ps
      - -25 ps
      - 438 ps
-     - 23.9 / 28.4 ps
+     - -0.7 / 0.6 ps
    * - ``out_*``, ``in_ready``
      - ``clk``
      - 390 ps
      - 0
      - 418 ps
-     - 15.6 / 38.8 ps
+     - -6.9 / 30.9 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 470 ps
      - 0
      - 338 ps
-     - 57.3 / 37.8 ps
+     - 47.6 / 3.3 ps
    * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
      - ``clk``
      - 575 ps
      - 0
      - 233 ps
-     - 43.7 / 41.4 ps
+     - 38.4 / 30.1 ps
    * - ``tk_*``
      - ``clk``
      - 600 ps
      - 0
      - 208 ps
-     - 145.0 / 47.7 ps
+     - 140.1 / 33.3 ps
    * - ``scan_in``, ``scan_en`` (``shift``)
      - ``clk`` at 10 ns
      - 5.25 ns
      - 0
      - 4.725 ns
-     - 504.0 / 63.4 ps
+     - 395.3 / 32.4 ps
    * - ``scan_out`` (``shift``)
      - ``clk`` at 10 ns
      - 4.25 ns
      - 0
      - 5.725 ns
-     - 75.9 / 99.8 ps
+     - 34.3 / 93.8 ps
 
-The margins are what the routed top of release 1.1 leaves each group, the
+The margins are what the base layers of release 1.2 leave each group, the
 worst port over the four slices, ``-max`` at SS and ``-min`` at FF, in
-``func`` but for the scan rows (hand-off budgets of 3dbf813). The test ports
-in ``func`` and ``mbist`` keep 450 ps, with margins of 89.8 ps at the inputs
-and 75.2 ps at the outputs.
+``func`` but for the scan rows (hand-off budgets of ab282a4). Two are
+negative: the top gives the ``pb`` outputs 6.9 ps and the ``pb`` inputs 0.7
+ps more than the slice's budgets (7.0 and 1.2 ps in ``shift``). The handshake
+outputs ``out_valid`` and ``in_ready`` bind, since the top gates them with
+``core_open`` ahead of their port buffer. Giving them 420 ps at the top made a
+slice netlist that did not route, so the budgets stay, and flat timing closes
+on the slices' own slack (runs, Release 1.2 base layers and revision). The
+test ports in ``func`` and ``mbist`` keep 450 ps, with margins of 57.8 ps at
+the inputs and 34.3 ps at the outputs.
 
 Each slice input goes into a register after at most a shallow gate, and each
 slice output comes from one. The 208 ps left inside the slice for ``tk_*``
