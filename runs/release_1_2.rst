@@ -112,9 +112,53 @@ ECO now lifts that for the swap and sets it again. The router left no
 marker, and the routed timing of every mode and corner equals the base's
 (``func`` +18.4 ps setup at SS, +6.0 ps hold at FF).
 
-Not run in this session
------------------------
+Record runs
+-----------
+
+Each level ran whole with ``--record`` on the layouts of ab282a4 (``-j 14``
+for the slice and the released top, ``-j 8`` for the base top, which ran
+beside the released top's last hour). The slice first::
+
+    SIGNOFF PASS rpk_slice: 30 passed; not applicable: frozen, antenna, levels, record
+    setup_slack_ns=0.020017 hold_slack_ns=0.006888 power_mw=43.969
+
+Then the released top, with the slice's report in place::
+
+    PASS  frozen       11 of 11 items passed
+          cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 2
+    PASS  faults       6 of 6 items passed
+          eco_moved_cell caught by frozen:base_layers
+    PASS  mutants      30 of 30 caught, control 20 of 20
+    SIGNOFF PASS rpk_top: 32 passed; not applicable: antenna, record
+    setup_slack_ns=0.03142 hold_slack_ns=0.001073 power_mw=251.4
+
+The released top's least hold slack, +1.1 ps at FF in ``shift``, is on
+``scan_in[39]`` to a scan input of ``u_xbar``, a die-pin path with its port
+budget. IR drop: slice 0.36% and 0.35%, top 1.21% and 1.38% (VDD, VSS).
+
+The base top, on the same slice report::
+
+    SIGNOFF PASS rpk_top_base: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    setup_slack_ns=0.03142 hold_slack_ns=0.001073 power_mw=251.4
+
+Its slack, IR drop and power equal the released top's, as the two layouts
+differ only in the two revision nets.
+
+The project's checks of both tops, on the same layouts: flat timing passes
+in every mode (setup +18.4 ps, hold +7.0 ps), the scan shift simulation
+passes 40 of 40 chains, and the MBIST simulation of the routed netlist passes
+with and without delays, with ``ID`` read at each top's revision, and fails
+its bad cases. ``check-targets`` fails on the top's spare placement: 20
+clusters added at the ends of the slice channels, in the port buffer bands,
+reach one row (0.27 um) into a channel after legalization. Every other target
+there passes, the spare reach outside the channels among them (slice 13.0
+um, top 17.6 um). This stands in ``signoff/pending``. The fix is in the
+placement script, which holds the clusters' centres out of the channels but
+not their legalized cells, and needs a new base layout.
+
+Not run
+-------
 
 A release run from a clean clone with the lock beside it (``make signoff
-SIGNOFF_FLAGS=--release``) was not started; the record runs are in
-*Release 1.2 record runs*.
+SIGNOFF_FLAGS=--release``) was not started in this session, and it cannot
+pass while ``signoff/pending`` has a row.

@@ -34,3 +34,21 @@ rpk_top,setup_slack_ns,0.03142
 rpk_top,synth_cells,57939
 rpk_top,timed_endpoints,109332
 rpk_top,wire_length_um,1.50473e+06
+rpk_top_base,bench_cycles_per_warp,4
+rpk_top_base,bench_mbist_cycles,2582
+rpk_top_base,bench_slice_cycles_per_warp,16
+rpk_top_base,bench_workload_end_ns,1791.4
+rpk_top_base,bench_workload_start_ns,457
+rpk_top_base,cell_area_um2,12893.4
+rpk_top_base,core_area_um2,112261
+rpk_top_base,die_area_um2,112484
+rpk_top_base,excepted_endpoints,30
+rpk_top_base,exceptions,4
+rpk_top_base,hold_slack_ns,0.001073
+rpk_top_base,max_delays_ns,0.8
+rpk_top_base,period_ns,0.833335
+rpk_top_base,power_mw,251.398
+rpk_top_base,setup_slack_ns,0.03142
+rpk_top_base,synth_cells,58385
+rpk_top_base,timed_endpoints,109332
+rpk_top_base,wire_length_um,1.50473e+06

@@ -12,19 +12,21 @@ and the top `rpk_top`, with 36 SRAMs in all, MBIST and full scan.
 
 ![Routed top: the four slices at the corners, the key queues upright in the bar, the keep-out in the east arm](doc/images/top_routed.png)
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 keeps the
-RTL and every block-level target of release 1.0 and makes the top keep the
-slice's own port budgets: the hand-off budgets show no negative margin in any
-group, mode or limit, for all four slices (the least 15.6 ps, at the
-processing-block outputs). On commit ad42a29, in a fresh clone with an empty
-build folder, `make signoff SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--release` rebuilt
-both levels and ran `signoff run --release`, which ended in SIGNOFF PASS on
-the slice (30 checks) and then on the top (31 checks), every mode at both
-levels. Flat timing of both levels closes in func, shift and mbist at SS and
-FF, and the MBIST simulation of the whole routed netlist passes with and
-without delays. The release is described below (*Release 1.1*) and in
-*Maconel-RPK release notes*; the runs are recorded in `runs/` (*Release 1.1
-budgets*, *Release 1.1 runs*).
+**Status: release 1.2 built and recorded; its release run is still to be
+made.** Release 1.2 gives both levels spare cell clusters, decap and a layout
+revision in `ID` bits 7:0 on kept tie cells, and ends the flow in a scripted
+ECO stage. The base layers carry revision 0x01; the released top is the base
+top with revision 0x02 set by a metal-only ECO (`ID` reads 0x52504B02), and the
+slices are the same in both. The whole runs with `--record` on the layouts of
+ab282a4 ended in SIGNOFF PASS on the slice (30 checks) and on the released top
+(32 checks, the frozen check and the lock among them), and on the base top
+(30 checks). Two targets are not met after three attempts: two
+slice budget groups have negative margins at SS (pb outputs -6.9 ps, pb inputs
+-0.7 ps), and the spare reach of 20 um does not hold in the channels between
+slices, where 20 top clusters also reach one row in (*Open items*). The release
+run from a clean clone with the lock beside it (`make signoff
+SIGNOFF_FLAGS=--release`) has not been made, so release 1.1 (tag `v1.1`)
+remains the last signed-off release.
 
 ## RTL freeze
 
@@ -35,76 +37,80 @@ edges, the die is 396.768 x 283.500 um (ratio 1.3995, 112,484 um2); the
 specification, Floorplan, Outlines, gives the derivation. One change has been
 made since: the warp scheduler port got a gate flop of its own by the east
 pins (commit 7912b4c), for flat timing's setup miss of 17.4 ps on the `ws_`
-outputs. A later RTL change needs a reason from a report, a review or a
+outputs. Release 1.2 added the layout revision in `ID` bits 7:0 (commit
+890a3af), since the review of release 1.1 found that no metal-only change was
+possible. A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 ## Targets and results
 
-Every target below is met; what stays open or weak is listed under *Open
-items* (two surviving mutants, MBIST delays without OCV, the reset crossing
-into `u_ws_gate` taken on its reason, the west and east pins that follow the
-netlist). The record runs are the whole runs with `--record` in `make signoff`
-on 3dbf813; the release runs are `make signoff SIGNOFF_FLAGS=--release` on
-ad42a29 (the same design files) from an empty build folder.
+The figures are those of release 1.2: the base layers and the released top,
+built from the design files of ab282a4 with the flow's default threads, and
+the whole runs with `--record` on those layouts (`runs/signoff.csv`). What is
+not met or stays weak is listed under *Open items*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +22.3 ps at SS, hold +6.4 ps at FF; top setup +15.5 ps at SS, hold +12.1 ps at FF, in func and mbist. Sign-off's slack check at its own extraction: slice 54 of 54 items, setup +25.0 ps, hold +5.4 ps; top setup +29.4 ps, hold +11.2 ps | flow of 3dbf813; record runs on 3dbf813 (`runs/signoff.csv`) |
-| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; top: SIGNOFF PASS, 31 checks, both with `--release` | release runs on ad42a29 (`runs/`, *Release 1.1 runs*) |
-| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +14.2 ps at SS, hold +6.4 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` in the release's `make signoff` on ad42a29 |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +550.8 ps setup, +12.1 ps hold | flow of 3dbf813 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice lie inside the slice's own in every group and mode, the least margin 15.6 ps (pb outputs, max at SS) and 28.4 ps at a minimum (pb inputs, at FF) | hand-off budgets of 3dbf813, `views/rpk_slice/budgets/margins.txt` |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | bench `workload`, a61a03e |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | bench `workload`, a61a03e |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist | bench `mbist`; `make mbist-routed` on the netlists of 3dbf813 |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0 | target check of 3dbf813 |
-| Channels between slices | at most 12 um | 11.98 um | target check of 3dbf813 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.3995, 112,484 um2 | floorplan of 3dbf813; sign-off's goals in the record runs on 3dbf813 |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of 3dbf813 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.40%, VSS 0.34%. Top with each slice's 43.76 mW counted: VDD 1.20%, VSS 1.37%; in total VDD 1.60%, VSS 1.71% | sign-off's ir check in the record runs on 3dbf813; `check-targets` |
-| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation; chain map in `views/` | `check-targets`, `scan-top` and `make handoff` of 3dbf813 |
-| Coverage | at least 90% of lines and branches | lines and branches: slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the clean CI run of f6fe99f (RTL of a61a03e) |
-| Flops | at most 12,800 per level | slice 11,796, top 12,056 | synthesis of 7912b4c |
-| SLVT share | at most 35% of cells | slice 6.0%, top 16.0% (routed) | target check of 3dbf813 |
-| Cells | slice about 58,000, top about 32,000 (plan) | synthesis: slice 44,441, top 57,866; the specification, Area, explains the difference by unit | synthesis of 7912b4c |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +18.3 ps at SS, hold +7.0 ps at FF; top (base and released alike) +18.4 ps and +6.0 ps in func and mbist. Sign-off's slack check: slice setup +20.0 ps, hold +6.9 ps; released top setup +31.4 ps, hold +1.1 ps | flow of ab282a4; record runs (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of ab282a4 |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +18.4 ps at SS, hold +7.0 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of ab282a4, both tops |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +489.8 ps setup, +7.6 ps hold | flow of ab282a4 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 6.9 ps (pb outputs) and 0.7 ps (pb inputs); every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of ab282a4 |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of ab282a4 |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.6% routed with decap | target check and placement reports of ab282a4 |
+| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 13.0 um at most; top: 218 clusters, 17.6 um at most outside the channels, up to 44.8 um in them; 20 top clusters reach one row into a channel | `check-targets` on the layouts of ab282a4 |
+| Channels between slices | at most 12 um | 11.98 um | target check of ab282a4 |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of ab282a4 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.36%, VSS 0.35%; top VDD 1.21%, VSS 1.38%; in total VDD 1.57%, VSS 1.73% | sign-off's ir check in the record runs; `check-targets` |
+| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; spare flops on no chain | `check-targets`, `scan-top` on the layouts of ab282a4 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs |
+| Flops | at most 12,800 per level | slice 11,796, top 12,056, without the spare flops (70 and 218) | synthesis of ab282a4 |
+| SLVT share | at most 35% of cells | slice 6.2%, top 17.8% (routed) | target check of ab282a4 |
+| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 57,939 (synthesis), 234,978 logic cells in the block | record runs |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is tagged `v1.1`, on the commit that records its runs; the design
-files are those of commit ad42a29, on which the release runs were made (the
-record runs ran on 3dbf813, whose design files are the same but for the form
-of one make rule). What changed from release 1.0: the slice's budgets were
-re-split from what the routed top takes, with a minimum of -25 ps at the
-processing-block inputs so that the slice meets hold there itself; the top's
-layout stages time each slice by a budget view of its abstract, so that repair
-keeps the budgets; the hand-off budgets take minimum delays at FF; the slice's
-outline is frozen at that of release 1.0. Both layouts are new; the RTL, the
-block's budgets and every target are as in 1.0. The runs that decided the
-split are in `runs/`, *Release 1.1 budgets*, and the notes in *Maconel-RPK
-release notes*.
+Release 1.2 makes the block ready for metal-only changes and proves one. Its
+design files are those of commit ab282a4; later commits changed documents,
+views, run records, the slice bench's file list and the targets check's bad
+case pattern. What changed from release 1.1:
 
-| Target | Figure | Run |
+- RTL: `ID` bits 7:0 come from `rpk_revision`, a tie-high and a tie-low cell
+  for each bit (`LAYOUT_REVISION`, default 0x02). No other RTL change.
+- Spare clusters at both levels (70 in each slice, 218 at the top, 14 cells
+  each, off the scan chains), decap before the detailed route (18,111 cells in
+  a slice, 88,008 at the top), and the revision cells in side-by-side pairs
+  (specification, Floorplan).
+- A timing ECO as the last routing stage of each level (`5_3_eco`, `7_3_eco`;
+  nothing missed at the slice, and the top's found no move on its budget-view
+  misses), and the revision ECO (`make top-eco`): the base top synthesized with
+  revision 0x01 is rewired to 0x02 by moving two nets between tie cells. The
+  frozen check of the released top found 0 cells added, removed, resized or
+  moved and 2 nets rerouted, with the base layers, placement, clock tree,
+  ports, pins, outline and V7 to M9 unchanged; its fault, the ECO with one base
+  cell moved, fails it.
+- Hold repair ahead of setup repair at the top's global route, and a second
+  setup pass there. The hand-off budgets now count from the slice pin's late
+  clock where a flat timer does, which showed that release 1.1's margins had
+  been lenient by the pin's spread.
+- `COMPLETED` bit 20 is caught by an extra bench, `rpk_count_tb`, except at a
+  release (specification, Verification).
+
+| Run | Result | Record |
 |---|---|---|
-| Sign-off | SIGNOFF PASS, `--release`: slice 30 checks, top 31 checks | release runs on ad42a29 |
-| Slice budgets kept by the top | no negative margin in any group, mode or limit; least margins 15.6 ps at a maximum (pb outputs, SS) and 28.4 ps at a minimum (pb inputs, FF) | `margins.txt` of `make handoff` in the release's `make signoff` on ad42a29 |
-| Core clock, 833 ps | sign-off's slack: slice setup +25.0 ps, hold +5.4 ps; top setup +29.4 ps, hold +11.2 ps | release runs on ad42a29 (compared with the record of 3dbf813) |
-| Flat timing, func, shift and mbist at SS and FF | setup +14.2 ps, hold +6.4 ps | `make flat-timing` in the release's `make signoff` on ad42a29 |
-| Throughput | one warp every 4.000 cycles; 16.000 cycles per slice warp | sign-off's bench in the release runs on ad42a29 |
-| MBIST, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist with and without delays | `make mbist-routed`, `mbist-routed-sdf` in the release's `make signoff` on ad42a29 |
-| Die, top at most 113,000 um2, slice at most 16,607 um2 | 112,484 um2 (396.768 x 283.500 um, ratio 1.400); slice 16,607 um2 | sign-off's goals in the release runs on ad42a29 |
-| Static IR drop, 3% (slice 1.0%, top 2.0%) | worse rail VSS: slice 0.34%, top 1.37%, total 1.71% | sign-off's ir check in the release runs on ad42a29; `check-targets` there |
-| Power at TT on the workload | top 251.0 mW with each slice at 43.76 mW | sign-off's power check in the release runs on ad42a29 |
-| Scan, 8 chains per level of at most 1,600 flops | 40 chains of 1,471 to 1,507 flops; all shift | `check-targets`, `scan-top` in the release's `make signoff` on ad42a29 |
-| Coverage, at least 90% | slice 100% lines and branches; top 99.4% and 99.5% | sign-off's coverage in the release runs on ad42a29 |
-| Cells | 234,798 logic cells in all (four slices of 44,281 and the top's 57,674); the specification, Area, gives the reasons against the plan | sign-off's levels figure in the release runs on ad42a29 |
+| Slice, `signoff run --record` | SIGNOFF PASS, 30 checks; setup +20.0 ps, hold +6.9 ps, IR 0.36%/0.35%, 43.97 mW | `runs/signoff.csv` |
+| Released top, `signoff run --record` | SIGNOFF PASS, 32 checks (frozen 11 of 11, lock 2 of 2, rebuilt, faults 6 of 6); setup +31.4 ps, hold +1.1 ps, IR 1.21%/1.38%, 251.4 mW; mutants 30 of 30 | `runs/signoff.csv` |
+| Base top, `signoff run --record` | SIGNOFF PASS, 30 checks (revision 0x01; no frozen or rebuilt check, since the base is not handed off); setup +31.4 ps, hold +1.1 ps, IR 1.21%/1.38%, 251.4 mW | `runs/signoff.csv` |
+| Project checks, both tops | flat timing, scan shift (40 chains), MBIST of the routed netlist with and without delays and its bad case pass; `check-targets` fails on the spare placement of the top (*Open items*) | `make` on the layouts of ab282a4 |
+| Release run from a clean clone | not run | |
 
-Closed in this release: the budgets that the top gives the slices, which in
-release 1.0 exceeded the slice's own at the processing-block inputs (17.2 ps,
-and 5.1 ps at a minimum at FF), spine inputs (5.2 ps), spine outputs (9.5 ps)
-and `scan_en` in shift (684 ps). Open: the items under *Open items* below.
-
-Release 1.0 (tag `v1.0`, design files of 2ee912b) is described in
-*Maconel-RPK release notes* and `runs/`, *Release 1.0 runs*.
+The runs are recorded in `runs/`, *Release 1.2 base layers and revision*, and
+the notes in *Maconel-RPK release notes* and *Maconel-RPK hand-off*. Release
+1.1 (tag `v1.1`, design files of ad42a29) and release 1.0 (tag `v1.0`) are
+described in the release notes.
 
 ## Building and testing
 
@@ -163,28 +169,31 @@ starts only once it has passed, with the slice's report left in
 report as well: a top run that starts while the slice's run is going counts
 the slices at no power. `make signoff` keeps this order.
 
-The release runs, `signoff run --release` at both levels in `make signoff` on
-commit ad42a29 in a fresh clone with an empty build folder, end in SIGNOFF
-PASS: the slice in 20 minutes with 30 checks, the top in 75 minutes with
-31 checks, at `-j 14`. A release run compares its figures with
-`runs/signoff.csv` (the record check) and allows no open item; the figures
-were written by the whole runs with `--record` on 3dbf813 (slice 30 checks,
-top 31). The clone of the release runs had no lock folder beside it, so their
-lock check was not applicable; `signoff lock` in that clone then ended in LOCK
-PASS, and the record runs passed their lock check. Excerpts of both reports
-are in `runs/`, *Release 1.1 runs*.
+For release 1.2 the slice runs first, then the base top (`rpk_top_base`,
+design `designs/rpk_top_base.json`, which sets the revision 0x01) and the
+released top (`rpk_top`, with its frozen check against the base's routed DEF).
+The whole runs with `--record` on the layouts of ab282a4 wrote
+`runs/signoff.csv`; excerpts are in `runs/`, *Release 1.2 base layers and
+revision*. A release run compares its figures with that file and allows no
+open item, so it cannot pass while `signoff/pending` has a row; it has not
+been run for 1.2. The release runs of 1.1 are in `runs/`, *Release 1.1 runs*.
 
 ## Open items
 
-`signoff/pending` is empty, and both release runs pass. What is still open or
-weak:
+`signoff/pending` lists the one miss of the project's own checks, the spare
+placement at the top. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Surviving mutants | the top's `COMPLETED` bit 20 and the slice's `tk_slot` in an idle cycle, each with its reason in the specification, Verification | mutant runs of 84df611 |
+| Slice budgets kept by the top | pb outputs -6.9 ps (`u_slice0/out_valid`) and pb inputs -0.7 ps at SS; the top's layout stages end at -7.2 ps setup at SS and -0.2 ps hold at FF in the budget views. Three attempts (a second setup repair at global route, the handshake outputs at 420 ps, which the slice could not route, and the timing ECO in the budget views) left the handshake outputs' gate and port buffer as the limit; flat timing passes on the slices' own slack | `margins.txt` and `make top-timing-budget` of ab282a4; runs, *Release 1.2 base layers and revision* |
+| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.8 um from one (17.6 um elsewhere at the top, 13.0 um in the slice) | `check-targets` of ab282a4 |
+| Spare clusters at the channel ends | 20 of the top's 218 clusters reach one row into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of ab282a4 |
+| Release run | `make signoff SIGNOFF_FLAGS=--release` from a clean clone with the lock beside it was not run for 1.2 | |
+| Surviving mutants | the slice's `tk_slot` in an idle cycle; the top's `COMPLETED` bit 20 is caught only by the extra bench, which does not count at a release | mutant checks of the record runs |
+| Sign-off hold of the released top | +1.1 ps at FF, `scan_in[39]` to a scan input of `u_xbar` in shift | slack check of the record run |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
-| Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the release run, `signoff/rpk_top.toml` |
-| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved between releases 1.0 and 1.1 (north and south pins and the slices did not); the hand-off notes give them | `views/rpk_top/rpk_top.lef` of 3dbf813 |
+| Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the record runs |
+| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved again in 1.2; the hand-off notes give them | `views/rpk_top/rpk_top.lef` of ab282a4 |
 
 ## Repository
 
