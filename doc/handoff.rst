@@ -41,8 +41,13 @@ The hand-off budgets of the slices are now counted from the slice pin's clock
 as a flat timer takes it, and two groups show negative margins, while flat
 timing across both levels passes in every mode (Budgets below). The slice's
 whole run with ``--record`` on the files of commit 2b8edbc ended in SIGNOFF
-PASS with 30 checks. The top's whole runs are recorded in *Release 1.2 record
-runs*. The open items are listed at the end.
+PASS with 30 checks, and the whole runs of the base top and of the released
+top, on the same slice report, with 30 and 32 checks (runs, *Release 1.2 base
+layers and revision*, Record runs). The released top's run compared its
+committed views with a fresh ``make handoff`` (rebuilt check) and its layout
+with the base's (frozen check). The project's target check fails on 20 spare
+clusters at the channel ends, and no release run was made. The open items are
+listed at the end.
 
 Figures that depend on the top's layout (its die, pin positions and clock
 arrival) stand together in the last section. Every other figure names its run
@@ -379,8 +384,10 @@ Both levels were analysed with ideal supplies at their pins, so the parent's
 own drop up to the M9 straps comes on top of the 3% and belongs to the
 parent's budget. The slice drops 0.36% on VDD and 0.35% on VSS (sign-off's ir
 check in the slice's whole run with ``--record`` on the files of 2b8edbc). The
-top's drop with each slice's power counted, and so the block's, comes with the
-top's whole runs (*Release 1.2 record runs*).
+top drops 1.21% on VDD and 1.38% on VSS with each slice counted at its
+run's 43.97 mW, so the block drops 1.57% and 1.73% in total (sign-off's ir
+check in the released top's whole run with ``--record``, and
+``check-targets``). The block takes 251.4 mW at TT on the workload.
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
@@ -733,9 +740,14 @@ passes. These items stay open or weak on the layouts of this note.
      - The channel rows lie up to 47.5 um from a cluster, against 20 um
        elsewhere, and the target check reports them as open
      - spare report of the top of ab282a4
-   * - The top's IR drop and power with the slices counted
-     - Come with the top's whole runs
-     - *Release 1.2 record runs*
+   * - The top's spare clusters at the channel ends
+     - 20 of 218 reach one row (0.27 um) into a channel after legalization,
+       and the target check fails on them
+     - ``check-targets`` on the layouts of ab282a4
+   * - The released top's hold at FF
+     - +1.1 ps in sign-off's slack check, ``scan_in[39]`` to a scan input of
+       ``u_xbar``
+     - the released top's whole run with ``--record``
    * - West and east pin positions
      - Placed from the netlist at each layout, they moved again from release
        1.1 to 1.2 (the figures below), while the north and south pins and the
