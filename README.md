@@ -51,25 +51,25 @@ not met or stays weak is listed under *Open items*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +18.3 ps at SS, hold +7.0 ps at FF; top (base and released alike) +18.4 ps and +6.0 ps in func and mbist. Sign-off's slack check: slice setup +20.0 ps, hold +6.9 ps; released top setup +31.4 ps, hold +1.1 ps | flow of ab282a4; record runs (`runs/signoff.csv`) |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +18.3 ps at SS, hold +7.0 ps at FF; top (base and released alike) +18.4 ps and +6.0 ps in func and mbist. Sign-off's slack check: slice setup +20.0 ps, hold +6.9 ps; released top setup +31.4 ps, hold +1.1 ps | flow of ab282a4; record runs on the layouts of ab282a4 (`runs/signoff.csv`) |
 | Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of ab282a4 |
 | Flat timing across both levels | setup and hold in every mode at SS and FF | setup +18.4 ps at SS, hold +7.0 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of ab282a4, both tops |
 | Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +489.8 ps setup, +7.6 ps hold | flow of ab282a4 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 6.9 ps (pb outputs) and 0.7 ps (pb inputs); every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of ab282a4 |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 6.9 ps (pb outputs) and 0.7 ps (pb inputs), open and in `signoff/pending`; every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of ab282a4 |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs on the layouts of ab282a4 |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs on the layouts of ab282a4 |
 | MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of ab282a4 |
 | Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.6% routed with decap | target check and placement reports of ab282a4 |
-| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 13.0 um at most; top: 218 clusters, 17.6 um at most outside the channels, up to 44.8 um in them; 20 top clusters reach one row into a channel | `check-targets` on the layouts of ab282a4 |
+| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 13.0 um at most; top: 218 clusters, 17.6 um at most outside the channels, up to 44.8 um in them (open); 20 top clusters reach one row into a channel, so `check-targets` fails (open; both in `signoff/pending`) | `check-targets` on the layouts of ab282a4 |
 | Channels between slices | at most 12 um | 11.98 um | target check of ab282a4 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs on the layouts of ab282a4 |
 | Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of ab282a4 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.36%, VSS 0.35%; top VDD 1.21%, VSS 1.38%; in total VDD 1.57%, VSS 1.73% | sign-off's ir check in the record runs; `check-targets` |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.36%, VSS 0.35%; top VDD 1.21%, VSS 1.38%; in total VDD 1.57%, VSS 1.73% | sign-off's ir check in the record runs on the layouts of ab282a4; `check-targets` there |
 | Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; spare flops on no chain | `check-targets`, `scan-top` on the layouts of ab282a4 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs on the layouts of ab282a4 |
 | Flops | at most 12,800 per level | slice 11,796, top 12,056, without the spare flops (70 and 218) | synthesis of ab282a4 |
 | SLVT share | at most 35% of cells | slice 6.2%, top 17.8% (routed) | target check of ab282a4 |
-| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 57,939 (synthesis), 234,978 logic cells in the block | record runs |
+| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 57,939 (synthesis), 234,978 logic cells in the block | sign-off's netlist figures in the record runs on the layouts of ab282a4 |
 
 ## Release 1.2
 
@@ -180,13 +180,14 @@ been run for 1.2. The release runs of 1.1 are in `runs/`, *Release 1.1 runs*.
 
 ## Open items
 
-`signoff/pending` lists the one miss of the project's own checks, the spare
+`signoff/pending` lists the misses of the project's own checks and targets:
+the slice budget margins, the spare reach in the channels and the spare
 placement at the top. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
 | Slice budgets kept by the top | pb outputs -6.9 ps (`u_slice0/out_valid`) and pb inputs -0.7 ps at SS; the top's layout stages end at -7.2 ps setup at SS and -0.2 ps hold at FF in the budget views. Three attempts (a second setup repair at global route, the handshake outputs at 420 ps, which the slice could not route, and the timing ECO in the budget views) left the handshake outputs' gate and port buffer as the limit; flat timing passes on the slices' own slack | `margins.txt` and `make top-timing-budget` of ab282a4; runs, *Release 1.2 base layers and revision* |
-| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.8 um from one (17.6 um elsewhere at the top, 13.0 um in the slice) | `check-targets` of ab282a4 |
+| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.8 um from one (17.6 um elsewhere at the top, 13.0 um in the slice) | `check-targets` of ab282a4 (`signoff/pending`) |
 | Spare clusters at the channel ends | 20 of the top's 218 clusters reach one row into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of ab282a4 |
 | Release run | `make signoff SIGNOFF_FLAGS=--release` from a clean clone with the lock beside it was not run for 1.2 | |
 | Surviving mutants | the slice's `tk_slot` in an idle cycle; the top's `COMPLETED` bit 20 is caught only by the extra bench, which does not count at a release | mutant checks of the record runs |
