@@ -39,17 +39,18 @@ proc output_net {block inst pin} {
     return $net
 }
 
-# Eight bands of equal count from south to north; chain i runs east along the
-# lower half of band i and back west along its upper half, so that it starts
-# and ends near scan_in[i] and scan_out[i] on the west edge. SDFH has only
-# QN, so every link inverts.
+# Eight bands of equal count from south to north; chain i runs west along the
+# lower half of band i and back east along its upper half, so that it starts
+# and ends near scan_in[i] and scan_out[i] on the east edge (the pin plan puts
+# the scan pins there, at the inner corner). SDFH has only QN, so every link
+# inverts.
 set out [open $report_dir/scan_chains.txt w]
 set flops [lsort -integer -index 2 $flops]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
     set half [expr {[llength $band] / 2}]
-    set lower [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $band $half end]]
     set order [concat $lower $upper]
 
     set net [port_net $block "scan_in\[$chain\]"]
