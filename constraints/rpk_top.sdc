@@ -60,11 +60,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Resets
-# rst_n and axi_rst_n are asynchronous and reach only the asynchronous pins of
-# their synchronizers, so they get a bound for recovery instead of a budget.
+# rst_n and axi_rst_n are asynchronous. They reach the asynchronous pins of
+# their synchronizers, rst_n also the reset of the warp scheduler port's gate
+# flop u_ws_gate, and both, through the synchronizers' asynchronous outputs,
+# the gates that close the ready and valid outputs. All of these paths get the
+# same bound of 800 ps for recovery instead of a budget.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency 800 -from $reset_inputs
-# No hold check on an asynchronous input: its release is retimed by the synchronizer.
+# No hold check on an asynchronous input, since the synchronizers retime its
+# release. This also drops the removal check of u_ws_gate. That is safe because
+# its D, core_open, stays 0 (the reset value) for the first two core clock
+# edges after rst_n rises, so a removal miss leaves the flop in its reset state.
 set_false_path -hold -from $reset_inputs
 
 # Port budgets count from the mean clock arrival at the registers.
