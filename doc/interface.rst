@@ -70,8 +70,9 @@ Clocks, resets and test
 A reset is taken asynchronously and released synchronously, two core cycles
 (or two ``axi_clk`` cycles) after the pin rises, plus two more for the release
 to reach every register. From the moment the pin falls, every ready output of
-that domain is low, and so is every valid output, which is the one case in
-which a valid output falls before its transfer. The first transfer can be
+that domain is low, and so is every valid output. This and the start of MBIST
+(see *MBIST*) are the two cases in which a valid output falls before its
+transfer. The first transfer can be
 accepted on the edge at which the ready output is first high again.
 
 Core reset alone
@@ -79,8 +80,10 @@ Core reset alone
    and every landing slot grant is dropped, and the egress buffers are emptied.
    AXI4-Lite registers on the AXI4-Lite side keep their values. An AXI4-Lite
    access to a core-side register while the core is in reset completes with
-   SLVERR, returns 0 on a read, and changes nothing. After the release the
-   block holds no landing slot and raises ``ws_drop_valid``.
+   SLVERR, returns 0 on a read, and changes nothing. Until the fifth core edge
+   after ``rst_n`` rises, a core-side access may complete with either
+   response, and a read returns 0. After the release the block holds no
+   landing slot and raises ``ws_drop_valid``.
 
 AXI4-Lite reset alone
    The AXI4-Lite registers return to their defaults and any access in
@@ -123,7 +126,7 @@ A warp is exactly 16 beats. Beat ``i`` carries record ``i / 4`` of lane group
 are read on beats 0 to 3 and ignored on the others. The records of inactive
 lanes are carried but never leave the block.
 
-``ready`` is low while the core is in reset, while MBIST runs, and near a
+``ready`` is low only while the core is in reset, while MBIST runs, and near a
 warp boundary when the slice has none of its eight warp slots free. Because
 ``ready`` is a register decided a beat ahead, it can already drop for beat 15
 of the warp in flight, and it stays low until a slot is free again; the
@@ -210,7 +213,12 @@ completion of that slot's destination warp is taken on ``ws_done``. A release
 is taken only for an entry that the block does not hold: one never released
 since the last core reset or MBIST, or one whose completion has been reported.
 A release for an entry that the block holds (free, open, or closed and not yet
-reported) is accepted on the port and ignored.
+reported) is accepted on the port and ignored, and so is a release on the edge
+at which its entry's completion is taken. A release acts in the directory one
+cycle after it is taken. A flush acts two cycles after it is taken, or, if a
+key beat is then being assigned in several passes, two cycles after that beat
+has finished its passes. A beat that waits for a free entry does not hold a
+flush back.
 
 ``ws_done_valid`` rises only after every record of that destination warp has
 been taken at the egress port. Completions are reported one at a time, in the
@@ -229,13 +237,18 @@ Each key beat assigns its active lanes, in increasing lane order, to
 destination warps. A lane whose key matches an open entry takes that entry's
 next lane. A lane whose key matches no open entry opens a free entry that the
 block holds, and its destination block is chosen by a rotation kept for each
-source block. The pointer of source ``s`` starts at ``s`` after reset. An
+source block. The pointer of source ``s`` starts at ``s`` after a core reset
+and after MBIST. An
 opening goes to the first block at or after the pointer, in increasing order
 modulo 4, in which a free entry is held, and the pointer then moves to the
 block after the one chosen. With free entries everywhere, the ``k``-th opening
 for source ``s`` goes to block ``(s + k) mod 4``. In
 the chosen block the lowest free landing slot is taken. Two lanes of one key
 beat with the same key go to the same entry, in lane order, until it is full.
+A key beat that needs more than one opening is assigned in several passes, one
+for each further opening, and a beat with more distinct missing keys than free
+entries one lane a pass. A flush, a time-out or an eviction can act between the
+passes of one beat, and a later lane whose entry it closed opens a new one.
 
 An entry closes when:
 
@@ -244,7 +257,8 @@ An entry closes when:
 * no lane has joined it for ``IDLE_LIMIT`` core cycles (no timeout when 0),
 * a lane misses and no free entry is held, which closes the open entry with the
   most lanes (the lowest entry number among equals). The key beat then waits
-  until an entry is free, and closes no further entry while it waits.
+  until an entry is free, and closes no further entry while it waits. While it
+  waits, the directory assigns no other key beat, of any source.
 
 A key beat with no active lane is never sent to the directory, so a warp
 whose lanes are all inactive leaves the block without effect.
@@ -253,7 +267,8 @@ AXI4-Lite (``s_axi_``)
 ----------------------
 
 An AXI4-Lite slave on ``axi_clk`` with 12-bit addresses and 32-bit data.
-``awprot`` and ``arprot`` are ignored. Every access is a single word. Reads
+``awprot`` and ``arprot`` are ignored. Every access is a single word, and
+address bits 1:0 are ignored. Reads
 and writes are handled independently and their relative order is free. A write
 applies the bytes whose strobe is set, and a pulse bit acts only when its
 byte's strobe is set.
@@ -324,7 +339,8 @@ byte's strobe is set.
      - 0
      - Destination warps reported on ``ws_done`` since reset, wrapping.
 
-A read or write of an unmapped offset completes with SLVERR. A write to a
+Bits that the table does not name, and the write-only registers, read 0. A
+read or write of an unmapped offset completes with SLVERR. A write to a
 read-only register is ignored and completes with OKAY. A core-side register
 accessed while the core is in reset completes with SLVERR. A write takes
 effect on the core side within 8 core cycles of its response.

@@ -422,7 +422,8 @@ An entry closes when any of these happens:
   limit is 0),
 * a lane misses and no entry is free. The open entry with the most lanes is
   closed (the lowest entry number among equals), and the beat waits until an
-  entry is free. A waiting beat closes only that one entry.
+  entry is free. A waiting beat closes only that one entry, and while it waits
+  the directory assigns no other key beat, of any source.
 
 The directory must keep its rate through hits, through a destination warp that
 fills in the middle of a beat, and through one new opening per beat, without a
@@ -775,12 +776,11 @@ processing-block edge is north.
    * - North
      - ``in_*``, ``out_*``
      - 1,229
-   * - South, inner two thirds
-     - ``s2o_*``, ``s2i_*``
-     - 1,156
-   * - South, outer third
-     - ``key_*``, ``asg_*``, ``perm_*``, ``tk_*``, ``bist_*``
-     - 282
+   * - South
+     - ``s2o_*``, ``s2i_*``, ``key_*``, ``asg_*``, ``perm_*``, ``tk_*``,
+       ``bist_*``, interleaved by lane along the whole edge, with the
+       handshakes and control in the middle
+     - 1,438
    * - East, 4 to 12 um above the south edge, at the inner corner
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 20
@@ -788,10 +788,12 @@ processing-block edge is north.
 The inner corner is the corner nearest the die centre, which is the south-east
 corner in that frame. With the orientations above, the four slice clock pins
 then lie near the die centre, where the clock from the west mux reaches them
-through branches of equal length, and the stage-2 pins lie nearest the
-crossbar. The north edge takes one pin per 0.155
-um, about one in three M5 tracks, and the stage-2 part of the south edge one in
-2.3.
+through branches of equal length, and the spine edge faces the crossbar. On
+both long edges the bits of lane ``k`` take the ``k``-th eighth of the edge,
+over bank ``k``, so ``s2i_data[0]`` lies at x = 2.1 um, ``key_keys[0]`` at
+20.4 um, ``perm_valid`` at 92.9 um and ``s2i_data[511]`` at 176.2 um. The
+north edge takes one pin per 0.147 um, about one in three M5 tracks, and the
+south edge one per 0.126 um, one in 2.6.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
