@@ -80,7 +80,10 @@
       "+test=mbist_fault",
       "+test=mbist_traffic",
       "+test=keyq_backlog",
-      "+test=empty_warps"
+      "+test=empty_warps",
+      "+test=idle_limit",
+      "+test=mbist_completed",
+      "+test=mbist_drop"
     ]
   },
   "spec": "doc/spec.rst",

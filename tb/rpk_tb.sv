@@ -293,6 +293,7 @@ module rpk_tb;
   bit done_pending = 1'b0;
   logic [26:0] done_payload;
   bit drop_pending = 1'b0;
+  bit carried_take = 1'b0;
   bit b_pending = 1'b0;
   logic [1:0] b_payload;
   bit r_pending = 1'b0;
@@ -327,6 +328,13 @@ module rpk_tb;
 
   event sampled;
   int cycle_count = 0;
+
+  // ws_done transfers counted at the port, apart from the scoreboard
+  int done_transfers = 0;
+
+  always @(posedge clk)
+    if (ws_done_valid === 1'b1 && ws_done_ready === 1'b1)
+      done_transfers++;
 
   // Output timing
   //
@@ -401,6 +409,7 @@ module rpk_tb;
         foreach (source[b])
           source[b].core_reset();
         mbist_window = 1'b0;
+        carried_take = 1'b0;
       end else begin
         core_release_cycle = cycle_count;
       end
@@ -560,9 +569,11 @@ module rpk_tb;
     if (axi_settled && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
       fail("an AXI4-Lite ready or valid is unknown");
 
-    // MBIST: no port ready, nothing taken, until the first sign of its end
+    // MBIST: no port ready, nothing taken, until the first sign of its end. A
+    // drop carried into the test is no such sign.
     if (mbist_window) begin
-      bit any_ready = ws_rel_ready === 1'b1 || ws_flush_ready === 1'b1 || ws_drop_valid === 1'b1;
+      bit any_ready = ws_rel_ready === 1'b1 || ws_flush_ready === 1'b1 ||
+                      (ws_drop_valid === 1'b1 && !board.drop_carried);
       for (int b = 0; b < BLOCKS; b++)
         any_ready |= in_ready[b] === 1'b1;
       if (any_ready) begin
@@ -574,6 +585,18 @@ module rpk_tb;
             fail($sformatf("pb%0d_out beat taken while MBIST runs", b));
         if (ws_done_valid === 1'b1 && ws_done_ready)
           fail("ws_done taken while MBIST runs");
+      end
+    end
+
+    // A carried drop taken on the first edge after MBIST stands for both,
+    // and the readies rise on that edge, so the take is judged one sample late.
+    if (carried_take) begin
+      carried_take = 1'b0;
+      if (mbist_window) begin
+        board.carried_drop_taken();
+      end else begin
+        board.drop_taken();
+        scheduler.drop_taken(board);
       end
     end
 
@@ -640,8 +663,12 @@ module rpk_tb;
       scheduler.done_taken(ws_done_entry);
     end
     if (ws_drop_valid === 1'b1 && ws_drop_ready) begin
-      board.drop_taken();
-      scheduler.drop_taken(board);
+      if (mbist_window && board.drop_carried) begin
+        carried_take = 1'b1;
+      end else begin
+        board.drop_taken();
+        scheduler.drop_taken(board);
+      end
     end
     if (measuring)
       measure_cycles++;
@@ -1345,6 +1372,66 @@ module rpk_tb;
     read_expect(STATUS, 32'h3F3F, 32'd32 << 8, OKAY);
   endtask
 
+  // Two lanes of pb0 open an entry under one IDLE_LIMIT, which is changed
+  // after the entry has been idle for a while. The completion is timed from
+  // the response of the second write.
+  task automatic idle_limit_change(int first_limit, int idle, int second_limit, int entry, int earliest,
+                                   int latest);
+    Warp w;
+    Incarnation found [$];
+    bit [15:0] key;
+    int response;
+    int delay;
+    string change;
+
+    change = $sformatf("IDLE_LIMIT %0d to %0d after %0d idle cycles", first_limit, second_limit, idle);
+    write_expect(IDLE_LIMIT, first_limit, 4'hF, OKAY);
+    key = fresh_key();
+    w = send(0, warp_of(0, 32'h3, key));
+    settle(300);
+    if (w.destination_entry[0] != entry || w.destination_lane[0] != 0 ||
+        w.destination_entry[1] != entry || w.destination_lane[1] != 1)
+      fail($sformatf("%s: lanes 0 and 1 went to entry %0d lane %0d and entry %0d lane %0d, expected entry %0d",
+                     change, w.destination_entry[0], w.destination_lane[0], w.destination_entry[1],
+                     w.destination_lane[1], entry));
+    while (cycle_count - w.beat_cycle[0] < idle)
+      wait_cycles(1);
+    board.find_key(key, found);
+    if (found.size() != 0) begin
+      fail($sformatf("%s: the entry closed %0d cycles after its key beat, before the change", change,
+                     found[0].done_cycle - w.beat_cycle[0]));
+      return;
+    end
+
+    write_expect(IDLE_LIMIT, second_limit, 4'hF, OKAY);
+    response = cycle_count;
+    wait_key_done(key, latest + 100, found);
+    if (found.size() != 1) begin
+      fail($sformatf("%s: the entry did not close within %0d cycles of the write's response", change, latest + 100));
+      return;
+    end
+    delay = found[0].done_cycle - response;
+    if (found[0].entry != entry || found[0].count != 2)
+      fail($sformatf("%s: ws_done gave entry %0d count %0d, expected entry %0d count 2", change, found[0].entry,
+                     found[0].count, entry));
+    if (delay < earliest || delay > latest)
+      fail($sformatf("%s: completion %0d cycles after the write's response, expected %0d to %0d", change, delay,
+                     earliest, latest));
+    else
+      note($sformatf("%s: completion %0d cycles after the write's response", change, delay));
+  endtask
+
+  // A new IDLE_LIMIT acts on an entry already open, whether it sets a limit,
+  // shortens one that has already passed, or lengthens one.
+  task automatic test_idle_limit();
+    start();
+    idle_limit_change(0, 530, 100, 0, -8, 20);
+    idle_limit_change(5000, 330, 50, 8, -8, 20);
+    idle_limit_change(1000, 330, 5000, 16, 4600, 4700);
+    drain(1000);
+    read_expect(STATUS, 32'h3F3F, 32'd32 << 8, OKAY);
+  endtask
+
   task automatic test_core_reset();
     int withheld [$];
 
@@ -1688,6 +1775,172 @@ module rpk_tb;
     drain(6000);
   endtask
 
+  // COMPLETED counts every completion taken on ws_done, also one taken on the
+  // edge at which START clears the datapath, 7 edges after the one on which the
+  // START write's address and data go in. ws_done_ready rises 4 to 8 edges
+  // after that, so that takes fall on the clear edge and on either side of it.
+  task automatic test_mbist_completed();
+    int cycles;
+    bit [31:0] status;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    int result;
+    int transfers;
+    int lead = 6;
+
+    start();
+    for (int delay = 4; delay <= 8; delay++) begin
+      scheduler.done_hold = 1'b1;
+      foreach (source[b])
+        repeat (3)
+          void'(unique_warp(b));
+      settle(600);
+      if (ws_done_valid !== 1'b1)
+        fail("no completion waiting on ws_done before START");
+      axi_read(COMPLETED, count_before, result);
+      transfers = done_transfers;
+
+      // aligned to axi_clk, the write goes in on the second rising edge of clk after its request
+      if (axi_clk !== 1'b1)
+        wait_cycles(1);
+      fork
+        begin
+          wait_cycles(lead);
+          run_mbist(cycles, status);
+        end
+        begin
+          wait_cycles(lead + delay);
+          scheduler.done_hold = 1'b0;
+        end
+        begin
+          wait_cycles(lead + 1);
+          if (!(write_active && write_start_cycle == cycle_count - 1 && write_address_done && write_data_done &&
+                write_address == MBIST_CONTROL))
+            fail("the START write did not go in on the edge the bench planned");
+        end
+      join
+      check_mbist_result(status, 32'h0, 32'h0);
+
+      axi_read(COMPLETED, count_after, result);
+      transfers = done_transfers - transfers;
+      if (count_after - count_before != transfers)
+        fail($sformatf("ws_done_ready high %0d edges after the START write went in: %0d taken on ws_done, COMPLETED grew by %0d",
+                       delay, transfers, count_after - count_before));
+      else
+        note($sformatf("ws_done_ready high %0d edges after the START write went in: %0d taken on ws_done and counted",
+                       delay, transfers));
+    end
+    read_expect(COMPLETED, '1, board.completed, OKAY);
+
+    foreach (source[b])
+      repeat (2)
+        void'(mixed_warp(b, 6, 80));
+    drain(2000);
+  endtask
+
+  // ws_drop after a core reset, left waiting
+  task automatic offer_drop();
+    scheduler.drop_ready = 1'b0;
+    core_reset(6);
+    for (int waited = 0; waited < 40 && ws_drop_valid !== 1'b1; waited++)
+      wait_cycles(1);
+    if (ws_drop_valid !== 1'b1)
+      fail("ws_drop_valid did not rise after the core reset");
+  endtask
+
+  // the drop held through MBIST
+  task automatic hold_drop_through_mbist();
+    int low = 0;
+
+    while (!mbist_window)
+      wait_cycles(1);
+    while (mbist_window) begin
+      low += ws_drop_valid !== 1'b1;
+      wait_cycles(1);
+    end
+    if (low > 0)
+      fail($sformatf("ws_drop_valid low for %0d cycles of MBIST with the drop not taken", low));
+    repeat (16) begin
+      wait_cycles(1);
+      if (ws_drop_valid !== 1'b1) begin
+        fail("no drop offered after MBIST");
+        break;
+      end
+    end
+    scheduler.drop_ready = 1'b1;
+  endtask
+
+  // the drop taken while MBIST runs
+  task automatic take_drop_in_mbist(int cycles);
+    while (!mbist_window)
+      wait_cycles(1);
+    wait_cycles(cycles);
+    if (!mbist_window || ws_drop_valid !== 1'b1)
+      fail($sformatf("no drop offered %0d cycles into MBIST", cycles));
+    scheduler.drop_ready = 1'b1;
+  endtask
+
+  // the drop taken a set number of cycles after the START write
+  task automatic take_drop_after_start(int start_cycle, int cycles);
+    while (write_start_cycle < start_cycle)
+      wait_cycles(1);
+    while (cycle_count < write_start_cycle + cycles)
+      wait_cycles(1);
+    scheduler.drop_ready = 1'b1;
+  endtask
+
+  // A drop offered when START arrives stays offered until taken. Taken while
+  // the test runs, it is followed by a drop of MBIST's own.
+  task automatic test_mbist_drop();
+    int cycles;
+    int drops;
+    int length;
+    int start_cycle;
+    bit [1:0] outcomes = '0;
+    bit [31:0] status;
+
+    start();
+    for (int round = 0; round < 2; round++) begin
+      offer_drop();
+      drops = board.drops;
+      fork
+        run_mbist(cycles, status);
+        if (round == 0)
+          hold_drop_through_mbist();
+        else
+          take_drop_in_mbist(300);
+      join
+      check_mbist_result(status, 32'h0, 32'h0);
+      if (board.drops - drops != round + 1)
+        fail($sformatf("%0d drops taken across MBIST, expected %0d", board.drops - drops, round + 1));
+      if (round == 0)
+        length = mbist_window_end - write_start_cycle;
+    end
+
+    // Takes around the end of the test, where the scoreboard decides whether
+    // the drop stood for MBIST's own. Both outcomes must occur.
+    for (int offset = -3; offset <= 1; offset++) begin
+      offer_drop();
+      drops = board.drops;
+      start_cycle = cycle_count;
+      fork
+        run_mbist(cycles, status);
+        take_drop_after_start(start_cycle, length + offset);
+      join
+      if (board.drops - drops == 1 || board.drops - drops == 2)
+        outcomes[board.drops - drops - 1] = 1'b1;
+      else
+        fail($sformatf("%0d drops taken across MBIST, expected 1 or 2", board.drops - drops));
+    end
+    if (outcomes != 2'b11)
+      fail("the takes around the end of MBIST all fell on one side of it");
+
+    foreach (source[b])
+      repeat (2)
+        void'(mixed_warp(b, 6, 80));
+    drain(2000);
+  endtask
+
   task automatic test_keyq_backlog();
     int stalled = 0;
     int waited = 0;
@@ -1933,6 +2186,8 @@ module rpk_tb;
       test_backpressure();
     else if (test_name == "directory")
       test_directory();
+    else if (test_name == "idle_limit")
+      test_idle_limit();
     else if (test_name == "core_reset")
       test_core_reset();
     else if (test_name == "axi_reset")
@@ -1945,6 +2200,10 @@ module rpk_tb;
       test_mbist_fault();
     else if (test_name == "mbist_traffic")
       test_mbist_traffic();
+    else if (test_name == "mbist_completed")
+      test_mbist_completed();
+    else if (test_name == "mbist_drop")
+      test_mbist_drop();
     else if (test_name == "keyq_backlog")
       test_keyq_backlog();
     else if (test_name == "empty_warps")

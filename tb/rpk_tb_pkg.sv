@@ -163,6 +163,7 @@ package rpk_tb_pkg;
     int completed = 0;
     int latest_reported_record = -1;
     bit drop_expected = 1'b0;
+    bit drop_carried = 1'b0;
     int drops = 0;
 
     // turns at a contended position
@@ -477,6 +478,11 @@ package rpk_tb_pkg;
       outstanding = 0;
       latest_reported_record = -1;
       clear_turns();
+
+      // A drop still offered when MBIST starts stays offered. Taken while the
+      // test runs it is the earlier one, and MBIST owes a drop of its own.
+      // Still offered at the end, it stands for both.
+      drop_carried = !core_reset && drop_expected;
       drop_expected = 1'b1;
       if (core_reset)
         completed = 0;
@@ -486,6 +492,12 @@ package rpk_tb_pkg;
       if (!drop_expected)
         fail("ws_drop without a core reset or MBIST before it");
       drop_expected = 1'b0;
+      drop_carried = 1'b0;
+      drops++;
+    endfunction
+
+    function void carried_drop_taken();
+      drop_carried = 1'b0;
       drops++;
     endfunction
 
