@@ -226,7 +226,8 @@ order in which their last records are taken, and the order among warps that
 finish on the same edge is free.
 
 ``ws_drop_valid`` rises after a core reset ends and after MBIST ends, and stays
-high until taken. The warp scheduler must then treat every landing slot as
+high until taken, across MBIST too. One that is still offered when MBIST ends
+stands for the drop of its end. The warp scheduler must then treat every landing slot as
 its own and release the ones that it wants the block to use. ``ws_rel_ready``
 and ``ws_flush_ready`` are low in reset and while MBIST runs.
 

@@ -388,7 +388,9 @@ Directory
 Each of the 32 entries is in one of four states. It is *not held* until the
 warp scheduler grants its landing slot, *free* once held and unused, *open*
 while lanes are joining it, and *closed* when no lane may join. An open entry
-holds its key, its lane count and an idle timer.
+holds its key, its lane count and an idle count, the cycles since its last
+join, which is compared with ``IDLE_LIMIT`` in every cycle, so that a new
+limit acts on entries that are already open.
 
 ``top_dir`` takes key beats from the four queues, one per cycle, by round robin
 among those that are not empty. It assigns the active lanes of a beat in
@@ -647,7 +649,10 @@ The test overwrites all macros. While it runs, the ingress ports,
 ``ws_rel_ready`` and ``ws_flush_ready`` are low, the scheduler and the
 directory are idle, the egress ports send nothing, and a completion that was
 waiting on ``ws_done`` is withdrawn. When it ends, the datapath is cleared as
-by a core reset and ``ws_drop_valid`` rises. Traffic present at the start is
+by a core reset and ``ws_drop_valid`` rises. A drop that is offered when the
+test starts stays offered until it is taken, and stands for the one due at the
+end. A completion taken on the edge at which the test clears the datapath is
+counted in ``COMPLETED``. Traffic present at the start is
 discarded, and the slots it held come back to the warp scheduler through
 ``ws_drop``.
 
@@ -1458,7 +1463,7 @@ each bit of it.
 At the top the plan left about 22,000 cells of logic beside 9,800 flops. The
 top has 46,126, and the directory synthesized by itself has 22,728 and 4,152
 flops against the plan's 1,000. Its flops are the 32 entries (1,280, each with its
-key, a 16-bit idle timer, the lane count and the state), a four-beat input FIFO
+key, a 16-bit idle count, the lane count and the state), a four-beat input FIFO
 (828, with the same-key matrix of the lanes in each beat), the three 217-bit
 pass registers of the compare and assignment stages (651), the registered
 compare results (about 580) and the four assignment ports (376). The compare of
@@ -1466,7 +1471,7 @@ the eight keys of a beat with the 32 entry keys and with the keys of the two
 beats ahead (``top_dir_match``) is 8,910 cells alone, a third of the unit. The
 rest assigns the lanes in lane order against the counts of all entries,
 forwards the entries changed by the beats ahead, chooses the fullest entry to
-close, compares 32 idle timers with ``IDLE_LIMIT``, and chooses the free entry
+close, compares 32 idle counts with ``IDLE_LIMIT``, and chooses the free entry
 and moves the pointer of each source.
 
 The key queues have 4,468 flops against 3,920 planned. Their write buffers hold
@@ -1594,6 +1599,21 @@ stand, inside the top. Each run checks these rules:
    * - ``empty_warps``
      - Many warps with no active lane during a directory stall, then normal traffic
      - Nothing lost or mismatched
+   * - ``idle_limit``
+     - ``IDLE_LIMIT`` written while a two-lane entry is idle: from 0 to 100 after
+       530 cycles, from 5,000 to 50 after 330, from 1,000 to 5,000 after 330
+     - The entry closes within 20 cycles of the write's response in the first
+       two cases and 4,600 to 4,700 cycles after it in the third
+   * - ``mbist_completed``
+     - Completions waiting on ``ws_done`` when ``START`` is written, and
+       ``ws_done_ready`` raised 4 to 8 edges after the write goes in, so that
+       takes fall on the edge at which the test clears the datapath and beside it
+     - ``COMPLETED`` grows by exactly the transfers seen on ``ws_done``
+   * - ``mbist_drop``
+     - ``ws_drop`` offered when ``START`` is written, then left waiting through
+       the test, taken during it, or taken around its end
+     - ``ws_drop_valid`` falls only when taken, and a drop is offered after the
+       test if the first was taken while it ran
 
 Assertions in the design check the pipeline in all runs:
 

@@ -83,7 +83,7 @@ module top_dir
   logic [ENTRIES-1:0][1:0]                   state;
   logic [ENTRIES-1:0][KEY_BITS-1:0]          entry_key;
   logic [ENTRIES-1:0][5:0]                   count;
-  logic [ENTRIES-1:0][15:0]                  idle_timer;
+  logic [ENTRIES-1:0][15:0]                  idle_count;
   logic [SLICES-1:0][1:0]                    pointer;
   logic [5:0]                                free_count;
   logic                                      flush_pending;
@@ -648,20 +648,22 @@ module top_dir
     end
   end
 
-  // idle timers, reloaded by a join and by the opening
+  // idle counts: cycles since the last join or the opening, saturating, set
+  // to 1 by either and compared with the present IDLE_LIMIT in every cycle, so
+  // that a new limit acts on entries that are already open
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       reload[e] = (commit & joined[e]) | d2_open[e];
-      idle_close[e] = open_now[e] & (idle_limit != 16'd0) & (idle_timer[e] == 16'd1) & ~reload[e];
+      idle_close[e] = open_now[e] & (idle_limit != 16'd0) & (idle_count[e] >= idle_limit) & ~reload[e];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (reload[e]) begin
-        idle_timer[e] <= idle_limit;
-      end else if (open_now[e] && idle_timer[e] != 16'd0) begin
-        idle_timer[e] <= idle_timer[e] - 16'd1;
+        idle_count[e] <= 16'd1;
+      end else if (open_now[e] && idle_count[e] != 16'hFFFF) begin
+        idle_count[e] <= idle_count[e] + 16'd1;
       end
     end
   end

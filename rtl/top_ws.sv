@@ -84,16 +84,23 @@ module top_ws
     release_entry <= ws_rel_entry;
   end
 
-  // ws_drop rises once the clear has ended and MBIST is over
+  // A drop falls only when taken or by the core reset. Every clear leaves one due, offered once
+  // the clear has ended and MBIST is over; one still offered then stands for it.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset) begin
       ws_drop_valid <= 1'b0;
       drop_due <= 1'b1;
-    end else if (drop_due && !hold) begin
-      ws_drop_valid <= 1'b1;
-      drop_due <= 1'b0;
-    end else if (ws_drop_ready) begin
-      ws_drop_valid <= 1'b0;
+    end else begin
+      if (clear) begin
+        drop_due <= 1'b1;
+      end else if (!hold) begin
+        drop_due <= 1'b0;
+      end
+      if (!clear && !hold && drop_due && !ws_drop_valid) begin
+        ws_drop_valid <= 1'b1;
+      end else if (ws_drop_ready) begin
+        ws_drop_valid <= 1'b0;
+      end
     end
   end
 
@@ -232,11 +239,19 @@ module top_ws
   assign done_valid = taken_report;
   assign done_entry = taken_entry;
 
+  // Every report taken at the port is counted, also one taken on the edge at which MBIST's
+  // clear acts, so the register that carries it to the counter is cleared by the core reset only.
+  logic counted_report;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      counted_report <= 1'b0;
       completed <= '0;
-    end else if (taken_report) begin
-      completed <= completed + 32'd1;
+    end else begin
+      counted_report <= done_take;
+      if (counted_report) begin
+        completed <= completed + 32'd1;
+      end
     end
   end
 
