@@ -80,10 +80,7 @@
       "+test=mbist_fault",
       "+test=mbist_traffic",
       "+test=keyq_backlog",
-      "+test=empty_warps",
-      "+test=idle_limit",
-      "+test=mbist_completed",
-      "+test=mbist_drop"
+      "+test=empty_warps"
     ]
   },
   "spec": "doc/spec.rst",

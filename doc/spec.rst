@@ -1561,8 +1561,12 @@ stand, inside the top. Each run checks these rules:
      - Nothing lost or duplicated
    * - ``directory``
      - Directory full, flush by ``ws_flush`` and ``CONTROL.FLUSH``, idle close with a
-       short ``IDLE_LIMIT``, a key with more than 32 threads, a warp with no active lane
-     - The fullest entry closes on a miss, and the close rules
+       short ``IDLE_LIMIT``, a key with more than 32 threads, a warp with no active lane.
+       Then ``IDLE_LIMIT`` written while a two-lane entry is idle: from 0 to 100
+       after 530 cycles, from 5,000 to 50 after 330, from 1,000 to 5,000 after 330
+     - The fullest entry closes on a miss, and the close rules. The idle entry
+       closes within 20 cycles of the write's response in the first two cases
+       and 4,600 to 4,700 cycles after it in the third
    * - ``core_reset``
      - Core reset alone in mid-warp, then an ingress beat and a release in the first
        cycle after ready returns. Core reset while completed warps hold landing slots
@@ -1578,17 +1582,23 @@ stand, inside the top. Each run checks these rules:
      - Values and responses of the register map
    * - ``mbist``
      - MBIST over all 36 macros, then the BIST of a slice of its own outside the
-       block
+       block. Then ``ws_drop`` offered when ``START`` is written, and left
+       waiting through the test, taken during it, or taken around its end
      - All pass, ``FIGURE mbist_cycles`` below 12,000. The lone slice raises
        ``bist_done`` between 1,280 and 1,300 cycles after ``bist_run`` (March C-
        on 128 words, plus about 20), holds it while ``bist_run`` is high and drops
-       it after
+       it after. ``ws_drop_valid`` falls only when taken, and a drop is offered
+       after the test if the first was taken while it ran
    * - ``mbist_fault``
      - A fault planted in one bank, then in one key queue
      - Only that macro's fail bit is set
    * - ``mbist_traffic``
-     - MBIST started in mid-traffic
-     - Traffic discarded, ``ws_drop`` raised, normal traffic after the test
+     - MBIST started in mid-traffic. Then completions waiting on ``ws_done`` when
+       ``START`` is written, and ``ws_done_ready`` raised 4 to 8 edges after the
+       write goes in, so that takes fall on the edge at which the test clears
+       the datapath and beside it
+     - Traffic discarded, ``ws_drop`` raised, normal traffic after the test.
+       ``COMPLETED`` grows by exactly the transfers seen on ``ws_done``
    * - ``keyq_backlog``
      - The directory stalled for lack of landing slots while one block keeps sending,
        then slots released while new key beats arrive. Then 32 rounds in which one
@@ -1599,21 +1609,6 @@ stand, inside the top. Each run checks these rules:
    * - ``empty_warps``
      - Many warps with no active lane during a directory stall, then normal traffic
      - Nothing lost or mismatched
-   * - ``idle_limit``
-     - ``IDLE_LIMIT`` written while a two-lane entry is idle: from 0 to 100 after
-       530 cycles, from 5,000 to 50 after 330, from 1,000 to 5,000 after 330
-     - The entry closes within 20 cycles of the write's response in the first
-       two cases and 4,600 to 4,700 cycles after it in the third
-   * - ``mbist_completed``
-     - Completions waiting on ``ws_done`` when ``START`` is written, and
-       ``ws_done_ready`` raised 4 to 8 edges after the write goes in, so that
-       takes fall on the edge at which the test clears the datapath and beside it
-     - ``COMPLETED`` grows by exactly the transfers seen on ``ws_done``
-   * - ``mbist_drop``
-     - ``ws_drop`` offered when ``START`` is written, then left waiting through
-       the test, taken during it, or taken around its end
-     - ``ws_drop_valid`` falls only when taken, and a drop is offered after the
-       test if the first was taken while it ran
 
 Assertions in the design check the pipeline in all runs:
 

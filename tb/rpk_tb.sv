@@ -2184,26 +2184,26 @@ module rpk_tb;
       test_conflicts();
     else if (test_name == "backpressure")
       test_backpressure();
-    else if (test_name == "directory")
+    else if (test_name == "directory") begin
       test_directory();
-    else if (test_name == "idle_limit")
       test_idle_limit();
+    end
     else if (test_name == "core_reset")
       test_core_reset();
     else if (test_name == "axi_reset")
       test_axi_reset();
     else if (test_name == "registers")
       test_registers();
-    else if (test_name == "mbist")
+    else if (test_name == "mbist") begin
       test_mbist();
+      test_mbist_drop();
+    end
     else if (test_name == "mbist_fault")
       test_mbist_fault();
-    else if (test_name == "mbist_traffic")
+    else if (test_name == "mbist_traffic") begin
       test_mbist_traffic();
-    else if (test_name == "mbist_completed")
       test_mbist_completed();
-    else if (test_name == "mbist_drop")
-      test_mbist_drop();
+    end
     else if (test_name == "keyq_backlog")
       test_keyq_backlog();
     else if (test_name == "empty_warps")
