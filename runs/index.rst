@@ -239,6 +239,16 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0, 0, 0
      - n/a
+   * - RTL mends and slice scan ends, new layouts
+     - c7d4cad
+     - slice, top, released top
+     - GDS, whole runs with --record
+     - slice +27.4, top +23.6
+     - 0
+     - slice +8.1, top +11.3 (FF)
+     - none
+     - 0, 0, 0
+     - n/a
 
 Records:
 
@@ -258,3 +268,4 @@ Records:
 - Release 1.1 budgets
 - Release 1.1 runs
 - Release 1.2 base layers and revision
+- Idle count, MBIST handshakes and slice scan ends: new layouts
