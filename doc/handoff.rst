@@ -18,32 +18,33 @@ spare cells. The top's views are those of the released top. Its GDS holds the
 slices, and its netlist instantiates ``rpk_slice``, whose netlist comes with
 the slice's views. The LEF, the constraints of each mode, the scan chain maps,
 the spare cell lists and the slice budgets are committed with the project (the
-Liberty views are not, at 6.8 to 13.0 MB each, and the manifest holds their
+Liberty views are not, at 6.8 to 13.2 MB each, and the manifest holds their
 checksums). Sign-off's rebuilt check found the slice's 6 committed views (the
 LEF, the constraints of the three modes, the chain map and the spare list)
 equal to a fresh ``make handoff`` in the slice's whole run with ``--record`` on
-the files of commit 2b8edbc. The top's views and the slice budgets are
-compared in the top's whole runs.
+the slice of c7d4cad. The top's views and the slice budgets are compared in
+the top's whole runs.
 
-This note describes release 1.2. Its design files are those of commit ab282a4,
-from which both levels were built on 2026-12-23, and later commits changed only
-documents, views, a bench file list and run records. Release 1.2 gives both
-levels clusters of spare cells and decap, and puts a layout revision in bits
-7:0 of ``ID`` on pairs of tie cells, so that a metal-only change can set it.
-The base layers are built with revision 0x01 (``ID`` 0x52504B01), and the
-released top is the base top with the revision set to 0x02 by a metal-only ECO
-(``ID`` 0x52504B02). The slices are the same in both, with the same GDS. The
-RTL changes only by the revision (commit 890a3af), and the ports, the block's
+This note describes release 1.2. Its design files are those of commit c7d4cad,
+from which both levels were built on 2026-12-24, and later commits changed only
+documents, views and run records. Release 1.2 gives both levels clusters of
+spare cells and decap, and puts a layout revision in bits 7:0 of ``ID`` on
+pairs of tie cells, so that a metal-only change can set it. The base layers
+are built with revision 0x01 (``ID`` 0x52504B01), and the released top is the
+base top with the revision set to 0x02 by a metal-only ECO (``ID``
+0x52504B02). The slices are the same in both, with the same GDS. The RTL
+changes by the revision (commit 890a3af) and by three mends in the directory
+and the warp scheduler port (commit d9f30ee), and the ports, the block's
 budgets, the die, the slice's outline and the keep-out stay as in release 1.1.
 The west and east pins of the top moved again (Figures of the top).
 
-The hand-off budgets of the slices are now counted from the slice pin's clock
-as a flat timer takes it, and two groups show negative margins, while flat
+The hand-off budgets of the slices are counted from the slice pin's clock as
+a flat timer takes it, and one group shows a negative margin, while flat
 timing across both levels passes in every mode (Budgets below). The slice's
-whole run with ``--record`` on the files of commit 2b8edbc ended in SIGNOFF
-PASS with 30 checks, and the whole runs of the base top and of the released
-top, on the same slice report, with 30 and 32 checks (runs, *Release 1.2 base
-layers and revision*, Record runs). The released top's run compared its
+whole run with ``--record`` on the slice of c7d4cad ended in SIGNOFF PASS with
+30 checks, and the whole runs of the base top and of the released
+top, on the same slice report, with 30 and 32 checks (runs, *Idle count,
+MBIST handshakes and slice scan ends: new layouts*, Record runs). The released top's run compared its
 committed views with a fresh ``make handoff`` (rebuilt check) and its layout
 with the base's (frozen check). The project's target check fails on 20 spare
 clusters at the channel ends, and no release run was made. The open items are
@@ -60,7 +61,7 @@ The processing-block ports lie on the north edge (PB0 and PB1) and the south
 edge (PB2 and PB3), each over the slice that serves it. The warp scheduler port
 is on the east edge, and AXI4-Lite, clocks, resets and test on the west edge.
 The counts are those of the released top's LEF, on the layouts of commit
-ab282a4.
+c7d4cad.
 
 .. list-table::
    :header-rows: 1
@@ -80,38 +81,38 @@ ab282a4.
      - 2,458
    * - East
      - ``ws_*``
-     - M4 (24), M6 (16)
+     - M4 (26), M6 (14)
      - 40
    * - West
      - ``s_axi_*``
-     - M4 (63), M6 (49)
+     - M4 (64), M6 (48)
      - 112
    * - West
      - ``scan_in[39:0]``, ``scan_out[39:0]``, ``scan_en``
-     - M4 (46), M6 (35)
+     - M4 (48), M6 (33)
      - 81
    * - West
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``
+     - ``axi_clk``, ``rst_n``, ``test_clk``, ``test_mode``
      - M4
-     - 5
+     - 4
    * - West
-     - ``test_clk``
+     - ``clk``, ``axi_rst_n``
      - M6
-     - 1
+     - 2
    * - Top face
      - ``VDD``, ``VSS``
      - M9
      - 36 (``VDD``) and 37 (``VSS``) straps
 
 Each processing-block pin stands on M5 at the die edge, on the free track
-nearest its slice pin. A ``BUFx2`` of the top in the band of rows between the
-die edge and the slice (4.05 um deep) drives the pin or is driven by it, so
-the wire runs straight across the band. The ready and valid outputs also pass
-a gate of the top that closes them in reset, and lie among the other pins of
-their block. Every other port has a buffer of the top at its pin, except
-``clk`` and ``axi_clk``, which go straight to the clock muxes. That makes 5,153
-port buffers, 4,916 of them in the two bands (the released top's DEF). The bit
-order along each edge is in the LEF.
+nearest its slice pin. A buffer of the top (``BUFx2`` to ``BUFx6f``) in the
+band of rows between the die edge and the slice (4.05 um deep) drives the pin
+or is driven by it, so the wire runs straight across the band. The ready and
+valid outputs also pass a gate of the top that closes them in reset, and lie
+among the other pins of their block. Every other port has a buffer of the top
+at its pin, except ``clk`` and ``axi_clk``, which go straight to the clock
+muxes. That makes 5,153 port buffers, 4,916 of them in the two bands (the
+released top's DEF). The bit order along each edge is in the LEF.
 
 Clocks
 ------
@@ -222,9 +223,9 @@ Modes
 ``test_mode`` is static. The clock muxes have no glitch protection, so it must
 change only while the clocks are stopped. ``scan_en`` drives the scan flops and
 the test enable of the clock gates, so that registers behind a gate shift too.
-It has its own buffer tree at each level, with 669 buffers and inverters in 14
-levels in the top and 601 in 19 levels in the slice (clock tree reports of each
-level's flow on the layouts of ab282a4, after the shift mode's repair). In
+It has its own buffer tree at each level, with 687 buffers and inverters in 16
+levels in the top and 656 in 25 levels in the slice (clock tree reports of each
+level's flow on the layouts of c7d4cad, after the shift mode's repair). In
 ``func`` and ``mbist`` it must be held at 0, which is how those modes are
 timed.
 
@@ -235,7 +236,7 @@ Scan is full scan with 40 chains from ``scan_in[39:0]`` to ``scan_out[39:0]``.
 Chains 8s to 8s+7 run through slice ``s`` and chains 32 to 39 stay at the top.
 The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
 and all 40 shift in a simulation of the routed netlists (scan check on the
-released top and on the base top of ab282a4, each with the slice of the same
+released top and on the base top of c7d4cad, each with the slice of the same
 build). Chain 32 starts with the 103 flops on the AXI4-Lite clock, followed by
 a lockup latch that is open while ``test_clk`` is low and then by core flops.
 Five flops of the design are on no chain, the four of the two reset
@@ -319,7 +320,7 @@ netlists below), against a limit of 12,000.
      - ``q``: key queue ``q`` failed
 
 The MBIST check of the routed netlists (the released top and the base top of
-ab282a4, each with four copies of its slice) runs the test three times through
+c7d4cad, each with four copies of its slice) runs the test three times through
 AXI4-Lite: with no fault, with a fault planted in one bank of each slice, and
 with faults in three key queues and one more bank. Each run reports every
 macro as expected, and traffic after the test delivers all 3,760 records
@@ -382,20 +383,20 @@ The static IR drop is limited to 3% per rail for the block as a whole, split
 into 1.0% for a slice and 2.0% for the top, because the two levels' drops add.
 Both levels were analysed with ideal supplies at their pins, so the parent's
 own drop up to the M9 straps comes on top of the 3% and belongs to the
-parent's budget. The slice drops 0.36% on VDD and 0.35% on VSS (sign-off's ir
-check in the slice's whole run with ``--record`` on the files of 2b8edbc). The
-top drops 1.21% on VDD and 1.38% on VSS with each slice counted at its
-run's 43.97 mW, so the block drops 1.57% and 1.73% in total (sign-off's ir
+parent's budget. The slice drops 0.34% on VDD and 0.36% on VSS (sign-off's ir
+check in the slice's whole run with ``--record`` on the slice of c7d4cad). The
+top drops 1.21% on VDD and 1.37% on VSS with each slice counted at its
+run's 43.82 mW, so the block drops 1.55% and 1.73% in total (sign-off's ir
 check in the released top's whole run with ``--record``, and
-``check-targets``). The block takes 251.4 mW at TT on the workload.
+``check-targets``). The block takes 251.0 mW at TT on the workload.
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
 macros carry a placeholder clock energy (about 6.5 mW a bank and 3.2 mW a
 queue at 1.2 GHz), which the flow removes from its copies of the views. On
-the ``workload`` bench run at TT, sign-off reads 43.97 mW for a slice, 12.1 mW
+the ``workload`` bench run at TT, sign-off reads 43.82 mW for a slice, 12.1 mW
 of it in its banks (sign-off's power check in the slice's whole run on the
-files of 2b8edbc). The block's power, with each slice at that figure, comes
+slice of c7d4cad). The block's power, with each slice at that figure, comes
 with the top's whole runs. The activity comes from a run without cell delays,
 so glitch power is left out, and all these power figures are estimates.
 
@@ -406,10 +407,10 @@ A 24 x 24 um keep-out for the process monitor sits off centre in the east arm
 of the spine. It holds no cells and no rows, and no wire of the block on M1 to
 M7. Only the M8 and M9 supply straps cross it. Its position is in the figures
 of the top at the end. The released top's DEF holds a placement blockage and
-blockages on M1 to M7 over it (layouts of ab282a4). The project's target
+blockages on M1 to M7 over it (layouts of c7d4cad). The project's target
 check, which looks for cells and signal wires inside, runs after the top's
-whole runs in ``make signoff`` and was not run on these layouts for this
-note.
+whole runs in ``make signoff``, and its layout checks were not run on these
+layouts for this note.
 
 The top's LEF blocks M1 to M9 over the whole die, and the parent routes
 nothing across the block. Inside, the slices route on M1 to M5 and the top on
@@ -460,14 +461,15 @@ input and a load of 4 fF on each output.
      - ``shift``
 
 Both levels meet timing with these budgets in every mode. The routed top, the
-base and the released alike, has +18.4 ps of setup slack at SS and +6.0 ps of
-hold slack at FF in ``func`` and ``mbist``, and +489.8 ps and +7.6 ps in
-``shift``. The slice has +18.3 ps and +7.0 ps (routed timing of each level's
-flow on the layouts of ab282a4). Sign-off's slack check reads +20.0 ps and
-+6.9 ps at the slice at its own extraction (the slice's whole run on the files
-of 2b8edbc), and the top's figures come with its whole runs. Flat timing across
-both levels passes in every mode at SS and FF, with +18.4 ps of setup and
-+7.0 ps of hold (flat timing on the layouts of ab282a4, with the released
+base and the released alike, has +23.6 ps of setup slack at SS and +11.3 ps of
+hold slack at FF in ``func`` and ``mbist``, and +308.3 ps and +6.8 ps in
+``shift``. The slice has +27.4 ps and +8.1 ps (routed timing of each level's
+flow on the layouts of c7d4cad). Sign-off's slack check reads +31.5 ps and
++7.7 ps at the slice at its own extraction (the slice's whole run on the slice
+of c7d4cad), and +32.9 ps and +9.8 ps at both tops (their whole runs on the
+layouts of c7d4cad). Flat timing across
+both levels passes in every mode at SS and FF, with +23.6 ps of setup and
++8.1 ps of hold (flat timing on the layouts of c7d4cad, with the released
 top).
 
 Slice budgets
@@ -488,7 +490,7 @@ of release 1.1 credited the pin's spread where no timer does, so the two
 releases cannot be compared line by line. The table gives the worst port of
 each group over the four slices in ``func``. ``mbist`` is the same, and
 ``shift`` differs by 0.5 ps at most but in the test group (hand-off budgets of
-the layouts of ab282a4).
+the layouts of c7d4cad).
 
 .. list-table::
    :header-rows: 1
@@ -503,83 +505,79 @@ the layouts of ab282a4).
      - Margin
    * - ``pb`` inputs
      - 370 ps
-     - 370.7 ps
-     - -0.7 ps
+     - 378.9 ps
+     - -8.9 ps
      - -25 ps
-     - -24.4 ps
-     - 0.6 ps
+     - -17.2 ps
+     - 7.8 ps
    * - ``pb`` outputs
      - 390 ps
-     - 396.9 ps
-     - -6.9 ps
+     - 387.7 ps
+     - 2.3 ps
      - 0
-     - 30.9 ps
-     - 30.9 ps
+     - 20.8 ps
+     - 20.8 ps
    * - Spine inputs
      - 470 ps
-     - 422.4 ps
-     - 47.6 ps
+     - 403.8 ps
+     - 66.2 ps
      - 0
-     - 3.3 ps
-     - 3.3 ps
+     - 15.1 ps
+     - 15.1 ps
    * - Spine outputs
      - 575 ps
-     - 536.6 ps
-     - 38.4 ps
+     - 537.1 ps
+     - 37.9 ps
      - 0
-     - 30.1 ps
-     - 30.1 ps
+     - 26.3 ps
+     - 26.3 ps
    * - ``tk_*``
      - 600 ps
-     - 459.9 ps
-     - 140.1 ps
+     - 536.0 ps
+     - 64.0 ps
      - 0
-     - 33.3 ps
-     - 33.3 ps
+     - 28.1 ps
+     - 28.1 ps
    * - Test inputs (``func``)
      - 450 ps
-     - 392.2 ps
-     - 57.8 ps
+     - 383.7 ps
+     - 66.3 ps
      - 0
-     - 32.9 ps
-     - 32.9 ps
+     - 42.6 ps
+     - 42.6 ps
    * - Test outputs (``func``)
      - 450 ps
      - 415.7 ps
      - 34.3 ps
      - 0
-     - 94.4 ps
-     - 94.4 ps
+     - 84.0 ps
+     - 84.0 ps
    * - Scan inputs (``shift``)
      - 5.25 ns
-     - 4.855 ns (``scan_en``)
-     - 395.3 ps
+     - 4.847 ns (``scan_en``)
+     - 402.6 ps
      - 0
-     - 32.4 ps
-     - 32.4 ps
+     - 42.7 ps
+     - 42.7 ps
    * - Scan outputs (``shift``)
      - 4.25 ns
      - 4.216 ns
-     - 34.3 ps
+     - 34.5 ps
      - 0
-     - 93.8 ps
-     - 93.8 ps
+     - 84.0 ps
+     - 84.0 ps
 
-Two groups have negative margins, at SS. The top gives the ``pb`` outputs
-396.9 ps against the slice's own 390 ps, worst on ``u_slice0/out_valid``, and
-the ``pb`` inputs 370.7 ps against 370 ps, worst on ``u_slice3/in_key[39]``
-(-7.0 ps and -1.2 ps in ``shift``). Every minimum margin is positive. Both
-misses appeared when the budgets stopped crediting the spread of the slice's
-clock pin. The worst outputs are the handshake outputs ``pbN_out_valid`` and
-``pbN_in_ready``, which pass the top's ``core_open`` gate and a port buffer
-beside the pin, both already the fastest cells. Slice budgets that left those
-outputs 420 ps at the top gave a slice that did not route, and the top's
-timing ECO in the budget views found no move, so the margins stand as they are
-(*Release 1.2 base layers and revision*, The budgets, counted soundly). Flat
-timing times the slices' own paths together with the top's, and it passes in
-every mode, so the block meets timing on the slices' own slack. A team that
-replaces the top, or reuses the slice elsewhere, should keep to the slice's own
-budgets.
+One group has a negative margin, at SS. The top gives the ``pb`` inputs
+378.9 ps against the slice's own 370 ps, worst on ``u_slice3/in_data[211]``
+(-9.2 ps in ``shift``). Every minimum margin is positive, and the ``pb``
+outputs keep 2.3 ps, worst on ``u_slice3/in_ready``. Inside the top the worst
+input passes only the port buffer beside its pin (18.9 ps at SS), and the
+top's timing ECO in the budget views found no move there, so the margin stands
+as it is (*Release 1.2 base layers and revision*, The budgets, counted
+soundly). Flat timing times the slices' own paths together with the top's, and
+it passes in every mode, so the block meets timing on the slices' own slack. A
+team that replaces the top, or reuses the slice elsewhere, should keep to the
+slice's own budgets.
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
@@ -610,7 +608,7 @@ inactive, and the outputs are open. The placement stage of each level adds the
 clusters after global placement and after the scan chains are stitched, on a
 staggered lattice, and gives row ends and holes that the lattice leaves out a
 cluster of their own. The figures come from the spare reports of each level's
-flow on the layouts of ab282a4.
+flow on the layouts of c7d4cad.
 
 .. list-table::
    :header-rows: 1
@@ -632,14 +630,14 @@ flow on the layouts of ab282a4.
      - 14.58 um, 28.15 um
      - 14.92 um, 29.39 um
    * - Farthest row point from a cluster's centre, outside the channels
-     - 14.8 um
-     - 15.1 um
+     - 14.7 um
+     - 15.0 um
    * - Cells of a cluster from its centre
-     - up to 2.7 um
-     - up to 3.6 um
+     - up to 3.2 um
+     - up to 4.6 um
 
 The channels between the slices take no cluster, and their rows lie up to
-47.5 um from the nearest one (2,988 row points in the top's report). The reach
+46.9 um from the nearest one (2,988 row points in the top's report). The reach
 of 20 um is therefore met outside the channels only, and the target check
 (``scripts/targets/spare_reach.py``) judges it there and reports the channel
 rows as open.
@@ -651,9 +649,9 @@ orientation. The slice's list holds its 980 spares in the slice's own
 coordinates, and the top's list the top's 3,052, without those of the slices.
 
 Decap goes in before the detailed route, into the gaps that the cells leave.
-The slice holds 18,111 decap cells (2,471.1 um2) and the top 88,008
-(18,868.4 um2) (finish reports of each level's flow on the layouts of
-ab282a4).
+The slice holds 18,229 decap cells (2,479.5 um2) and the top 87,896
+(19,050.6 um2) (finish reports of each level's flow on the layouts of
+c7d4cad).
 
 The revision ECO
 ~~~~~~~~~~~~~~~~
@@ -668,17 +666,17 @@ dont_touch again. It adds, removes, moves or resizes no cell and keeps the
 fill. It writes its own database, DEF, netlist, parasitics, GDS, routed timing
 reports and the constraints of each mode into ``build/top_eco``, and
 synthesizes the release RTL into ``build/top_eco/synth.v`` for equivalence.
-``ECO_REVISION=8'hNN`` sets another revision. On the base top of ab282a4 it
+``ECO_REVISION=8'hNN`` sets another revision. On the base top of c7d4cad it
 rerouted two nets::
 
-    bit 0: 1 to 0, net _09845_ from u_revision.g_bit[0].u_high/H to u_revision.g_bit[0].u_low/L
-    bit 1: 0 to 1, net _10268_ from u_revision.g_bit[1].u_low/L to u_revision.g_bit[1].u_high/H
+    bit 0: 1 to 0, net _07866_ from u_revision.g_bit[0].u_high/H to u_revision.g_bit[0].u_low/L
+    bit 1: 0 to 1, net _07738_ from u_revision.g_bit[1].u_low/L to u_revision.g_bit[1].u_high/H
     revision 0x01 to 0x02, 2 nets rerouted
 
-The released top keeps the base's 52,013 fillers and 88,008 decaps, the router
+The released top keeps the base's 50,135 fillers and 87,896 decaps, the router
 left no marker, and the routed timing of every mode and corner equals the
-base's (``func`` setup +18.4 ps at SS and hold +6.0 ps at FF, ``shift`` +489.8
-ps and +7.6 ps).
+base's (``func`` setup +23.6 ps at SS and hold +11.3 ps at FF, ``shift`` +308.3
+ps and +6.8 ps).
 
 The released top's sign-off configuration compares its layout with the base's
 routed DEF in the frozen check. The check holds the base layers (every cell
@@ -702,10 +700,11 @@ ab282a4). Where nothing misses it writes the database unchanged. Otherwise it
 repairs without a new placement: the unchanged cells stay locked, decap cells
 that legalization has to move for a new cell are removed, and only the touched
 nets are routed again. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps) raise
-what counts as a miss. On the layouts of ab282a4 nothing missed at the slice.
-The top read -4.8 ps of setup at SS in ``func`` in the budget views, worst on
-``pb0_out_valid``, and the repair found no move there, with no cell new or
-resized and no net rerouted (``eco_timing.txt`` in each level's reports).
+what counts as a miss. On the layouts of c7d4cad nothing missed at the slice.
+The top read -9.0 ps of setup at SS in ``func`` in the budget views, worst on
+``u_slice3/in_data[211]``, and the repair found no move there, with no cell
+new or resized and no net rerouted (``eco_timing.txt`` in each level's
+reports).
 
 ``make eco-timing-demo`` runs the stage on a copy of the routed slice asking
 for 9 ps of hold slack at FF. On the slice of commit b8dd355, where 18
@@ -716,8 +715,9 @@ from 23.5 to 22.9 ps. It was not run on the layouts of this note.
 Known limits and open items
 ---------------------------
 
-The list of pending sign-off misses is empty, and the slice's whole run
-passes. These items stay open or weak on the layouts of this note.
+The whole runs of both levels pass. ``signoff/pending`` lists three misses of
+the project's own targets, the slice budget margin and the spare placement and
+reach, and these items stay open or weak on the layouts of this note.
 
 .. list-table::
    :header-rows: 1
@@ -727,39 +727,35 @@ passes. These items stay open or weak on the layouts of this note.
      - Figure
      - Run
    * - Slice budgets at SS
-     - Two negative margins, ``pb`` outputs -6.9 ps (``u_slice0/out_valid``)
-       and ``pb`` inputs -0.7 ps, while flat timing passes on the slices' own
-       slack (Budgets)
-     - hand-off budgets and flat timing of the layouts of ab282a4
+     - One negative margin, ``pb`` inputs -8.9 ps
+       (``u_slice3/in_data[211]``), while flat timing passes on the slices'
+       own slack (Budgets)
+     - hand-off budgets and flat timing of the layouts of c7d4cad
    * - The top's layout stages in the budget views
-     - ``func`` and ``mbist`` end at -7.2 ps of setup at SS (638 ends, worst
-       ``pb0_out_valid``) and -0.2 ps of hold at FF, while the top's own
-       timing with the abstracts meets
-     - the top's routed timing in the budget views of ab282a4
+     - ``func`` and ``mbist`` end at -8.9 ps of setup at SS (2,604 ends, worst
+       ``u_slice3/in_data[211]``), while their hold at FF (+7.8 ps) and the
+       top's own timing with the abstracts meet
+     - the top's routed timing in the budget views of c7d4cad
    * - Spare reach in the channels
-     - The channel rows lie up to 47.5 um from a cluster, against 20 um
+     - The channel rows lie up to 46.9 um from a cluster, against 20 um
        elsewhere, and the target check reports them as open
-     - spare report of the top of ab282a4
+     - spare report of the top of c7d4cad
    * - The top's spare clusters at the channel ends
-     - 20 of 218 reach one row (0.27 um) into a channel after legalization,
+     - 20 of 218 reach 0.27 to 1.67 um into a channel after legalization,
        and the target check fails on them
-     - ``check-targets`` on the layouts of ab282a4
-   * - The released top's hold at FF
-     - +1.1 ps in sign-off's slack check, ``scan_in[39]`` to a scan input of
-       ``u_xbar``
-     - the released top's whole run with ``--record``
+     - the spare check of ``check-targets`` on the layouts of c7d4cad
    * - West and east pin positions
      - Placed from the netlist at each layout, they moved again from release
        1.1 to 1.2 (the figures below), while the north and south pins and the
        slices stayed
-     - the top's LEF of ab282a4
+     - the top's LEF of c7d4cad
    * - Surviving mutants
      - ``tk_slot`` in an idle cycle at the slice, kept as it is. ``COMPLETED``
        bit 20 at the top is caught by the extra bench ``rpk_count_tb``, which
        sign-off leaves out at a release, where it counts as a survivor again
        (*Maconel-RPK specification*, Verification)
-     - the slice's whole run on 2b8edbc's files (29 of 30 caught), the top's
-       mutant check of eaea3dc
+     - the mutant checks of the slice's and the base top's whole runs on the
+       layouts of c7d4cad (the top 30 of 30 with the extra bench)
 
 Besides these, the block has known limits:
 
@@ -784,7 +780,7 @@ Figures of the top
 ------------------
 
 These figures belong to the released top and its slices, on the layouts of
-commit ab282a4. Positions are in um from the lower left corner of the die, in
+commit c7d4cad. Positions are in um from the lower left corner of the die, in
 the orientation of the LEF, and give the centres of the pins (the LEF, and the
 DEF for the slices and the keep-out).
 
@@ -805,18 +801,18 @@ DEF for the slices and the keep-out).
    * - South pins of PB2 and PB3 (M5)
      - x 9.360 to 190.464 and 206.496 to 387.552
    * - East pins, ``ws_*``
-     - y 95.790 to 108.078
+     - y 95.790 to 187.758
    * - West pins, ``s_axi_*``
-     - y 97.360 to 104.814
+     - y 97.744 to 105.102
    * - West pins, ``scan_in`` and ``scan_out``
      - Chains 0 to 15 at y 186.064 to 187.758, chains 16 to 31 and
-       ``scan_in`` of 32 to 39 at y 95.790 to 100.944, ``scan_out`` of 32 to
-       39 at y 129.232 to 145.326
+       ``scan_in`` of 32 to 39 at y 95.790 to 98.384, ``scan_out`` of 32 to
+       39 at y 131.214 to 144.942
    * - West pins, clocks and resets
-     - ``test_clk`` at y 105.808, ``clk`` 106.062, ``axi_clk`` 105.678,
-       ``axi_rst_n`` 98.190, ``rst_n`` 97.902
+     - ``test_clk`` at y 106.158, ``clk`` 106.320, ``axi_clk`` 106.062,
+       ``axi_rst_n`` 100.560, ``rst_n`` 100.398
    * - West pins, ``test_mode`` and ``scan_en``
-     - y 119.214 and 119.248
+     - y 124.014 and 141.774
    * - M9 straps, ``VSS``
      - 37, centred at x 2.0 + 10.8k (k = 0 to 36)
    * - M9 straps, ``VDD``
@@ -829,7 +825,7 @@ DEF for the slices and the keep-out).
 Clock arrival is the late arrival of the rising edge after the clock pin. The
 flat figures are over the registers of the top and the clock pins of the
 slices, with the 5% late derate (``make clock-report`` on the layouts of
-ab282a4, with the released top). The Liberty rows are the clock tree paths
+c7d4cad, with the released top). The Liberty rows are the clock tree paths
 that the top's hand-off Liberty views give for a 20 ps transition at the pin,
 which is what a tree builder of the parent reads.
 
@@ -842,34 +838,34 @@ which is what a tree builder of the parent reads.
      - TT
      - FF
    * - ``clk``, min and max clock tree path (Liberty)
-     - 382.9 to 456.0 ps
-     - 298.8 to 363.0 ps
-     - 254.0 to 314.0 ps
+     - 394.9 to 453.3 ps
+     - 310.9 to 361.2 ps
+     - 264.7 to 312.5 ps
    * - ``axi_clk``, min and max clock tree path (Liberty)
-     - 389.0 to 414.4 ps
-     - 302.7 to 321.3 ps
-     - 258.2 to 272.9 ps
-   * - ``clk`` to the top's 11,955 registers, mean and range (flat)
-     - 439.1 ps (424.4 to 459.5)
+     - 414.2 to 438.7 ps
+     - 322.0 to 341.2 ps
+     - 274.6 to 290.8 ps
+   * - ``clk`` to the top's 11,956 registers, mean and range (flat)
+     - 456.1 ps (440.0 to 472.3)
      -
-     - 286.3 ps (276.6 to 299.5)
+     - 297.7 ps (288.3 to 310.4)
    * - ``axi_clk`` to the top's 105 registers, mean (flat)
-     - 434.8 ps
+     - 462.5 ps
      -
-     - 283.2 ps
+     - 301.4 ps
    * - ``clk`` to the four slice clock pins (flat)
-     - 201.1 to 208.3 ps
+     - 201.9 to 206.7 ps
      -
-     - 130.9 to 138.2 ps
+     - 132.1 to 137.3 ps
    * - ``clk`` to the slices' 64 bank clock pins, mean and range (flat)
-     - 476.2 ps (462.4 to 483.6)
+     - 473.3 ps (461.4 to 480.7)
      -
-     - 323.8 ps (310.7 to 330.4)
+     - 322.6 ps (312.2 to 328.8)
    * - ``clk`` to the slices' 47,184 registers, mean and range (flat)
-     - 458.7 ps (443.6 to 475.6)
+     - 451.8 ps (439.2 to 465.6)
      -
-     - 308.1 ps (290.7 to 329.2)
+     - 303.8 ps (290.4 to 321.0)
 
-The slices' registers are clocked on average 19.6 ps after the top's at SS and
-21.9 ps after at FF (0.5 and 4.2 ps in release 1.1). The report leaves out
-the spare flops, whose clock is tied low.
+The slices' registers are clocked on average 4.3 ps before the top's at SS and
+6.1 ps after them at FF (0.5 and 4.2 ps after in release 1.1). The report
+leaves out the spare flops, whose clock is tied low.

@@ -10,8 +10,9 @@ a layout revision on kept tie cells, and the flow ends in a scripted ECO
 stage. The base layers are built with revision 0x01. The released top is the
 base top with revision 0x02, set by a metal-only ECO, so that ``ID`` reads
 0x52504B02; the slices are the same in both, with the same GDS. The design
-files are those of commit ab282a4, and the runs are recorded in the runs
-folder (*Release 1.2 base layers and revision*). The release run from a clean
+files are those of commit c7d4cad, and the runs are recorded in the runs
+folder (*Release 1.2 base layers and revision*, and *Idle count, MBIST
+handshakes and slice scan ends: new layouts*). The release run from a clean
 clone has not been made yet, so this section describes a recorded build and
 not a signed-off release.
 
@@ -20,13 +21,23 @@ What changed from 1.1
 
 * ``rpk_revision`` drives ``ID`` bits 7:0 from a tie-high and a tie-low cell
   for each bit, chosen by ``LAYOUT_REVISION`` (default 0x02); synthesis and
-  layout keep both cells and the bit's net (890a3af). No other RTL change.
+  layout keep both cells and the bit's net (890a3af).
+* Three RTL mends (d9f30ee). Each open directory entry counts the cycles since
+  its last join and compares them with the present ``IDLE_LIMIT`` in every
+  cycle, so a new limit acts on entries that are already open. A report taken
+  on ``ws_done`` on the edge at which MBIST clears the datapath is counted in
+  ``COMPLETED``. ``ws_drop_valid`` falls only when taken or by a core reset,
+  so a drop offered when MBIST starts stays offered. The bench's
+  ``directory``, ``mbist`` and ``mbist_traffic`` runs check each of them.
 * Spare clusters of 14 cells (two each of INV, BUF, NAND2 and NOR2, one each
   of AOI22, OAI22, XOR2, a flop with asynchronous set and reset, TIEHI and
   TIELO) on a staggered lattice: 70 in each slice and 218 at the top, none on
   a scan chain (*Maconel-RPK specification*, Floorplan).
-* Decap before the detailed route in every gap of four sites or more, 18,111
-  cells in a slice and 88,008 at the top, with fillers in the rest.
+* Decap before the detailed route in every gap of four sites or more, 18,229
+  cells in a slice and 87,896 at the top, with fillers in the rest.
+* The slice's scan chains start and end at the east end of their band, by the
+  scan pins, and the top's SDC gives the reason of the reset pins' exceptions
+  for ``u_ws_gate`` and the output gates.
 * A timing ECO stage ends the routing of each level, and ``make top-eco``
   sets the revision of the base top by moving the bits' nets between the
   cells of each pair.
@@ -48,8 +59,7 @@ Sign-off
   not applicable: antenna, record.
 * ``rpk_top_base`` (the base top, revision 0x01): SIGNOFF PASS with
   ``--record``, 30 checks; not applicable: frozen, antenna, rebuilt (the base
-  is not handed off), record. Its slack, IR drop and power equal the
-  released top's.
+  is not handed off), record.
 
 Targets
 ~~~~~~~
@@ -57,21 +67,21 @@ Targets
 ======================================  ==========================================
 Target                                  Release 1.2
 ======================================  ==========================================
-Slice budgets kept by the top           two groups short at SS: pb outputs
-                                        -6.9 ps, pb inputs -0.7 ps
-Core clock 833 ps (1.2 GHz)             sign-off's slack: slice +20.0 / +6.9 ps,
-                                        released top +31.4 / +1.1 ps
-Flat timing, 3 modes, SS and FF         setup +18.4 ps, hold +7.0 ps
+Slice budgets kept by the top           one group short at SS: pb inputs
+                                        -8.9 ps
+Core clock 833 ps (1.2 GHz)             sign-off's slack: slice +31.5 / +7.7 ps,
+                                        released top +32.9 / +9.8 ps
+Flat timing, 3 modes, SS and FF         setup +23.6 ps, hold +8.1 ps
 Throughput                              4.000 cycles per warp; slice 16.000
 MBIST under 12,000 cycles               2,582 cycles
 Top die at most 113,000 um2             112,484 um2, 396.768 x 283.500 um
 Slice die at most 16,607 um2            16,607 um2, 185.160 x 89.688 um
-Static IR drop, 3% in total             VSS 1.73% (slice 0.35%, top 1.38%)
-Power at TT on the workload             251.4 mW
+Static IR drop, 3% in total             VSS 1.73% (slice 0.36%, top 1.37%)
+Power at TT on the workload             251.0 mW
 Coverage, at least 90%                  slice 100% / 100%, top 99.4% / 99.5%
 Scan                                    40 chains of 1,471 to 1,507 flops
-Spare reach, 20 um                      13.0 um (slice), 17.6 um (top) outside
-                                        the channels; 44.8 um in them
+Spare reach, 20 um                      12.9 um (slice), 17.9 um (top) outside
+                                        the channels; 44.5 um in them
 ======================================  ==========================================
 
 Closed in this release
@@ -85,11 +95,11 @@ Closed in this release
 Open and known limits
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The two negative budget margins above, after three attempts, and the top's
-  layout stages at -7.2 ps setup and -0.2 ps hold in the budget views.
+* The negative budget margin above, after three attempts, and the top's
+  layout stages at -8.9 ps setup in the budget views.
 * The spare reach in the channels between slices, which take no cluster, and
-  20 top clusters at the channel ends that reach one row in; the target check
-  fails on these (``signoff/pending``).
+  20 top clusters at the channel ends that reach in; the target check fails
+  on these (``signoff/pending``).
 * The release run from a clean clone with the lock beside it.
 * The slice's ``tk_slot`` mutant survives, and the ``COMPLETED`` mutant counts
   as a survivor at a release.

@@ -17,13 +17,15 @@ made.** Release 1.2 gives both levels spare cell clusters, decap and a layout
 revision in `ID` bits 7:0 on kept tie cells, and ends the flow in a scripted
 ECO stage. The base layers carry revision 0x01; the released top is the base
 top with revision 0x02 set by a metal-only ECO (`ID` reads 0x52504B02), and the
-slices are the same in both. The whole runs with `--record` on the layouts of
-ab282a4 ended in SIGNOFF PASS on the slice (30 checks) and on the released top
-(32 checks, the frozen check and the lock among them), and on the base top
-(30 checks). Two targets are not met after three attempts: two
-slice budget groups have negative margins at SS (pb outputs -6.9 ps, pb inputs
--0.7 ps), and the spare reach of 20 um does not hold in the channels between
-slices, where 20 top clusters also reach one row in (*Open items*). The release
+slices are the same in both. Both levels were built again from the design
+files of c7d4cad, with three RTL mends (the idle time-out, `COMPLETED` and
+`ws_drop` around MBIST) and the slice's scan chains ending by their pins. The
+whole runs with `--record` on those layouts ended in SIGNOFF PASS on the slice
+(30 checks), on the released top (32 checks, the frozen check and the lock
+among them) and on the base top (30 checks). Two targets are not met after
+three attempts: one slice budget group has a negative margin at SS (pb inputs
+-8.9 ps), and the spare reach of 20 um does not hold in the channels between
+slices, where 20 top clusters also reach in (*Open items*). The release
 run from a clean clone with the lock beside it (`make signoff
 SIGNOFF_FLAGS=--release`) has not been made, so release 1.1 (tag `v1.1`)
 remains the last signed-off release.
@@ -39,51 +41,60 @@ made since: the warp scheduler port got a gate flop of its own by the east
 pins (commit 7912b4c), for flat timing's setup miss of 17.4 ps on the `ws_`
 outputs. Release 1.2 added the layout revision in `ID` bits 7:0 (commit
 890a3af), since the review of release 1.1 found that no metal-only change was
-possible. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+possible. Commit d9f30ee mended three faults that the bench now catches: a
+new `IDLE_LIMIT` did not act on open entries, `COMPLETED` missed a report taken
+on the edge at which MBIST starts, and `ws_drop_valid` fell for the test. A
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
 
 ## Targets and results
 
 The figures are those of release 1.2: the base layers and the released top,
-built from the design files of ab282a4 with the flow's default threads, and
+built from the design files of c7d4cad with the flow's default threads, and
 the whole runs with `--record` on those layouts (`runs/signoff.csv`). What is
 not met or stays weak is listed under *Open items*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +18.3 ps at SS, hold +7.0 ps at FF; top (base and released alike) +18.4 ps and +6.0 ps in func and mbist. Sign-off's slack check: slice setup +20.0 ps, hold +6.9 ps; released top setup +31.4 ps, hold +1.1 ps | flow of ab282a4; record runs on the layouts of ab282a4 (`runs/signoff.csv`) |
-| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of ab282a4 |
-| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +18.4 ps at SS, hold +7.0 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of ab282a4, both tops |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +489.8 ps setup, +7.6 ps hold | flow of ab282a4 |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 6.9 ps (pb outputs) and 0.7 ps (pb inputs), open and in `signoff/pending`; every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of ab282a4 |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs on the layouts of ab282a4 |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs on the layouts of ab282a4 |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of ab282a4 |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.6% routed with decap | target check and placement reports of ab282a4 |
-| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 13.0 um at most; top: 218 clusters, 17.6 um at most outside the channels, up to 44.8 um in them (open); 20 top clusters reach one row into a channel, so `check-targets` fails (open; both in `signoff/pending`) | `check-targets` on the layouts of ab282a4 |
-| Channels between slices | at most 12 um | 11.98 um | target check of ab282a4 |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs on the layouts of ab282a4 |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of ab282a4 |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.36%, VSS 0.35%; top VDD 1.21%, VSS 1.38%; in total VDD 1.57%, VSS 1.73% | sign-off's ir check in the record runs on the layouts of ab282a4; `check-targets` there |
-| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; spare flops on no chain | `check-targets`, `scan-top` on the layouts of ab282a4 |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs on the layouts of ab282a4 |
-| Flops | at most 12,800 per level | slice 11,796, top 12,056, without the spare flops (70 and 218) | synthesis of ab282a4 |
-| SLVT share | at most 35% of cells | slice 6.2%, top 17.8% (routed) | target check of ab282a4 |
-| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 57,939 (synthesis), 234,978 logic cells in the block | sign-off's netlist figures in the record runs on the layouts of ab282a4 |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +27.4 ps at SS, hold +8.1 ps at FF; top (base and released alike) +23.6 ps and +11.3 ps in func and mbist. Sign-off's slack check: slice setup +31.5 ps, hold +7.7 ps; released top setup +32.9 ps, hold +9.8 ps; base top setup +32.9 ps, hold +9.8 ps | flow of c7d4cad; record runs on the layouts of c7d4cad (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of c7d4cad |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +23.6 ps at SS, hold +8.1 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of c7d4cad, both tops |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +308.3 ps setup, +6.8 ps hold | flow of c7d4cad |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 8.9 ps on the pb inputs (`u_slice3/in_data[211]`), open and in `signoff/pending`; every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of c7d4cad |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs on the layouts of c7d4cad |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs on the layouts of c7d4cad |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of c7d4cad |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.5% routed with decap | target check and placement reports of c7d4cad |
+| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 12.9 um at most; top: 218 clusters, 17.9 um at most outside the channels, up to 44.5 um in them (open); 20 top clusters reach into a channel, so `check-targets` fails (open; both in `signoff/pending`) | `check-targets` on the layouts of c7d4cad |
+| Channels between slices | at most 12 um | 11.98 um | target check of c7d4cad |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs on the layouts of c7d4cad |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c7d4cad |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.34%, VSS 0.36%; top VDD 1.21%, VSS 1.37%; in total VDD 1.55%, VSS 1.73% | sign-off's ir check in the record runs on the layouts of c7d4cad; `check-targets` there |
+| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; each slice chain starts and ends by the slice's scan pins; spare flops on no chain | `check-targets`, `scan-top` on the layouts of c7d4cad |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs on the layouts of c7d4cad |
+| Flops | at most 12,800 per level | slice 11,796, top 12,057, without the spare flops (70 and 218) | synthesis of c7d4cad |
+| SLVT share | at most 35% of cells | slice 3.2%, top 12.9% (routed) | target check of c7d4cad |
+| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 59,508 (release RTL; the base 57,987) (synthesis), 236,804 logic cells in the block | sign-off's netlist figures in the record runs on the layouts of c7d4cad |
 
 ## Release 1.2
 
 Release 1.2 makes the block ready for metal-only changes and proves one. Its
-design files are those of commit ab282a4; later commits changed documents,
-views, run records, the slice bench's file list and the targets check's bad
-case pattern. What changed from release 1.1:
+design files are those of commit c7d4cad; later commits changed documents,
+views and run records. What changed from release 1.1:
 
 - RTL: `ID` bits 7:0 come from `rpk_revision`, a tie-high and a tie-low cell
-  for each bit (`LAYOUT_REVISION`, default 0x02). No other RTL change.
+  for each bit (`LAYOUT_REVISION`, default 0x02). Each open directory entry
+  counts its idle cycles and compares them with the present `IDLE_LIMIT`, a
+  report taken on `ws_done` on the edge at which MBIST starts is counted in
+  `COMPLETED`, and `ws_drop_valid` stays up across MBIST until taken
+  (d9f30ee). The bench's `directory`, `mbist` and `mbist_traffic` runs check
+  these three.
 - Spare clusters at both levels (70 in each slice, 218 at the top, 14 cells
-  each, off the scan chains), decap before the detailed route (18,111 cells in
-  a slice, 88,008 at the top), and the revision cells in side-by-side pairs
+  each, off the scan chains), decap before the detailed route (18,229 cells in
+  a slice, 87,896 at the top), and the revision cells in side-by-side pairs
   (specification, Floorplan).
+- The slice's scan chains start and end at the east end of their band, by the
+  scan pins.
 - A timing ECO as the last routing stage of each level (`5_3_eco`, `7_3_eco`;
   nothing missed at the slice, and the top's found no move on its budget-view
   misses), and the revision ECO (`make top-eco`): the base top synthesized with
@@ -91,7 +102,8 @@ case pattern. What changed from release 1.1:
   frozen check of the released top found 0 cells added, removed, resized or
   moved and 2 nets rerouted, with the base layers, placement, clock tree,
   ports, pins, outline and V7 to M9 unchanged; its fault, the ECO with one base
-  cell moved, fails it.
+  cell moved, fails it. Both ECO stages run in the build of c7d4cad, so no ECO
+  script or patch in the tree is out of use.
 - Hold repair ahead of setup repair at the top's global route, and a second
   setup pass there. The hand-off budgets now count from the slice pin's late
   clock where a flat timer does, which showed that release 1.1's margins had
@@ -101,10 +113,10 @@ case pattern. What changed from release 1.1:
 
 | Run | Result | Record |
 |---|---|---|
-| Slice, `signoff run --record` | SIGNOFF PASS, 30 checks; setup +20.0 ps, hold +6.9 ps, IR 0.36%/0.35%, 43.97 mW | `runs/signoff.csv` |
-| Released top, `signoff run --record` | SIGNOFF PASS, 32 checks (frozen 11 of 11, lock 2 of 2, rebuilt, faults 6 of 6); setup +31.4 ps, hold +1.1 ps, IR 1.21%/1.38%, 251.4 mW; mutants 30 of 30 | `runs/signoff.csv` |
-| Base top, `signoff run --record` | SIGNOFF PASS, 30 checks (revision 0x01; no frozen or rebuilt check, since the base is not handed off); setup +31.4 ps, hold +1.1 ps, IR 1.21%/1.38%, 251.4 mW | `runs/signoff.csv` |
-| Project checks, both tops | flat timing, scan shift (40 chains), MBIST of the routed netlist with and without delays and its bad case pass; `check-targets` fails on the spare placement of the top (*Open items*) | `make` on the layouts of ab282a4 |
+| Slice, `signoff run --record` | SIGNOFF PASS, 30 checks; setup +31.5 ps, hold +7.7 ps, IR 0.34%/0.36%, 43.82 mW | `runs/signoff.csv` |
+| Released top, `signoff run --record` | SIGNOFF PASS, 32 checks (frozen 11 of 11: 0 cells added, removed, resized or moved, 2 nets rerouted; lock 2 of 2, rebuilt 19 of 19, faults 6 of 6); setup +32.9 ps, hold +9.8 ps, IR 1.21%/1.37%, 251.0 mW; mutants 30 of 30 | `runs/signoff.csv` |
+| Base top, `signoff run --record` | SIGNOFF PASS, 30 checks (revision 0x01; no frozen or rebuilt check, since the base is not handed off); setup +32.9 ps, hold +9.8 ps, IR 1.21%/1.37%, 251.0 mW; mutants 30 of 30 | `runs/signoff.csv` |
+| Project checks, both tops | flat timing, scan shift (40 chains), MBIST of the routed netlist with and without delays and its bad case pass; `check-targets` fails on the spare placement of the top (*Open items*) | `make` on the layouts of c7d4cad |
 | Release run from a clean clone | not run | |
 
 The runs are recorded in `runs/`, *Release 1.2 base layers and revision*, and
@@ -172,9 +184,9 @@ the slices at no power. `make signoff` keeps this order.
 For release 1.2 the slice runs first, then the base top (`rpk_top_base`,
 design `designs/rpk_top_base.json`, which sets the revision 0x01) and the
 released top (`rpk_top`, with its frozen check against the base's routed DEF).
-The whole runs with `--record` on the layouts of ab282a4 wrote
-`runs/signoff.csv`; excerpts are in `runs/`, *Release 1.2 base layers and
-revision*. A release run compares its figures with that file and allows no
+The whole runs with `--record` on the layouts of c7d4cad wrote
+`runs/signoff.csv`; excerpts are in `runs/`, *Idle count, MBIST handshakes and
+slice scan ends: new layouts*. A release run compares its figures with that file and allows no
 open item, so it cannot pass while `signoff/pending` has a row; it has not
 been run for 1.2. The release runs of 1.1 are in `runs/`, *Release 1.1 runs*.
 
@@ -186,15 +198,14 @@ placement at the top. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Slice budgets kept by the top | pb outputs -6.9 ps (`u_slice0/out_valid`) and pb inputs -0.7 ps at SS; the top's layout stages end at -7.2 ps setup at SS and -0.2 ps hold at FF in the budget views. Three attempts (a second setup repair at global route, the handshake outputs at 420 ps, which the slice could not route, and the timing ECO in the budget views) left the handshake outputs' gate and port buffer as the limit; flat timing passes on the slices' own slack | `margins.txt` and `make top-timing-budget` of ab282a4; runs, *Release 1.2 base layers and revision* |
-| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.8 um from one (17.6 um elsewhere at the top, 13.0 um in the slice) | `check-targets` of ab282a4 (`signoff/pending`) |
-| Spare clusters at the channel ends | 20 of the top's 218 clusters reach one row into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of ab282a4 |
+| Slice budgets kept by the top | pb inputs -8.9 ps at SS (`u_slice3/in_data[211]`, die pin, port buffer and slice pin, no logic of the top), while pb outputs keep +2.3 ps; the top's layout stages end at -8.9 ps setup at SS (2,604 die pin to slice ends) and +7.8 ps hold at FF in the budget views. The slices' registers are clocked 4.3 ps before the top's on average at SS, where on the layouts of ab282a4 they were 19.6 ps after, so the shortfall moved from the outputs (-6.9 ps there) to the inputs. Three attempts in release 1.2 (a second setup repair at global route, the handshake outputs at 420 ps, which the slice could not route, and the timing ECO in the budget views) did not close it; flat timing passes on the slices' own slack | `margins.txt`, `make top-timing-budget` and `make clock-report` of c7d4cad; runs, *Release 1.2 base layers and revision* |
+| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.5 um from one (17.9 um elsewhere at the top, 12.9 um in the slice) | `check-targets` of c7d4cad (`signoff/pending`) |
+| Spare clusters at the channel ends | 20 of the top's 218 clusters reach into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of c7d4cad |
 | Release run | `make signoff SIGNOFF_FLAGS=--release` from a clean clone with the lock beside it was not run for 1.2 | |
 | Surviving mutants | the slice's `tk_slot` in an idle cycle; the top's `COMPLETED` bit 20 is caught only by the extra bench, which does not count at a release | mutant checks of the record runs |
-| Sign-off hold of the released top | +1.1 ps at FF, `scan_in[39]` to a scan input of `u_xbar` in shift | slack check of the record run |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
 | Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the record runs |
-| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved again in 1.2; the hand-off notes give them | `views/rpk_top/rpk_top.lef` of ab282a4 |
+| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved again with the layouts of c7d4cad; the hand-off notes give them | `views/rpk_top/rpk_top.lef` of c7d4cad |
 
 ## Repository
 
