@@ -960,16 +960,16 @@ the lattice leaves beyond 15 um get a cluster of their own.
      - 3,052
    * - Share of the level's standard cells, count and area
      - 1.5%, 1.1%
-     - 3.4%, 2.5%
+     - 3.5%, 2.5%
    * - Spare area, share of the core
      - 106.1 um2, 0.66%
      - 330.6 um2, 0.29%
    * - Farthest row point from a cluster's centre, outside the channels
-     - 14.8 um
-     - 15.1 um
+     - 14.7 um
+     - 15.0 um
    * - Cells of a cluster from its centre
-     - up to 2.7 um
-     - up to 3.6 um
+     - up to 3.2 um
+     - up to 4.6 um
 
 The channels between the slices take no cluster, and their rows lie up to
 about 47 um from the nearest one, since the channels run the full height of
@@ -998,23 +998,23 @@ the gaps of one to three sites.
      - Slice
      - Top
    * - Decap cells
-     - 18,111
-     - 88,008
+     - 18,229
+     - 87,896
    * - Decap area, share of the free row area
-     - 2,471 um2, 84%
-     - 18,868 um2, 95%
+     - 2,480 um2, 83%
+     - 19,051 um2, 95%
    * - Utilization of the slice, cells, taps and macros, without and with spares
-     - 65.1% and 65.8% placed, 71.5% and 72.1% routed
+     - 65.1% and 65.8% placed, 71.3% and 72.0% routed
      -
    * - Utilization of the slice routed, with decap
-     - 87.6%
+     - 87.5%
      -
 
 The slice's utilization at floorplan stays 61.9% (the netlist and the taps),
 under the 64% that the frozen outline allows, since the spares come after the
 floorplan. The figures are from the placement and finishing reports and the
-final DEFs of the base layers of release 1.2 (``make slice-routed
-slice-abstract top-routed``).
+final DEFs of the base layers built from the design files of c7d4cad (``make
+slice-routed slice-abstract top-routed``).
 
 Budgets
 -------
@@ -1129,55 +1129,55 @@ split is therefore judged at the slice's global route.
      - 370 ps
      - -25 ps
      - 438 ps
-     - -0.7 / 0.6 ps
+     - -8.9 / 7.8 ps
    * - ``out_*``, ``in_ready``
      - ``clk``
      - 390 ps
      - 0
      - 418 ps
-     - -6.9 / 30.9 ps
+     - 2.3 / 20.8 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 470 ps
      - 0
      - 338 ps
-     - 47.6 / 3.3 ps
+     - 66.2 / 15.1 ps
    * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
      - ``clk``
      - 575 ps
      - 0
      - 233 ps
-     - 38.4 / 30.1 ps
+     - 37.9 / 26.3 ps
    * - ``tk_*``
      - ``clk``
      - 600 ps
      - 0
      - 208 ps
-     - 140.1 / 33.3 ps
+     - 64.0 / 28.1 ps
    * - ``scan_in``, ``scan_en`` (``shift``)
      - ``clk`` at 10 ns
      - 5.25 ns
      - 0
      - 4.725 ns
-     - 395.3 / 32.4 ps
+     - 402.6 / 42.7 ps
    * - ``scan_out`` (``shift``)
      - ``clk`` at 10 ns
      - 4.25 ns
      - 0
      - 5.725 ns
-     - 34.3 / 93.8 ps
+     - 34.5 / 84.0 ps
 
 The margins are what the base layers of release 1.2 leave each group, the
 worst port over the four slices, ``-max`` at SS and ``-min`` at FF, in
-``func`` but for the scan rows (hand-off budgets of ab282a4). Two are
-negative: the top gives the ``pb`` outputs 6.9 ps and the ``pb`` inputs 0.7
-ps more than the slice's budgets (7.0 and 1.2 ps in ``shift``). The handshake
-outputs ``out_valid`` and ``in_ready`` bind, since the top gates them with
-``core_open`` ahead of their port buffer. Giving them 420 ps at the top made a
-slice netlist that did not route, so the budgets stay, and flat timing closes
-on the slices' own slack (runs, Release 1.2 base layers and revision). The
-test ports in ``func`` and ``mbist`` keep 450 ps, with margins of 57.8 ps at
-the inputs and 34.3 ps at the outputs.
+``func`` but for the scan rows (hand-off budgets of c7d4cad). One is
+negative: the top gives the ``pb`` inputs 8.9 ps more than the slice's budget
+(9.2 ps in ``shift``), on paths that pass only the die pin's port buffer. The
+budgets count from the top registers' mean clock arrival, and on these layouts
+the slices' registers are clocked 4.3 ps before the top's on average at SS, so
+the inputs get less of the cycle and the outputs more. The budgets stay, and
+flat timing closes on the slices' own slack. The test ports in ``func`` and
+``mbist`` keep 450 ps, with margins of 66.3 ps at the inputs and 34.3 ps at
+the outputs.
 
 Each slice input goes into a register after at most a shallow gate, and each
 slice output comes from one. The 208 ps left inside the slice for ``tk_*``
