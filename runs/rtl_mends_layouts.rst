@@ -127,6 +127,9 @@ in the slice and 17.9 um at the top outside the channels, and up to 44.5 um
 in them (52,442 sites beyond 20 um). IR, floorplan, scan and SLVT targets
 pass.
 
+A clean CI run (``.ci/run`` on a fresh clone of ec029fe, empty HOME, the
+sign-off limits beside it) passed in 30 minutes (``CI EXIT 0``).
+
 Not run
 -------
 
