@@ -134,17 +134,21 @@ top: top-timing $(TOP)/placed.png check-floorplan
 
 # Clock trees, routing and fill, each stage from the database of the one before
 TOP_ROUTE_SETUP := flow/top/corners.tcl flow/clock_tree.tcl $(BUILD)/slice/rpk_slice_ff.lib $(BUILD)/slice/budget_view_ff.lib
-TOP_ROUTE_STAGES := 6_1_cts 6_cts 7_1_grt 7_2_route 8_final
+TOP_ROUTE_STAGES := 6_1_cts 6_cts 7_1_grt 7_2_route 7_3_clock 8_final
 top_script_6_1_cts := cts
 top_script_6_cts := cts_shift
 top_script_7_1_grt := route_global
 top_script_7_2_route := route_detail
+top_script_7_3_clock := route_clock
 top_script_8_final := finish
 top_input_6_1_cts := $(TOP)/5_placed.odb
 top_input_6_cts := $(TOP)/6_1_cts.odb
 top_input_7_1_grt := $(TOP)/6_cts.odb
 top_input_7_2_route := $(TOP)/7_1_grt.odb
+top_input_7_3_clock := $(TOP)/7_2_route.odb
 top_input_8_final := $(TOP)/7_3_eco.odb
+top_extra_6_1_cts := flow/top/slice_clock.tcl $(BUILD)/slice/reference_clock_ss.txt
+top_extra_7_3_clock := flow/top/slice_clock.tcl $(BUILD)/slice/reference_clock_ss.txt
 top_extra_7_2_route := flow/fill.tcl
 top_extra_8_final := flow/fill.tcl
 
@@ -156,9 +160,9 @@ $(foreach stage,$(TOP_ROUTE_STAGES),$(eval $(call top_route_stage,$(stage))))
 
 # Timing ECO after the detailed route, as at the slice; it times the slices
 # by their budget views, as the layout stages do
-$(TOP)/7_3_eco.odb: $(call stamps,$(TOP)/7_2_route.odb eco/timing.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP) \
+$(TOP)/7_3_eco.odb: $(call stamps,$(TOP)/7_3_clock.odb eco/timing.tcl $(TOP_SETUP) $(TOP_ROUTE_SETUP) \
     $(BUILD)/slice/rpk_slice_ss.lib $(BUILD)/slice/budget_view_ss.lib) $(STAMPS)/eco_margins.txt $(TOP_VIEWS)
-	$(call eco_timing,top,$(TOP)/7_2_route.odb,$@,$(TOP)/reports/eco_timing.txt,$(TOP_LOGS)/7_3_eco)
+	$(call eco_timing,top,$(TOP)/7_3_clock.odb,$@,$(TOP)/reports/eco_timing.txt,$(TOP_LOGS)/7_3_eco)
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/8_final.spef: $(TOP)/8_final.odb
 

@@ -96,6 +96,134 @@ close $report
 report_arrivals "Trees as built, AXI tree delayed"
 report_clock_skew -digits 1 >> $report_file
 
+# Slice clock arrival (flow/top/slice_clock.tcl)
+# The tree builder leaves each slice pin where the insertion delay of the
+# slice's model happens to put it, from one layout to the next. Each slice
+# pin therefore gets a driver of its own, fed from the net above the leaf
+# buffer that drove it, with whole stages ahead of it where the gap is
+# large, sized on the placement estimate. That estimate read the slices'
+# offsets up to 4 ps later than extraction, 2.2 ps on average, on the trial
+# layouts, so the stage aims 2 ps past the target, and the routed trim
+# (flow/top/route_clock.tcl) sizes the cells again on extracted parasitics.
+source flow/top/slice_clock.tcl
+set aim [expr {$slice_clock_offset + 2.0}]
+set inner_late [slice_inner_late]
+set reference [top_reference]
+set report [open $report_file a]
+puts $report [format "\nSlice clock arrival, target %.1f ps after %s at SS (reference register %.1f ps inside the slice), %.1f ps on the placement estimate" \
+    $slice_clock_offset $reference $inner_late $aim]
+close $report
+report_slice_clock $report_file "As the tree builder left it" $reference $inner_late
+
+# A buffer of one's own on a load pin, beside it, fed from the input net of
+# the buffer that drove it; that buffer goes if nothing else is left on it.
+proc own_driver {iterm master_name name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        error "[[$iterm getInst] getName]: its clock pin is not driven by a buffer"
+    }
+    set source [[$driver findITerm A] getNet]
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $own
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $own
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    return $buffer
+}
+
+# Exactly count stages of one master between a slice's source net and its
+# driver, beside the driver
+proc set_stages {slice count master_name} {
+    global sources
+    set block [ord::get_db_block]
+    set input [[slice_clock_driver $slice] findITerm A]
+    foreach inst [slice_clock_stages $slice] {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [dict get $sources $slice]
+    set master [[ord::get_db] findMaster $master_name]
+    lassign [$input getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master slice_clock_${slice}_stage_$index]
+        set next [odb::dbNet_create $block slice_clock_${slice}_stage_net_$index]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $next
+        [$buffer findITerm VDD] connect [$block findNet VDD]
+        [$buffer findITerm VSS] connect [$block findNet VSS]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $input disconnect
+        $input connect $next
+    }
+}
+
+set block [ord::get_db_block]
+set sources {}
+foreach slice $slice_instances {
+    set driver [own_driver [[$block findInst $slice] findITerm clk] $slice_clock_stage slice_clock_$slice]
+    dict set sources $slice [[$driver findITerm A] getNet]
+}
+estimate_parasitics -placement
+# The stage delay, measured on one stage at each slice
+set before [slice_offsets $reference $inner_late]
+foreach slice $slice_instances {
+    set_stages $slice 1 $slice_clock_stage
+}
+estimate_parasitics -placement
+set after [slice_offsets $reference $inner_late]
+# Both whole numbers of stages around the gap, each with the best sizes of
+# its driver and stages
+set update {estimate_parasitics -placement}
+foreach slice $slice_instances {
+    set step [expr {max([dict get $after $slice] - [dict get $before $slice], 2.0)}]
+    set whole [expr {max(0, int(floor(($aim - [dict get $before $slice]) / $step)))}]
+    set best {}
+    foreach count [list $whole [expr {$whole + 1}]] {
+        set_stages $slice $count $slice_clock_stage
+        set driver [slice_clock_driver $slice]
+        set gap [size_for_offset $slice [list $driver] $aim $reference $inner_late $update]
+        set stage_name $slice_clock_stage
+        if {$count > 0} {
+            size_for_offset $slice [slice_clock_stages $slice] $aim $reference $inner_late $update
+            set gap [size_for_offset $slice [list $driver] $aim $reference $inner_late $update]
+            set stage_name [[[lindex [slice_clock_stages $slice] 0] getMaster] getName]
+        }
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $count $stage_name [[$driver getMaster] getName]]
+        }
+    }
+    lassign $best gap count stage_name driver_name
+    set_stages $slice $count $stage_name
+    [slice_clock_driver $slice] swapMaster [[ord::get_db] findMaster $driver_name]
+}
+detailed_placement
+estimate_parasitics -placement
+report_slice_clock $report_file "Each slice with its own driver, on the placement estimate" $reference $inner_late
+
 # test_mode buffer
 # Repair leaves nets under case analysis alone, and test_mode is held in every
 # mode. One buffer by the die centre drives the four slices' pins, and the
