@@ -31,7 +31,8 @@ SIGNOFF_FLAGS ?=
 help:
 	@echo "make ci         what CI runs: lock, design, bench, mutants and coverage at both levels, both flows"
 	@echo "                to GDS, the flow's slack against the open items, the early sign-off runs and the"
-	@echo "                project's checks of the routed levels (routed-checks), each with its bad case"
+	@echo "                project's checks of the routed levels (routed-checks), each with its bad case, and"
+	@echo "                the committed hand-off budgets against the open items (check-budgets, check-budgets-bad)"
 	@echo "make bench      the bench at both levels (sign-off's design and bench checks)"
 	@echo "make slice top  the flow of each level through placement"
 	@echo "make slice-routed top-routed   each level to GDS"
@@ -73,6 +74,27 @@ check-slack: $(call routed_reports,slice,$(SLICE_MODES)) $(call routed_reports,t
 	tclsh scripts/check_slack.tcl rpk_top $(call routed_reports,top,$(TOP_MODES))
 	tclsh scripts/check_slack.tcl rpk_top $(call routed_reports,top_eco,$(TOP_MODES))
 
+# The committed hand-off budgets against the floors of signoff/pending, and
+# the bad case: the margins of the layouts of c7d4cad against the floors that
+# the open item gave before them, which they must fail in exactly the pb
+# input rows
+BUDGET_FLOORS := python3 scripts/handoff/budget_floors.py
+BUDGET_BAD := tests/cases/budget_bad
+.PHONY: check-budgets check-budgets-bad
+check-budgets:
+	@mkdir -p $(BUILD)/targets
+	@$(BUDGET_FLOORS) views/rpk_slice/budgets/margins.txt --pending signoff/pending > $(BUILD)/targets/budgets.txt 2>&1 || \
+	  { cat $(BUILD)/targets/budgets.txt; exit 1; }
+	@tail -1 $(BUILD)/targets/budgets.txt
+check-budgets-bad:
+	@mkdir -p $(BUILD)/targets
+	@if $(BUDGET_FLOORS) $(BUDGET_BAD)/margins_c7d4cad.txt --pending $(BUDGET_BAD)/pending > $(BUILD)/targets/budget_bad.txt 2>&1; then \
+	  echo "the budget check passed the margins of c7d4cad"; exit 1; \
+	fi
+	@grep -qx 'budget_floors: FAIL 3 margins below their floors: pb_inputs max func -8.9 < -0.7; pb_inputs max mbist -8.9 < -0.7; pb_inputs max shift -9.2 < -1.2' \
+	  $(BUILD)/targets/budget_bad.txt || { echo "the budget check failed the bad case otherwise than expected"; cat $(BUILD)/targets/budget_bad.txt; exit 1; }
+	@echo "budget check fails the margins of c7d4cad as expected"
+
 # Coverage of the bench at both levels
 .PHONY: coverage
 coverage: bench
@@ -88,7 +110,7 @@ routed-checks: slice-routed top-routed top-eco
 	$(MAKE) $(ROUTED_CHECKS)
 
 .PHONY: ci
-ci: check-tools bench mutants coverage slice top check-slack early check-floorplan-bad routed-checks
+ci: check-tools check-budgets check-budgets-bad bench mutants coverage slice top check-slack early check-floorplan-bad routed-checks
 
 # Whole sign-off, the slice first: the tops' levels check reads the slice's
 # run in its default folder. Then the base top, and the released top, the

@@ -120,6 +120,9 @@ handoff-budgets: handoff-copy-slice handoff-copy-top handoff-abstract-slice-ss h
 	  --pins-ff $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_WORK)/pins_$(mode)_ff.txt) \
 	  --own $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF)/rpk_slice/rpk_slice_$(mode).sdc) \
 	  --out $(HANDOFF)/rpk_slice/budgets
+	python3 scripts/handoff/budget_floors.py $(HANDOFF)/rpk_slice/budgets/margins.txt --pending signoff/pending \
+	  > $(HANDOFF_WORK)/budget_floors.txt || { cat $(HANDOFF_WORK)/budget_floors.txt; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/budget_floors.txt
 
 # The top's GDS must hold the slice's own layout, not its abstract.
 handoff-gds: handoff-copy-slice handoff-copy-top
