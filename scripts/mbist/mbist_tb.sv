@@ -737,6 +737,15 @@ module mbist_tb;
     axi_rst_n = 1'b0;
     wait_cycles(10);
     drop_all();
+    // The resets are released a quarter period after the bench's clock edge,
+    // not with the other inputs half a period after it: the release reaches
+    // the synchronizers' first stage through the port buffers and the reset
+    // buffers, about 400 ps at SS, which from half a period lands it on the
+    // next clock edge there. A release inside the first stage's removal
+    // window leaves its model unknown, which in silicon the second stage
+    // resolves.
+    @(posedge bench_clk);
+    #(period_ns / 4.0);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     wait_drop(40);
