@@ -489,8 +489,8 @@ budgets*, The pin's spread in the budgets, and repair after hold). The margins
 of release 1.1 credited the pin's spread where no timer does, so the two
 releases cannot be compared line by line. The table gives the worst port of
 each group over the four slices in ``func``. ``mbist`` is the same, and
-``shift`` differs by 0.5 ps at most but in the test group (hand-off budgets of
-the layouts of c7d4cad).
+``shift`` differs by 1.0 ps at most but in the test group (hand-off budgets of
+the layouts of 05e74d8).
 
 .. list-table::
    :header-rows: 1
@@ -505,79 +505,78 @@ the layouts of c7d4cad).
      - Margin
    * - ``pb`` inputs
      - 370 ps
-     - 378.9 ps
-     - -8.9 ps
+     - 367.3 ps
+     - 2.7 ps
      - -25 ps
-     - -17.2 ps
-     - 7.8 ps
+     - -21.8 ps
+     - 3.2 ps
    * - ``pb`` outputs
      - 390 ps
-     - 387.7 ps
-     - 2.3 ps
+     - 388.9 ps
+     - 1.1 ps
      - 0
-     - 20.8 ps
-     - 20.8 ps
+     - 25.6 ps
+     - 25.6 ps
    * - Spine inputs
      - 470 ps
-     - 403.8 ps
-     - 66.2 ps
+     - 399.3 ps
+     - 70.7 ps
      - 0
-     - 15.1 ps
-     - 15.1 ps
+     - 12.1 ps
+     - 12.1 ps
    * - Spine outputs
      - 575 ps
-     - 537.1 ps
-     - 37.9 ps
+     - 573.9 ps
+     - 1.1 ps
      - 0
-     - 26.3 ps
-     - 26.3 ps
+     - 30.5 ps
+     - 30.5 ps
    * - ``tk_*``
      - 600 ps
-     - 536.0 ps
-     - 64.0 ps
+     - 507.8 ps
+     - 92.2 ps
      - 0
-     - 28.1 ps
-     - 28.1 ps
+     - 31.2 ps
+     - 31.2 ps
    * - Test inputs (``func``)
      - 450 ps
-     - 383.7 ps
-     - 66.3 ps
+     - 387.4 ps
+     - 62.6 ps
      - 0
-     - 42.6 ps
-     - 42.6 ps
+     - 33.9 ps
+     - 33.9 ps
    * - Test outputs (``func``)
      - 450 ps
-     - 415.7 ps
-     - 34.3 ps
+     - 408.4 ps
+     - 41.6 ps
      - 0
-     - 84.0 ps
-     - 84.0 ps
+     - 84.5 ps
+     - 84.5 ps
    * - Scan inputs (``shift``)
      - 5.25 ns
-     - 4.847 ns (``scan_en``)
-     - 402.6 ps
+     - 4.821 ns (``scan_en``)
+     - 429.3 ps
      - 0
-     - 42.7 ps
-     - 42.7 ps
+     - 33.8 ps
+     - 33.8 ps
    * - Scan outputs (``shift``)
      - 4.25 ns
-     - 4.216 ns
-     - 34.5 ps
+     - 4.209 ns
+     - 41.1 ps
      - 0
-     - 84.0 ps
-     - 84.0 ps
+     - 84.3 ps
+     - 84.3 ps
 
-One group has a negative margin, at SS. The top gives the ``pb`` inputs
-378.9 ps against the slice's own 370 ps, worst on ``u_slice3/in_data[211]``
-(-9.2 ps in ``shift``). Every minimum margin is positive, and the ``pb``
-outputs keep 2.3 ps, worst on ``u_slice3/in_ready``. Inside the top the worst
-input passes only the port buffer beside its pin (18.9 ps at SS), and the
-top's timing ECO in the budget views found no move there, so the margin stands
-as it is (*Release 1.2 base layers and revision*, The budgets, counted
-soundly). Flat timing times the slices' own paths together with the top's, and
-it passes in every mode, so the block meets timing on the slices' own slack. A
-team that replaces the top, or reuses the slice elsewhere, should keep to the
-slice's own budgets.
+Every margin is positive. The narrowest are the ``pb`` outputs (1.1 ps,
+``u_slice2/out_valid``; 0.5 ps in ``shift``), the spine outputs (1.1 ps,
+``u_slice1/s2o_data[101]``) and the ``pb`` inputs (2.7 ps setup on
+``u_slice2/in_data[18]``, 1.7 ps in ``shift``, and 3.2 ps hold). The top
+clocks each slice's reference register 12.5 ps after its own reference
+register at SS (specification, Clocks and modes), which sets the split
+between the ``pb`` inputs and outputs; a top that clocks the slices
+otherwise moves it. Flat timing passes in every mode. A team that replaces
+the top, or reuses the slice elsewhere, should keep to the slice's own
+budgets.
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always

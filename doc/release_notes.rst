@@ -67,11 +67,11 @@ Targets
 ======================================  ==========================================
 Target                                  Release 1.2
 ======================================  ==========================================
-Slice budgets kept by the top           one group short at SS: pb inputs
-                                        -8.9 ps
+Slice budgets kept by the top           every group met; narrowest +1.1 ps
+                                        (pb outputs, spine outputs)
 Core clock 833 ps (1.2 GHz)             sign-off's slack: slice +31.5 / +7.7 ps,
-                                        released top +32.9 / +9.8 ps
-Flat timing, 3 modes, SS and FF         setup +23.6 ps, hold +8.1 ps
+                                        released top +29.6 / +10.5 ps
+Flat timing, 3 modes, SS and FF         setup +23.4 ps, hold +8.1 ps
 Throughput                              4.000 cycles per warp; slice 16.000
 MBIST under 12,000 cycles               2,582 cycles
 Top die at most 113,000 um2             112,484 um2, 396.768 x 283.500 um
@@ -95,8 +95,6 @@ Closed in this release
 Open and known limits
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The negative budget margin above, after three attempts, and the top's
-  layout stages at -8.9 ps setup in the budget views.
 * The spare reach in the channels between slices, which take no cluster, and
   20 top clusters at the channel ends that reach in; the target check fails
   on these (``signoff/pending``).

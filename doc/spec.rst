@@ -540,18 +540,20 @@ held at 1 passes no clock edge in the timer, and the registers behind it would
 go untimed.
 
 The top's tree takes the four slice clock pins as sinks, with the insertion
-delay that the slice's Liberty view gives (about 235 ps at SS), so the slices'
-registers and the top's are clocked together. Port budgets count from the mean
-arrival at the registers, which is the top's registers alone in the top's own
-timing and all registers in flat timing, so the two only agree when the levels
-are aligned. In flat timing of the layout with the port buffer bands
-(commit 69b1a1e), the slices' registers lie 4.9 ps after the top's at SS and
-11.3 ps after at FF. An
-earlier tree clocked the top's registers 45 ps after the slices' to give hold
-margin at slice inputs that had no cell of the top. The flat mean then lay 34
-ps before the top's own at SS and 16 ps before at FF, and flat timing missed
-setup by 17.4 ps and hold by 6.7 ps at ports that the top's own timing passed.
-Each slice input now has a port buffer in the band, and hold is repaired there.
+delay that the slice's Liberty view gives (about 235 ps at SS). Port budgets
+count from the mean arrival at the registers, which is the top's registers
+alone in the top's own timing and all registers in flat timing. The slices'
+budgets count from each slice's reference register, so the top clocks the
+slices at a set time against its own registers: each slice pin has a driver
+of its own beside it, fed from the net above the leaf buffer that the tree
+builder gave it, with whole buffer stages ahead of it where needed, and the
+sizes of these cells bring the slice's reference register 12.5 ps after the
+top's reference register (late arrivals at SS). The clock tree stage sizes
+them on the placement estimate, aiming 2 ps past the target, and a stage on
+the detail-routed top sizes them again on extracted parasitics and routes
+their nets again (``flow/top/slice_clock.tcl``). The target is where the
+``pb`` input setup, ``pb`` input hold and ``pb`` output setup margins come
+out about equal (Budgets).
 
 Resets
 ------
@@ -1083,18 +1085,19 @@ setup or capture at hold and early otherwise, so on the ``pb`` ports the
 views and the margins agree.
 
 * ``pb`` inputs pass the top through a port buffer in the band, about 9 ps at
-  FF. The top's registers are clocked some 15 ps before the slice's at FF, so
-  with the die pin's minimum of 0 a slice input can change up to about 7 ps
-  before the slice's reference register. When the slice's minimum was 0, the
-  top put hold buffers on 785 of those paths, and each added up to 34 ps at
-  SS, which took the inputs 17.2 ps over their 380 ps. The minimum is now
+  FF and 19 ps at SS. The top counts their input delay from its reference
+  register's late clock and the slice takes them on its pin's early clock,
+  with no common path credited, so they need the slices clocked after the
+  top's registers, and their hold needs the opposite. The slice's minimum is
   -25 ps and the slice meets hold on these paths itself, behind its input
-  register, where its setup slack is large. Without the hold buffers the top
-  gives up to 350 ps, so the maximum is 370 ps.
-* ``pb`` outputs leave through a port buffer too, and the slices' clock lies
-  a few ps after the top's registers, which the output budget takes. It is
-  390 ps, so the two ``pb`` budgets still sum to 760 ps, 428 ps inside the
-  slice on average.
+  register, where its setup slack is large; without hold buffers in the top
+  the slice can take 370 ps.
+* ``pb`` outputs leave through the reset gate of the handshakes and a port
+  buffer. They take 390 ps, so the two ``pb`` budgets sum to 760 ps, 428 ps
+  inside the slice on average. The top clocks each slice's reference
+  register 12.5 ps after its own at SS (Clocks and modes), where the
+  ``pb`` input setup and hold margins and the ``pb`` output margin come out
+  about equal.
 * Each spine port meets a top register, with at most a mux in between, across
   up to about 250 um of repeated wire from the far end of the spine edge to
   the centre of the bar. A slice output comes straight from a register, while
@@ -1129,55 +1132,50 @@ split is therefore judged at the slice's global route.
      - 370 ps
      - -25 ps
      - 438 ps
-     - -8.9 / 7.8 ps
+     - 2.7 / 3.2 ps
    * - ``out_*``, ``in_ready``
      - ``clk``
      - 390 ps
      - 0
      - 418 ps
-     - 2.3 / 20.8 ps
+     - 1.1 / 25.6 ps
    * - ``asg_*``, ``perm_*``, ``s2i_*``, ``bist_run``, ``rst_n``
      - ``clk``
      - 470 ps
      - 0
      - 338 ps
-     - 66.2 / 15.1 ps
+     - 70.7 / 12.1 ps
    * - ``key_*``, ``s2o_*``, ``bist_done``, ``bist_fail``
      - ``clk``
      - 575 ps
      - 0
      - 233 ps
-     - 37.9 / 26.3 ps
+     - 1.1 / 30.5 ps
    * - ``tk_*``
      - ``clk``
      - 600 ps
      - 0
      - 208 ps
-     - 64.0 / 28.1 ps
+     - 92.2 / 31.2 ps
    * - ``scan_in``, ``scan_en`` (``shift``)
      - ``clk`` at 10 ns
      - 5.25 ns
      - 0
      - 4.725 ns
-     - 402.6 / 42.7 ps
+     - 429.3 / 33.8 ps
    * - ``scan_out`` (``shift``)
      - ``clk`` at 10 ns
      - 4.25 ns
      - 0
      - 5.725 ns
-     - 34.5 / 84.0 ps
+     - 41.1 / 84.3 ps
 
 The margins are what the base layers of release 1.2 leave each group, the
 worst port over the four slices, ``-max`` at SS and ``-min`` at FF, in
-``func`` but for the scan rows (hand-off budgets of c7d4cad). One is
-negative: the top gives the ``pb`` inputs 8.9 ps more than the slice's budget
-(9.2 ps in ``shift``), on paths that pass only the die pin's port buffer. The
-budgets count from the top registers' mean clock arrival, and on these layouts
-the slices' registers are clocked 4.3 ps before the top's on average at SS, so
-the inputs get less of the cycle and the outputs more. The budgets stay, and
-flat timing closes on the slices' own slack. The test ports in ``func`` and
-``mbist`` keep 450 ps, with margins of 66.3 ps at the inputs and 34.3 ps at
-the outputs.
+``func`` but for the scan rows (hand-off budgets of the layouts of 05e74d8).
+Every margin is positive; in ``shift`` the ``pb`` inputs keep 1.7 ps and the
+``pb`` outputs 0.5 ps. The test ports in ``func`` and ``mbist`` keep 450 ps,
+with margins of 62.6 ps at the inputs and 41.6 ps at the outputs.
 
 Each slice input goes into a register after at most a shallow gate, and each
 slice output comes from one. The 208 ps left inside the slice for ``tk_*``

@@ -249,6 +249,16 @@ area without macros. Each record below the table gives the paths and causes.
      - none
      - 0, 0, 0
      - n/a
+   * - Slice clock set against the top's registers
+     - d862b01
+     - top, released top (slice as c7d4cad)
+     - GDS, whole runs with --record
+     - slice +27.4, top +23.4
+     - 0
+     - slice +8.1, top +11.0 (FF)
+     - none
+     - 0, 0, 0
+     - n/a
 
 Records:
 
@@ -269,3 +279,4 @@ Records:
 - Release 1.1 runs
 - Release 1.2 base layers and revision
 - Idle count, MBIST handshakes and slice scan ends: new layouts
+- Slice clock set against the top's registers: budgets kept

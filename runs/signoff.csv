@@ -21,34 +21,34 @@ rpk_top,bench_mbist_cycles,2582
 rpk_top,bench_slice_cycles_per_warp,16
 rpk_top,bench_workload_end_ns,1791.4
 rpk_top,bench_workload_start_ns,457
-rpk_top,cell_area_um2,12748.1
+rpk_top,cell_area_um2,12557.8
 rpk_top,core_area_um2,112261
 rpk_top,die_area_um2,112484
 rpk_top,excepted_endpoints,30
 rpk_top,exceptions,4
-rpk_top,hold_slack_ns,0.009839
+rpk_top,hold_slack_ns,0.010468
 rpk_top,max_delays_ns,0.8
 rpk_top,period_ns,0.833335
-rpk_top,power_mw,250.955
-rpk_top,setup_slack_ns,0.032868
+rpk_top,power_mw,250.316
+rpk_top,setup_slack_ns,0.029571
 rpk_top,synth_cells,59508
 rpk_top,timed_endpoints,109339
-rpk_top,wire_length_um,1.52924e+06
+rpk_top,wire_length_um,1.53457e+06
 rpk_top_base,bench_cycles_per_warp,4
 rpk_top_base,bench_mbist_cycles,2582
 rpk_top_base,bench_slice_cycles_per_warp,16
 rpk_top_base,bench_workload_end_ns,1791.4
 rpk_top_base,bench_workload_start_ns,457
-rpk_top_base,cell_area_um2,12748.1
+rpk_top_base,cell_area_um2,12557.8
 rpk_top_base,core_area_um2,112261
 rpk_top_base,die_area_um2,112484
 rpk_top_base,excepted_endpoints,30
 rpk_top_base,exceptions,4
-rpk_top_base,hold_slack_ns,0.009839
+rpk_top_base,hold_slack_ns,0.010468
 rpk_top_base,max_delays_ns,0.8
 rpk_top_base,period_ns,0.833335
-rpk_top_base,power_mw,250.955
-rpk_top_base,setup_slack_ns,0.032868
+rpk_top_base,power_mw,250.316
+rpk_top_base,setup_slack_ns,0.029571
 rpk_top_base,synth_cells,57987
 rpk_top_base,timed_endpoints,109339
-rpk_top_base,wire_length_um,1.52924e+06
+rpk_top_base,wire_length_um,1.53457e+06

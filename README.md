@@ -17,15 +17,15 @@ made.** Release 1.2 gives both levels spare cell clusters, decap and a layout
 revision in `ID` bits 7:0 on kept tie cells, and ends the flow in a scripted
 ECO stage. The base layers carry revision 0x01; the released top is the base
 top with revision 0x02 set by a metal-only ECO (`ID` reads 0x52504B02), and the
-slices are the same in both. Both levels were built again from the design
-files of c7d4cad, with three RTL mends (the idle time-out, `COMPLETED` and
-`ws_drop` around MBIST) and the slice's scan chains ending by their pins. The
-whole runs with `--record` on those layouts ended in SIGNOFF PASS on the slice
-(30 checks), on the released top (32 checks, the frozen check and the lock
-among them) and on the base top (30 checks). Two targets are not met after
-three attempts: one slice budget group has a negative margin at SS (pb inputs
--8.9 ps), and the spare reach of 20 um does not hold in the channels between
-slices, where 20 top clusters also reach in (*Open items*). The release
+slices are the same in both. The top clocks each slice at a set time
+against its own registers, so that every budget that it gives a slice lies
+inside the slice's own. The layouts are those of the design files of d862b01
+(the slice's are those of c7d4cad, unchanged; the top's clock stages changed
+at e35db7b). The whole runs with `--record` on them ended in SIGNOFF PASS on
+the slice (30 checks), on the released top (32 checks, the frozen check and
+the lock among them) and on the base top (30 checks). One target is not met
+after three attempts: the spare reach of 20 um does not hold in the channels
+between slices, where 20 top clusters also reach in (*Open items*). The release
 run from a clean clone with the lock beside it (`make signoff
 SIGNOFF_FLAGS=--release`) has not been made, so release 1.1 (tag `v1.1`)
 remains the last signed-off release.
@@ -50,36 +50,36 @@ named in its commit.
 ## Targets and results
 
 The figures are those of release 1.2: the base layers and the released top,
-built from the design files of c7d4cad with the flow's default threads, and
+built from the design files of d862b01 with the flow's default threads, and
 the whole runs with `--record` on those layouts (`runs/signoff.csv`). What is
 not met or stays weak is listed under *Open items*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +27.4 ps at SS, hold +8.1 ps at FF; top (base and released alike) +23.6 ps and +11.3 ps in func and mbist. Sign-off's slack check: slice setup +31.5 ps, hold +7.7 ps; released top setup +32.9 ps, hold +9.8 ps; base top setup +32.9 ps, hold +9.8 ps | flow of c7d4cad; record runs on the layouts of c7d4cad (`runs/signoff.csv`) |
-| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of c7d4cad |
-| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +23.6 ps at SS, hold +8.1 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of c7d4cad, both tops |
-| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +308.3 ps setup, +6.8 ps hold | flow of c7d4cad |
-| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; the budgets that the top gives each slice, counted from the slice pin's late clock where a flat timer does, miss at SS by 8.9 ps on the pb inputs (`u_slice3/in_data[211]`), open and in `signoff/pending`; every other group and every minimum has a margin | `views/rpk_slice/budgets/margins.txt` of c7d4cad |
-| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs on the layouts of c7d4cad |
-| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs on the layouts of c7d4cad |
-| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of c7d4cad |
-| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.5% routed with decap | target check and placement reports of c7d4cad |
-| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 12.9 um at most; top: 218 clusters, 17.9 um at most outside the channels, up to 44.5 um in them (open); 20 top clusters reach into a channel, so `check-targets` fails (open; both in `signoff/pending`) | `check-targets` on the layouts of c7d4cad |
-| Channels between slices | at most 12 um | 11.98 um | target check of c7d4cad |
-| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs on the layouts of c7d4cad |
-| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of c7d4cad |
-| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.34%, VSS 0.36%; top VDD 1.21%, VSS 1.37%; in total VDD 1.55%, VSS 1.73% | sign-off's ir check in the record runs on the layouts of c7d4cad; `check-targets` there |
-| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; each slice chain starts and ends by the slice's scan pins; spare flops on no chain | `check-targets`, `scan-top` on the layouts of c7d4cad |
-| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs on the layouts of c7d4cad |
-| Flops | at most 12,800 per level | slice 11,796, top 12,057, without the spare flops (70 and 218) | synthesis of c7d4cad |
-| SLVT share | at most 35% of cells | slice 3.2%, top 12.9% (routed) | target check of c7d4cad |
-| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 59,508 (release RTL; the base 57,987) (synthesis), 236,804 logic cells in the block | sign-off's netlist figures in the record runs on the layouts of c7d4cad |
+| Core clock, SS 0.63 V 100 C | 833 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV | routed, the flow's extraction: slice setup +27.4 ps at SS, hold +8.1 ps at FF; top (base and released alike) +23.4 ps and +11.0 ps in func and mbist. Sign-off's slack check: slice setup +31.5 ps, hold +7.7 ps; released top setup +29.6 ps, hold +10.5 ps; base top setup +29.6 ps, hold +10.5 ps | flow of d862b01; record runs on its layouts (`runs/signoff.csv`) |
+| Sign-off | SIGNOFF PASS at both levels in every mode | slice: SIGNOFF PASS, 30 checks; released top: SIGNOFF PASS, 32 checks; base top: SIGNOFF PASS, 30 checks | record runs on the layouts of d862b01 |
+| Flat timing across both levels | setup and hold in every mode at SS and FF | setup +23.4 ps at SS, hold +8.1 ps at FF, in func, mbist and shift; no unconstrained endpoint, all 23,332 gated registers timed | `make flat-timing` on the layouts of d862b01, both tops |
+| Modes | func, shift, mbist | timed at both levels at SS and FF, routed and flat; shift: top +340.8 ps setup, +11.0 ps hold | flow of d862b01 |
+| Port budgets | pb 330 ps, ws 420 ps, AXI4-Lite 830 ps, test 4 ns; inside the block, the slice's own | in the SDC of both levels; every budget that the top gives each slice, counted from the slice pin's clock as a flat timer takes it, lies inside the slice's own in every mode: pb inputs +2.7 ps at SS (+1.7 in shift) and +3.2 ps hold at FF, pb outputs +1.1 ps (+0.5 in shift), spine outputs +1.1 ps, the rest 12 ps or more; the slices' reference registers are clocked 12.7 to 13.3 ps after the top's at SS against a target of 12.5 ps; `make check-budgets` holds each margin to 0 | `views/rpk_slice/budgets/margins.txt` of d862b01 |
+| Block throughput | one warp every 4 cycles | 4.000 cycles per warp | sign-off's bench in the record runs on the layouts of d862b01 |
+| Slice throughput | one warp in 16 cycles | 16.000 cycles per warp | sign-off's bench in the record runs on the layouts of d862b01 |
+| MBIST | all 36 macros, under 12,000 cycles | 2,582 cycles, on RTL and on the whole routed netlist of both tops, with and without delays | bench `mbist`; `make mbist-routed mbist-routed-sdf` on the layouts of d862b01 |
+| Slice utilization | 62% at RTL freeze | 61.9% at floorplan, in the outline frozen at release 1.0; 65.1% placed without the spares, 65.8% with them, 87.5% routed with decap | target check and placement reports of d862b01 |
+| Spare cells | clusters within 20 um of every site, none in halos, channels or the keep-out | slice: 70 clusters, 12.9 um at most; top: 218 clusters, 17.9 um at most outside the channels, up to 44.5 um in them (open); 20 top clusters reach into a channel, so `check-targets` fails (open; both in `signoff/pending`) | `check-targets` on the layouts of d862b01 |
+| Channels between slices | at most 12 um | 11.98 um | target check of d862b01 |
+| Die | rectangle, width 1.4 x height; slice at most 16,607 um2, top at most 113,000 um2 | slice 185.160 x 89.688 um (16,607 um2); top 396.768 x 283.500 um, ratio 1.400, 112,484 um2 | sign-off's goals in the record runs on the layouts of d862b01 |
+| Process monitor keep-out | 24 x 24 um in the east arm | no cell and no signal wire inside | target check of d862b01 |
+| Static IR drop | 3% per rail (slice 1.0%, top 2.0%) | slice VDD 0.34%, VSS 0.36%; top VDD 1.21%, VSS 1.37%; in total VDD 1.55%, VSS 1.73% | sign-off's ir check in the record runs on the layouts of d862b01; `check-targets` there |
+| Scan | 8 chains per level, at most 1,600 flops | 40 chains of 1,471 to 1,507 flops, all shift in a netlist simulation of both tops; each slice chain starts and ends by the slice's scan pins; spare flops on no chain | `check-targets`, `scan-top` on the layouts of d862b01 |
+| Coverage | at least 90% of lines and branches | slice 100% and 100%, top 99.4% and 99.5% | sign-off's coverage check in the record runs on the layouts of d862b01 |
+| Flops | at most 12,800 per level | slice 11,796, top 12,057, without the spare flops (70 and 218) | synthesis of d862b01 |
+| SLVT share | at most 35% of cells | slice 3.2%, top 12.9% (routed) | target check of d862b01 |
+| Cells | slice about 58,000, top about 32,000 (plan) | sign-off's netlist: slice 44,324, top 59,508 (release RTL; the base 57,987) (synthesis), 236,804 logic cells in the block | sign-off's netlist figures in the record runs on the layouts of d862b01 |
 
 ## Release 1.2
 
 Release 1.2 makes the block ready for metal-only changes and proves one. Its
-design files are those of commit c7d4cad; later commits changed documents,
+design files are those of commit d862b01; later commits changed documents,
 views and run records. What changed from release 1.1:
 
 - RTL: `ID` bits 7:0 come from `rpk_revision`, a tie-high and a tie-low cell
@@ -102,8 +102,15 @@ views and run records. What changed from release 1.1:
   frozen check of the released top found 0 cells added, removed, resized or
   moved and 2 nets rerouted, with the base layers, placement, clock tree,
   ports, pins, outline and V7 to M9 unchanged; its fault, the ECO with one base
-  cell moved, fails it. Both ECO stages run in the build of c7d4cad, so no ECO
+  cell moved, fails it. Both ECO stages run in the build of d862b01, so no ECO
   script or patch in the tree is out of use.
+- The slices clocked at a set time: each slice pin of the top has a driver of
+  its own, with stages where needed, sized in the clock tree stage and again
+  on the routed top (`7_3_clock`) so that the slice's reference register lies
+  12.5 ps after the top's at SS; every slice budget is then met. `make
+  check-budgets` fails when a budget margin falls below 0, or below the floor
+  that an open item in `signoff/pending` gives it; its bad case is the
+  margins of c7d4cad against the floors given before them.
 - Hold repair ahead of setup repair at the top's global route, and a second
   setup pass there. The hand-off budgets now count from the slice pin's late
   clock where a flat timer does, which showed that release 1.1's margins had
@@ -114,9 +121,9 @@ views and run records. What changed from release 1.1:
 | Run | Result | Record |
 |---|---|---|
 | Slice, `signoff run --record` | SIGNOFF PASS, 30 checks; setup +31.5 ps, hold +7.7 ps, IR 0.34%/0.36%, 43.82 mW | `runs/signoff.csv` |
-| Released top, `signoff run --record` | SIGNOFF PASS, 32 checks (frozen 11 of 11: 0 cells added, removed, resized or moved, 2 nets rerouted; lock 2 of 2, rebuilt 19 of 19, faults 6 of 6); setup +32.9 ps, hold +9.8 ps, IR 1.21%/1.37%, 251.0 mW; mutants 30 of 30 | `runs/signoff.csv` |
-| Base top, `signoff run --record` | SIGNOFF PASS, 30 checks (revision 0x01; no frozen or rebuilt check, since the base is not handed off); setup +32.9 ps, hold +9.8 ps, IR 1.21%/1.37%, 251.0 mW; mutants 30 of 30 | `runs/signoff.csv` |
-| Project checks, both tops | flat timing, scan shift (40 chains), MBIST of the routed netlist with and without delays and its bad case pass; `check-targets` fails on the spare placement of the top (*Open items*) | `make` on the layouts of c7d4cad |
+| Released top, `signoff run --record` | SIGNOFF PASS, 32 checks (frozen 11 of 11, lock 2 of 2, rebuilt 19 of 19, faults 6 of 6); setup +29.6 ps, hold +10.5 ps, IR 1.21%/1.37%, 250.3 mW; mutants 2 of 2 items | `runs/signoff.csv` |
+| Base top, `signoff run --record` | SIGNOFF PASS, 30 checks (revision 0x01; no frozen or rebuilt check, since the base is not handed off); setup +29.6 ps, hold +10.5 ps, IR 1.21%/1.37%, 250.3 mW; mutants 30 of 30 | `runs/signoff.csv` |
+| Project checks, both tops | flat timing, scan shift (40 chains), MBIST of the routed netlist with and without delays and its bad case pass; the hand-off budget check passes; `check-targets` fails on the spare placement of the top (*Open items*) | `make` on the layouts of d862b01 |
 | Release run from a clean clone | not run | |
 
 The runs are recorded in `runs/`, *Release 1.2 base layers and revision*, and
@@ -147,6 +154,7 @@ with a deliberately bad case that must fail.
 | `make top-eco` | the released top: the base top's revision set to 0x02 by a metal-only ECO (`ECO_REVISION` for another), with its GDS, routed timing and the release RTL's synthesis, in `build/top_eco` |
 | `make eco-timing-demo` | the flow's timing ECO stage on a copy of the routed slice that asks for 9 ps of hold slack at FF, in `build/eco_demo` |
 | `make check-slack` | the flow's slack against `signoff/pending` |
+| `make check-budgets`, `make check-budgets-bad` | the committed hand-off budgets (`views/rpk_slice/budgets/margins.txt`): every margin at least 0, or at least the floor that the row `budget_margins` of `signoff/pending` gives; the bad case, the margins of c7d4cad against the floors given before them, must fail in its three pb input rows |
 | `make early` | `signoff run --early` on each placed level |
 | `make signoff` | both levels to GDS and the released top, flat timing and the hand-off views, then the whole sign-off of the slice, of the base top (`rpk_top_base`) and of the released top (`rpk_top`), and for both tops the target, scan and flat timing checks and the MBIST simulation of the routed netlist with and without delays; `SIGNOFF_FLAGS` passes options to both whole runs (`--release` for a release, which compares its figures with `runs/signoff.csv` and cannot write them) and `SIGNOFF_JOBS` their core count |
 | `make handoff` | for each level the database, GDS (the top's with the slices in it), LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, chain map and spare cell list; each slice's budgets as the top gives them; flat timing reports; a manifest with checksums and the commit, in `build/handoff` |
@@ -184,28 +192,27 @@ the slices at no power. `make signoff` keeps this order.
 For release 1.2 the slice runs first, then the base top (`rpk_top_base`,
 design `designs/rpk_top_base.json`, which sets the revision 0x01) and the
 released top (`rpk_top`, with its frozen check against the base's routed DEF).
-The whole runs with `--record` on the layouts of c7d4cad wrote
-`runs/signoff.csv`; excerpts are in `runs/`, *Idle count, MBIST handshakes and
-slice scan ends: new layouts*. A release run compares its figures with that file and allows no
+The whole runs with `--record` on the layouts of d862b01 wrote
+`runs/signoff.csv`; excerpts are in `runs/`, *Slice clock set against the top's
+registers: budgets kept*. A release run compares its figures with that file and allows no
 open item, so it cannot pass while `signoff/pending` has a row; it has not
 been run for 1.2. The release runs of 1.1 are in `runs/`, *Release 1.1 runs*.
 
 ## Open items
 
 `signoff/pending` lists the misses of the project's own checks and targets:
-the slice budget margins, the spare reach in the channels and the spare
-placement at the top. What is still open or weak:
+the spare reach in the channels and the spare placement at the top. What is still open or weak:
 
 | Item | Figure | Run |
 |---|---|---|
-| Slice budgets kept by the top | pb inputs -8.9 ps at SS (`u_slice3/in_data[211]`, die pin, port buffer and slice pin, no logic of the top), while pb outputs keep +2.3 ps; the top's layout stages end at -8.9 ps setup at SS (2,604 die pin to slice ends) and +7.8 ps hold at FF in the budget views. The slices' registers are clocked 4.3 ps before the top's on average at SS, where on the layouts of ab282a4 they were 19.6 ps after, so the shortfall moved from the outputs (-6.9 ps there) to the inputs. Three attempts in release 1.2 (a second setup repair at global route, the handshake outputs at 420 ps, which the slice could not route, and the timing ECO in the budget views) did not close it; flat timing passes on the slices' own slack | `margins.txt`, `make top-timing-budget` and `make clock-report` of c7d4cad; runs, *Release 1.2 base layers and revision* |
-| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.5 um from one (17.9 um elsewhere at the top, 12.9 um in the slice) | `check-targets` of c7d4cad (`signoff/pending`) |
-| Spare clusters at the channel ends | 20 of the top's 218 clusters reach into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of c7d4cad |
+| Slice budget margins | every group met, the narrowest pb outputs and spine outputs at +1.1 ps (+0.5 ps for pb outputs in shift); the slices' offset is set by sizing their clock drivers, and a top that clocks them otherwise moves the split between pb inputs and outputs | `views/rpk_slice/budgets/margins.txt` of d862b01 |
+| Spare reach in the channels | the channels take no cluster, so their rows lie up to 44.5 um from one (17.9 um elsewhere at the top, 12.9 um in the slice) | `check-targets` of d862b01 (`signoff/pending`) |
+| Spare clusters at the channel ends | 20 of the top's 218 clusters reach into a channel after legalization; `check-targets` fails on them (`signoff/pending`) | `check-targets` of d862b01 |
 | Release run | `make signoff SIGNOFF_FLAGS=--release` from a clean clone with the lock beside it was not run for 1.2 | |
 | Surviving mutants | the slice's `tk_slot` in an idle cycle; the top's `COMPLETED` bit 20 is caught only by the extra bench, which does not count at a release | mutant checks of the record runs |
 | MBIST with delays | no OCV or clock uncertainty in the delays, and the memories have one typical delay at both corners | `make mbist-routed-sdf` |
 | Reset crossing into `u_ws_gate` | listed as scheme other, on its reason; sign-off prints it as listed and does not verify it; the bench's `core_reset` and `mbist_traffic` runs test the assertion and the opening | crossings check of the record runs |
-| West and east pin positions | placed by the pin placer from the netlist at each layout, so they moved again with the layouts of c7d4cad; the hand-off notes give them | `views/rpk_top/rpk_top.lef` of c7d4cad |
+| West and east pin positions | placed by the pin placer from the netlist at each layout, so they can move with each layout; the hand-off notes give them | `views/rpk_top/rpk_top.lef` of d862b01 |
 
 ## Repository
 
