@@ -194,9 +194,14 @@ same review.
        over its registers only and flat timing over all, so flat timing missed
        hold by 6.7 ps at FF in shift where the top's own timing passed.
      - moderate
-     - The lag is removed, so both levels' registers are clocked together. Hold
-       at the slice inputs is repaired in the bands.
-     - Flat timing in shift at FF.
+     - The top clocks each slice at a set time against its own registers: each
+       slice clock pin has a driver of its own, sized in the clock tree stage
+       and again on the routed top, so that the slice's reference register
+       lies 12.5 ps after the top's reference register at SS, where the
+       ``pb`` input and output budget margins come out about equal
+       (specification, Clocks and modes).
+     - Flat timing in every mode at SS and FF; ``make check-budgets``, which
+       fails when a margin of the hand-off budgets of any slice falls below 0.
    * - 21
      - The top's IR check had counted the slices at no power, since their run's
        report was missing when the top's run began. Counted at 43.8 mW each, the

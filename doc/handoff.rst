@@ -18,37 +18,38 @@ spare cells. The top's views are those of the released top. Its GDS holds the
 slices, and its netlist instantiates ``rpk_slice``, whose netlist comes with
 the slice's views. The LEF, the constraints of each mode, the scan chain maps,
 the spare cell lists and the slice budgets are committed with the project (the
-Liberty views are not, at 6.8 to 13.2 MB each, and the manifest holds their
+Liberty views are not, at 6.8 to 12.8 MB each, and the manifest holds their
 checksums). Sign-off's rebuilt check found the slice's 6 committed views (the
 LEF, the constraints of the three modes, the chain map and the spare list)
-equal to a fresh ``make handoff`` in the slice's whole run with ``--record`` on
-the slice of c7d4cad. The top's views and the slice budgets are compared in
-the top's whole runs.
+equal to a fresh ``make handoff`` in the slice's whole run with ``--record``.
+The top's views and the slice budgets are compared in the top's whole runs.
 
-This note describes release 1.2. Its design files are those of commit c7d4cad,
-from which both levels were built on 2026-12-24, and later commits changed only
-documents, views and run records. Release 1.2 gives both levels clusters of
-spare cells and decap, and puts a layout revision in bits 7:0 of ``ID`` on
-pairs of tie cells, so that a metal-only change can set it. The base layers
-are built with revision 0x01 (``ID`` 0x52504B01), and the released top is the
-base top with the revision set to 0x02 by a metal-only ECO (``ID``
-0x52504B02). The slices are the same in both, with the same GDS. The RTL
-changes by the revision (commit 890a3af) and by three mends in the directory
-and the warp scheduler port (commit d9f30ee), and the ports, the block's
-budgets, the die, the slice's outline and the keep-out stay as in release 1.1.
-The west and east pins of the top moved again (Figures of the top).
+This note describes release 1.2 on the layouts built on 2026-12-24 from the
+design files of commit d862b01; later commits changed only documents, views and
+run records. Every figure below is of these layouts, or of the views built from
+them (commit 05e74d8), unless it names another run. Release 1.2 gives both
+levels clusters of spare cells and decap, and puts a layout revision in bits
+7:0 of ``ID`` on pairs of tie cells, so that a metal-only change can set it.
+The base layers are built with revision 0x01 (``ID`` 0x52504B01), and the
+released top is the base top with the revision set to 0x02 by a metal-only ECO
+(``ID`` 0x52504B02). The slices are the same in both, with the same GDS. The
+RTL changes by the revision (commit 890a3af) and by three mends in the
+directory and the warp scheduler port (commit d9f30ee), and the ports, the
+block's budgets, the die, the slice's outline and the keep-out stay as in
+release 1.1. The west and east pins of the top moved again (Figures of the
+top). The top clocks each slice at a set time against its own registers
+(Clocks, and Budgets).
 
-The hand-off budgets of the slices are counted from the slice pin's clock as
-a flat timer takes it, and one group shows a negative margin, while flat
-timing across both levels passes in every mode (Budgets below). The slice's
-whole run with ``--record`` on the slice of c7d4cad ended in SIGNOFF PASS with
-30 checks, and the whole runs of the base top and of the released
-top, on the same slice report, with 30 and 32 checks (runs, *Idle count,
-MBIST handshakes and slice scan ends: new layouts*, Record runs). The released top's run compared its
-committed views with a fresh ``make handoff`` (rebuilt check) and its layout
-with the base's (frozen check). The project's target check fails on 20 spare
-clusters at the channel ends, and no release run was made. The open items are
-listed at the end.
+The hand-off budgets of the slices are counted from the slice pin's clock as a
+flat timer takes it. Every margin is positive, and flat timing across both
+levels passes in every mode (Budgets below). The slice's whole run with
+``--record`` ended in SIGNOFF PASS with 30 checks, and the whole runs of the
+base top and of the released top, on the same slice report, with 30 and 32
+checks (runs, *Slice clock set against the top's registers: budgets kept*,
+Whole runs). The released top's run compared its committed views with a fresh
+``make handoff`` (rebuilt check) and its layout with the base's (frozen check).
+The project's target check fails on 20 spare clusters at the channel ends, and
+no release run was made. The open items are listed at the end.
 
 Figures that depend on the top's layout (its die, pin positions and clock
 arrival) stand together in the last section. Every other figure names its run
@@ -60,8 +61,7 @@ Pins
 The processing-block ports lie on the north edge (PB0 and PB1) and the south
 edge (PB2 and PB3), each over the slice that serves it. The warp scheduler port
 is on the east edge, and AXI4-Lite, clocks, resets and test on the west edge.
-The counts are those of the released top's LEF, on the layouts of commit
-c7d4cad.
+The counts are those of the released top's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -151,9 +151,11 @@ ports (Budgets below). The parent should therefore clock its own registers on
 these interfaces together with the block's port registers, and drive ``clk``
 and ``axi_clk`` early by the block's insertion delay. The top's Liberty views
 count the insertion delay into every arc, so a tree builder that reads the
-delay of a macro pin from its view balances the pin correctly, as the top does
-with the slices. The top's tree balances the slices' clock pins in this way,
-and flat timing across both levels meets in every mode. The insertion delays
+delay of a macro pin from its view balances the pin correctly. The top's
+tree takes the slices' clock pins with the delay of the slice's view, and
+then sets each pin's own driver so that the slice's reference register is
+clocked 12.5 ps after the top's reference register at SS (Budgets). Flat
+timing across both levels meets in every mode. The insertion delays
 and the arrival at the slices' clock pins, behind which sit the registers of
 the processing-block ports, are in the figures of the top at the end. The
 delay can shrink from SS to FF by another factor inside the block than in the
@@ -225,9 +227,8 @@ change only while the clocks are stopped. ``scan_en`` drives the scan flops and
 the test enable of the clock gates, so that registers behind a gate shift too.
 It has its own buffer tree at each level, with 687 buffers and inverters in 16
 levels in the top and 656 in 25 levels in the slice (clock tree reports of each
-level's flow on the layouts of c7d4cad, after the shift mode's repair). In
-``func`` and ``mbist`` it must be held at 0, which is how those modes are
-timed.
+level's flow, after the shift mode's repair). In ``func`` and ``mbist`` it
+must be held at 0, which is how those modes are timed.
 
 Scan chains
 -----------
@@ -236,14 +237,13 @@ Scan is full scan with 40 chains from ``scan_in[39:0]`` to ``scan_out[39:0]``.
 Chains 8s to 8s+7 run through slice ``s`` and chains 32 to 39 stay at the top.
 The slice chains hold 1,471 to 1,475 flops and the top chains 1,506 to 1,507,
 and all 40 shift in a simulation of the routed netlists (scan check on the
-released top and on the base top of c7d4cad, each with the slice of the same
-build). Chain 32 starts with the 103 flops on the AXI4-Lite clock, followed by
-a lockup latch that is open while ``test_clk`` is low and then by core flops.
-Five flops of the design are on no chain, the four of the two reset
-synchronizers and the gate flop of the warp scheduler port (``u_ws_gate``),
-which ``rst_n`` clears asynchronously. The spare flops (218 in the top and 70
-in each slice) are on no chain either, since they are placed after the chains
-are stitched.
+released top and on the base top, each with its slice). Chain 32 starts with
+the 103 flops on the AXI4-Lite clock, followed by a lockup latch that is open
+while ``test_clk`` is low and then by core flops. Five flops of the design are
+on no chain, the four of the two reset synchronizers and the gate flop of the
+warp scheduler port (``u_ws_gate``), which ``rst_n`` clears asynchronously. The
+spare flops (218 in the top and 70 in each slice) are on no chain either, since
+they are placed after the chains are stitched.
 
 Each scan flop (``SDFHx1``) has only an inverted output, so every stage of a
 chain inverts. A chain passes its input inverted when its count of inversions
@@ -319,8 +319,8 @@ netlists below), against a limit of 12,000.
      - 0
      - ``q``: key queue ``q`` failed
 
-The MBIST check of the routed netlists (the released top and the base top of
-c7d4cad, each with four copies of its slice) runs the test three times through
+The MBIST check of the routed netlists (the released top and the base top,
+each with four copies of its slice) runs the test three times through
 AXI4-Lite: with no fault, with a fault planted in one bank of each slice, and
 with faults in three key queues and one more bank. Each run reports every
 macro as expected, and traffic after the test delivers all 3,760 records
@@ -382,22 +382,22 @@ specification*, Layers and power.
 The static IR drop is limited to 3% per rail for the block as a whole, split
 into 1.0% for a slice and 2.0% for the top, because the two levels' drops add.
 Both levels were analysed with ideal supplies at their pins, so the parent's
-own drop up to the M9 straps comes on top of the 3% and belongs to the
-parent's budget. The slice drops 0.34% on VDD and 0.36% on VSS (sign-off's ir
-check in the slice's whole run with ``--record`` on the slice of c7d4cad). The
-top drops 1.21% on VDD and 1.37% on VSS with each slice counted at its
-run's 43.82 mW, so the block drops 1.55% and 1.73% in total (sign-off's ir
-check in the released top's whole run with ``--record``, and
-``check-targets``). The block takes 251.0 mW at TT on the workload.
+own drop up to the M9 straps comes on top of the 3% and belongs to the parent's
+budget. The slice drops 0.34% on VDD and 0.36% on VSS (sign-off's ir check in
+the slice's whole run with ``--record``). The top drops 1.21% on VDD and 1.37%
+on VSS with each slice counted at its run's 43.82 mW, so the block drops 1.55%
+and 1.73% in total (sign-off's ir check in the released top's whole run with
+``--record``, and ``check-targets``). The block takes 250.3 mW at TT on the
+workload (sign-off's power check in the released top's whole run).
 
 Power and IR drop rest on estimates for the macros: 1.5 mW for each bank and
 2.5 mW for each key queue, 58 mW for the 36 macros. The kit's views of these
 macros carry a placeholder clock energy (about 6.5 mW a bank and 3.2 mW a
 queue at 1.2 GHz), which the flow removes from its copies of the views. On
 the ``workload`` bench run at TT, sign-off reads 43.82 mW for a slice, 12.1 mW
-of it in its banks (sign-off's power check in the slice's whole run on the
-slice of c7d4cad). The block's power, with each slice at that figure, comes
-with the top's whole runs. The activity comes from a run without cell delays,
+of it in its banks (sign-off's power check in the slice's whole run). The
+block's power, with each slice at that figure, comes with the top's whole
+runs. The activity comes from a run without cell delays,
 so glitch power is left out, and all these power figures are estimates.
 
 Keep-out and layers
@@ -407,10 +407,9 @@ A 24 x 24 um keep-out for the process monitor sits off centre in the east arm
 of the spine. It holds no cells and no rows, and no wire of the block on M1 to
 M7. Only the M8 and M9 supply straps cross it. Its position is in the figures
 of the top at the end. The released top's DEF holds a placement blockage and
-blockages on M1 to M7 over it (layouts of c7d4cad). The project's target
-check, which looks for cells and signal wires inside, runs after the top's
-whole runs in ``make signoff``, and its layout checks were not run on these
-layouts for this note.
+blockages on M1 to M7 over it. The project's target check, which looks for
+cells and signal wires inside, found none in the released top
+(``check-targets``).
 
 The top's LEF blocks M1 to M9 over the whole die, and the parent routes
 nothing across the block. Inside, the slices route on M1 to M5 and the top on
@@ -461,16 +460,14 @@ input and a load of 4 fF on each output.
      - ``shift``
 
 Both levels meet timing with these budgets in every mode. The routed top, the
-base and the released alike, has +23.6 ps of setup slack at SS and +11.3 ps of
-hold slack at FF in ``func`` and ``mbist``, and +308.3 ps and +6.8 ps in
+base and the released alike, has +23.4 ps of setup slack at SS and +11.0 ps of
+hold slack at FF in ``func`` and ``mbist``, and +340.8 ps and +11.0 ps in
 ``shift``. The slice has +27.4 ps and +8.1 ps (routed timing of each level's
-flow on the layouts of c7d4cad). Sign-off's slack check reads +31.5 ps and
-+7.7 ps at the slice at its own extraction (the slice's whole run on the slice
-of c7d4cad), and +32.9 ps and +9.8 ps at both tops (their whole runs on the
-layouts of c7d4cad). Flat timing across
-both levels passes in every mode at SS and FF, with +23.6 ps of setup and
-+8.1 ps of hold (flat timing on the layouts of c7d4cad, with the released
-top).
+flow). Sign-off's slack check reads +31.5 ps and +7.7 ps at the slice at its
+own extraction (the slice's whole run), and +29.6 ps and +10.5 ps at both
+tops (their whole runs). Flat timing across both levels passes in every mode
+at SS and FF, with +23.4 ps of setup and +8.1 ps of hold (``make
+flat-timing``, with either top).
 
 Slice budgets
 ~~~~~~~~~~~~~
@@ -490,7 +487,7 @@ of release 1.1 credited the pin's spread where no timer does, so the two
 releases cannot be compared line by line. The table gives the worst port of
 each group over the four slices in ``func``. ``mbist`` is the same, and
 ``shift`` differs by 1.0 ps at most but in the test group (hand-off budgets of
-the layouts of 05e74d8).
+the views of 05e74d8).
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +571,11 @@ Every margin is positive. The narrowest are the ``pb`` outputs (1.1 ps,
 clocks each slice's reference register 12.5 ps after its own reference
 register at SS (specification, Clocks and modes), which sets the split
 between the ``pb`` inputs and outputs; a top that clocks the slices
-otherwise moves it. Flat timing passes in every mode. A team that replaces
-the top, or reuses the slice elsewhere, should keep to the slice's own
-budgets.
+otherwise moves it. ``make check-budgets`` fails when a margin of the
+committed budgets falls below 0, or below the floor that an open item in
+``signoff/pending`` gives it; no item gives one now. Flat timing passes in
+every mode. A team that replaces the top, or reuses the slice elsewhere,
+should keep to the slice's own budgets.
 
 The IR share and the power are given above and the die size at the end. The
 block repacks one warp every four core cycles with every egress port always
@@ -607,7 +606,7 @@ inactive, and the outputs are open. The placement stage of each level adds the
 clusters after global placement and after the scan chains are stitched, on a
 staggered lattice, and gives row ends and holes that the lattice leaves out a
 cluster of their own. The figures come from the spare reports of each level's
-flow on the layouts of c7d4cad.
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -648,16 +647,17 @@ orientation. The slice's list holds its 980 spares in the slice's own
 coordinates, and the top's list the top's 3,052, without those of the slices.
 
 Decap goes in before the detailed route, into the gaps that the cells leave.
-The slice holds 18,229 decap cells (2,479.5 um2) and the top 87,896
-(19,050.6 um2) (finish reports of each level's flow on the layouts of
-c7d4cad).
+The slice holds 18,229 decap cells (2,479.5 um2) and the top 88,849
+(19,225.0 um2) (finish reports of each level's flow).
 
 The revision ECO
 ~~~~~~~~~~~~~~~~
 
 Each bit of the revision has a tie-high and a tie-low cell
-(``u_revision.g_bit[i].u_high`` and ``.u_low``), which stand 0.16 um apart,
-and only one of them drives the bit's net into the ``ID`` read logic. Both
+(``u_revision.g_bit[i].u_high`` and ``.u_low``), which stand side by side,
+0.16 um apart in one row for bits 0, 1, 2, 4 and 6 and 0.38 to 0.65 um apart
+in adjacent rows for bits 3, 5 and 7 (spare report of the top's flow). Only
+one of them drives the bit's net into the ``ID`` read logic. Both
 cells and the net are dont_touch. For every bit whose value changes, the ECO
 lifts dont_touch from the pair and the net, moves the net to the pin of the
 other cell, destroys its wires and routes it again incrementally, then sets
@@ -665,17 +665,17 @@ dont_touch again. It adds, removes, moves or resizes no cell and keeps the
 fill. It writes its own database, DEF, netlist, parasitics, GDS, routed timing
 reports and the constraints of each mode into ``build/top_eco``, and
 synthesizes the release RTL into ``build/top_eco/synth.v`` for equivalence.
-``ECO_REVISION=8'hNN`` sets another revision. On the base top of c7d4cad it
-rerouted two nets::
+``ECO_REVISION=8'hNN`` sets another revision. On the base top it rerouted two
+nets::
 
     bit 0: 1 to 0, net _07866_ from u_revision.g_bit[0].u_high/H to u_revision.g_bit[0].u_low/L
     bit 1: 0 to 1, net _07738_ from u_revision.g_bit[1].u_low/L to u_revision.g_bit[1].u_high/H
     revision 0x01 to 0x02, 2 nets rerouted
 
-The released top keeps the base's 50,135 fillers and 87,896 decaps, the router
+The released top keeps the base's 51,055 fillers and 88,849 decaps, the router
 left no marker, and the routed timing of every mode and corner equals the
-base's (``func`` setup +23.6 ps at SS and hold +11.3 ps at FF, ``shift`` +308.3
-ps and +6.8 ps).
+base's (``func`` setup +23.4 ps at SS and hold +11.0 ps at FF, ``shift`` +340.8
+ps and +11.0 ps).
 
 The released top's sign-off configuration compares its layout with the base's
 routed DEF in the frozen check. The check holds the base layers (every cell
@@ -699,11 +699,12 @@ ab282a4). Where nothing misses it writes the database unchanged. Otherwise it
 repairs without a new placement: the unchanged cells stay locked, decap cells
 that legalization has to move for a new cell are removed, and only the touched
 nets are routed again. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` (ps) raise
-what counts as a miss. On the layouts of c7d4cad nothing missed at the slice.
-The top read -9.0 ps of setup at SS in ``func`` in the budget views, worst on
-``u_slice3/in_data[211]``, and the repair found no move there, with no cell
-new or resized and no net rerouted (``eco_timing.txt`` in each level's
-reports).
+what counts as a miss. Nothing missed at either level, and each stage wrote
+its database unchanged. The top's stage read +0.8 ps of setup at SS and
++2.3 ps of hold at FF in ``func`` in the budget views, and +340.8 ps and
++6.4 ps in ``shift`` (``eco_timing.txt`` in each level's reports). The
+top's routed timing in the budget views ends at +0.6 ps and +3.1 ps in
+``func`` (``timing_budget_func.txt``).
 
 ``make eco-timing-demo`` runs the stage on a copy of the routed slice asking
 for 9 ps of hold slack at FF. On the slice of commit b8dd355, where 18
@@ -714,9 +715,9 @@ from 23.5 to 22.9 ps. It was not run on the layouts of this note.
 Known limits and open items
 ---------------------------
 
-The whole runs of both levels pass. ``signoff/pending`` lists three misses of
-the project's own targets, the slice budget margin and the spare placement and
-reach, and these items stay open or weak on the layouts of this note.
+The whole runs of both levels pass. ``signoff/pending`` lists two misses of
+the project's own targets, the spare placement and the spare reach, and these
+items stay open or weak on the layouts of this note.
 
 .. list-table::
    :header-rows: 1
@@ -725,36 +726,27 @@ reach, and these items stay open or weak on the layouts of this note.
    * - Item
      - Figure
      - Run
-   * - Slice budgets at SS
-     - One negative margin, ``pb`` inputs -8.9 ps
-       (``u_slice3/in_data[211]``), while flat timing passes on the slices'
-       own slack (Budgets)
-     - hand-off budgets and flat timing of the layouts of c7d4cad
-   * - The top's layout stages in the budget views
-     - ``func`` and ``mbist`` end at -8.9 ps of setup at SS (2,604 ends, worst
-       ``u_slice3/in_data[211]``), while their hold at FF (+7.8 ps) and the
-       top's own timing with the abstracts meet
-     - the top's routed timing in the budget views of c7d4cad
    * - Spare reach in the channels
-     - The channel rows lie up to 46.9 um from a cluster, against 20 um
-       elsewhere, and the target check reports them as open
-     - spare report of the top of c7d4cad
+     - The channel rows lie up to 44.5 um from a cluster (52,733 sites beyond
+       20 um), against at most 17.9 um elsewhere, and the target check
+       reports them as open
+     - the spare check of ``check-targets``
    * - The top's spare clusters at the channel ends
-     - 20 of 218 reach 0.27 to 1.67 um into a channel after legalization,
+     - 20 of 218 reach 0.27 to 0.86 um into a channel after legalization,
        and the target check fails on them
-     - the spare check of ``check-targets`` on the layouts of c7d4cad
+     - the spare check of ``check-targets``, and the committed spare list
    * - West and east pin positions
      - Placed from the netlist at each layout, they moved again from release
        1.1 to 1.2 (the figures below), while the north and south pins and the
        slices stayed
-     - the top's LEF of c7d4cad
+     - the top's LEF
    * - Surviving mutants
      - ``tk_slot`` in an idle cycle at the slice, kept as it is. ``COMPLETED``
        bit 20 at the top is caught by the extra bench ``rpk_count_tb``, which
        sign-off leaves out at a release, where it counts as a survivor again
        (*Maconel-RPK specification*, Verification)
-     - the mutant checks of the slice's and the base top's whole runs on the
-       layouts of c7d4cad (the top 30 of 30 with the extra bench)
+     - the mutant checks of the slice's and the base top's whole runs (the top
+       30 of 30 with the extra bench)
 
 Besides these, the block has known limits:
 
@@ -778,10 +770,9 @@ Besides these, the block has known limits:
 Figures of the top
 ------------------
 
-These figures belong to the released top and its slices, on the layouts of
-commit c7d4cad. Positions are in um from the lower left corner of the die, in
-the orientation of the LEF, and give the centres of the pins (the LEF, and the
-DEF for the slices and the keep-out).
+These figures belong to the released top and its slices. Positions are in um
+from the lower left corner of the die, in the orientation of the LEF, and give
+the centres of the pins (the LEF, and the DEF for the slices and the keep-out).
 
 .. list-table::
    :header-rows: 1
@@ -823,10 +814,10 @@ DEF for the slices and the keep-out).
 
 Clock arrival is the late arrival of the rising edge after the clock pin. The
 flat figures are over the registers of the top and the clock pins of the
-slices, with the 5% late derate (``make clock-report`` on the layouts of
-c7d4cad, with the released top). The Liberty rows are the clock tree paths
-that the top's hand-off Liberty views give for a 20 ps transition at the pin,
-which is what a tree builder of the parent reads.
+slices, with the 5% late derate (``make clock-report``, with the released top).
+The Liberty rows are the clock tree paths that the top's hand-off Liberty views
+give for a 20 ps transition at the pin, which is what a tree builder of the
+parent reads.
 
 .. list-table::
    :header-rows: 1
@@ -837,34 +828,38 @@ which is what a tree builder of the parent reads.
      - TT
      - FF
    * - ``clk``, min and max clock tree path (Liberty)
-     - 394.9 to 453.3 ps
-     - 310.9 to 361.2 ps
-     - 264.7 to 312.5 ps
+     - 404.1 to 463.0 ps
+     - 315.7 to 368.8 ps
+     - 268.0 to 318.7 ps
    * - ``axi_clk``, min and max clock tree path (Liberty)
-     - 414.2 to 438.7 ps
-     - 322.0 to 341.2 ps
-     - 274.6 to 290.8 ps
+     - 413.8 to 438.5 ps
+     - 321.7 to 341.1 ps
+     - 274.4 to 290.7 ps
    * - ``clk`` to the top's 11,956 registers, mean and range (flat)
-     - 456.1 ps (440.0 to 472.3)
+     - 458.6 ps (444.3 to 473.8)
      -
-     - 297.7 ps (288.3 to 310.4)
+     - 299.5 ps (291.7 to 311.8)
    * - ``axi_clk`` to the top's 105 registers, mean (flat)
-     - 462.5 ps
+     - 462.2 ps
      -
-     - 301.4 ps
+     - 301.2 ps
    * - ``clk`` to the four slice clock pins (flat)
-     - 201.9 to 206.7 ps
+     - 216.1 to 216.6 ps
      -
-     - 132.1 to 137.3 ps
-   * - ``clk`` to the slices' 64 bank clock pins, mean and range (flat)
-     - 473.3 ps (461.4 to 480.7)
+     - 140.7 to 143.0 ps
+   * - ``clk`` to the slices' 64 bank clock pins, each slice's mean, and
+       range (flat)
+     - 485.2 to 485.9 ps (475.8 to 490.9)
      -
-     - 322.6 ps (312.2 to 328.8)
+     - 328.8 to 331.7 ps (321.0 to 335.3)
    * - ``clk`` to the slices' 47,184 registers, mean and range (flat)
-     - 451.8 ps (439.2 to 465.6)
+     - 464.2 ps (453.5 to 475.8)
      -
-     - 303.8 ps (290.4 to 321.0)
+     - 311.4 ps (299.2 to 327.5)
 
-The slices' registers are clocked on average 4.3 ps before the top's at SS and
-6.1 ps after them at FF (0.5 and 4.2 ps after in release 1.1). The report
-leaves out the spare flops, whose clock is tied low.
+Each slice's reference register is clocked 12.7 to 13.3 ps after the top's
+reference register at SS, against the 12.5 ps that the top sets (the routed
+top's slice clock report, ``slice_clock.txt``). Over all registers, the
+slices' are clocked on average 5.5 ps after the top's at SS and 11.9 ps after
+them at FF. The clock report leaves out the spare flops, whose clock is tied
+low.

@@ -10,9 +10,10 @@ a layout revision on kept tie cells, and the flow ends in a scripted ECO
 stage. The base layers are built with revision 0x01. The released top is the
 base top with revision 0x02, set by a metal-only ECO, so that ``ID`` reads
 0x52504B02; the slices are the same in both, with the same GDS. The design
-files are those of commit c7d4cad, and the runs are recorded in the runs
-folder (*Release 1.2 base layers and revision*, and *Idle count, MBIST
-handshakes and slice scan ends: new layouts*). The release run from a clean
+files are those of commit d862b01, and the runs are recorded in the runs
+folder (*Release 1.2 base layers and revision*, *Idle count, MBIST handshakes
+and slice scan ends: new layouts*, and *Slice clock set against the top's
+registers: budgets kept*). The release run from a clean
 clone has not been made yet, so this section describes a recorded build and
 not a signed-off release.
 
@@ -34,7 +35,7 @@ What changed from 1.1
   TIELO) on a staggered lattice: 70 in each slice and 218 at the top, none on
   a scan chain (*Maconel-RPK specification*, Floorplan).
 * Decap before the detailed route in every gap of four sites or more, 18,229
-  cells in a slice and 87,896 at the top, with fillers in the rest.
+  cells in a slice and 88,849 at the top, with fillers in the rest.
 * The slice's scan chains start and end at the east end of their band, by the
   scan pins, and the top's SDC gives the reason of the reset pins' exceptions
   for ``u_ws_gate`` and the output gates.
@@ -43,6 +44,14 @@ What changed from 1.1
   cells of each pair.
 * The top repairs hold ahead of setup at global route, and repairs setup
   again after hold on the placement estimate.
+* The top clocks each slice at a set time against its own registers: each
+  slice clock pin has a driver of its own, with buffer stages ahead of it
+  where needed, sized in the clock tree stage and again on the routed top
+  (stage ``7_3_clock``), so that the slice's reference register lies 12.5 ps
+  after the top's reference register at SS (12.7 to 13.3 ps as routed). Every
+  budget that the top gives a slice is then met. ``make check-budgets`` fails
+  when a hand-off budget margin falls below 0, or below the floor that an open
+  item in ``signoff/pending`` gives it (e35db7b, 4080b5c).
 * ``budgets.py`` counts from the slice pin's late clock where a flat timer
   does. Release 1.1's margins had been lenient by the pin's spread.
 * The bench ``rpk_count_tb`` carries ``COMPLETED`` past bit 20 and counts for
@@ -77,7 +86,7 @@ MBIST under 12,000 cycles               2,582 cycles
 Top die at most 113,000 um2             112,484 um2, 396.768 x 283.500 um
 Slice die at most 16,607 um2            16,607 um2, 185.160 x 89.688 um
 Static IR drop, 3% in total             VSS 1.73% (slice 0.36%, top 1.37%)
-Power at TT on the workload             251.0 mW
+Power at TT on the workload             250.3 mW
 Coverage, at least 90%                  slice 100% / 100%, top 99.4% / 99.5%
 Scan                                    40 chains of 1,471 to 1,507 flops
 Spare reach, 20 um                      12.9 um (slice), 17.9 um (top) outside

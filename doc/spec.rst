@@ -1001,10 +1001,10 @@ the gaps of one to three sites.
      - Top
    * - Decap cells
      - 18,229
-     - 87,896
+     - 88,849
    * - Decap area, share of the free row area
      - 2,480 um2, 83%
-     - 19,051 um2, 95%
+     - 19,225 um2, 95%
    * - Utilization of the slice, cells, taps and macros, without and with spares
      - 65.1% and 65.8% placed, 71.3% and 72.0% routed
      -
@@ -1015,7 +1015,7 @@ the gaps of one to three sites.
 The slice's utilization at floorplan stays 61.9% (the netlist and the taps),
 under the 64% that the frozen outline allows, since the spares come after the
 floorplan. The figures are from the placement and finishing reports and the
-final DEFs of the base layers built from the design files of c7d4cad (``make
+final DEFs of the base layers built from the design files of d862b01 (``make
 slice-routed slice-abstract top-routed``).
 
 Budgets

@@ -91,19 +91,19 @@ views and run records. What changed from release 1.1:
   these three.
 - Spare clusters at both levels (70 in each slice, 218 at the top, 14 cells
   each, off the scan chains), decap before the detailed route (18,229 cells in
-  a slice, 87,896 at the top), and the revision cells in side-by-side pairs
+  a slice, 88,849 at the top), and the revision cells in side-by-side pairs
   (specification, Floorplan).
 - The slice's scan chains start and end at the east end of their band, by the
   scan pins.
 - A timing ECO as the last routing stage of each level (`5_3_eco`, `7_3_eco`;
-  nothing missed at the slice, and the top's found no move on its budget-view
-  misses), and the revision ECO (`make top-eco`): the base top synthesized with
-  revision 0x01 is rewired to 0x02 by moving two nets between tie cells. The
-  frozen check of the released top found 0 cells added, removed, resized or
-  moved and 2 nets rerouted, with the base layers, placement, clock tree,
-  ports, pins, outline and V7 to M9 unchanged; its fault, the ECO with one base
-  cell moved, fails it. Both ECO stages run in the build of d862b01, so no ECO
-  script or patch in the tree is out of use.
+  nothing missed at either level in the build of d862b01), and the revision ECO
+  (`make top-eco`): the base top synthesized with revision 0x01 is rewired to
+  0x02 by moving two nets between tie cells. The frozen check of the released
+  top found 0 cells added, removed, resized or moved and 2 nets rerouted, with
+  the base layers, placement, clock tree, ports, pins, outline and V7 to M9
+  unchanged; its fault, the ECO with one base cell moved, fails it. Both ECO
+  stages run in the build of d862b01, so no ECO script or patch in the tree is
+  out of use.
 - The slices clocked at a set time: each slice pin of the top has a driver of
   its own, with stages where needed, sized in the clock tree stage and again
   on the routed top (`7_3_clock`) so that the slice's reference register lies
