@@ -140,6 +140,14 @@ and the top's placement are unchanged):
   ``shift``) and +3.2 ps hold; ``pb`` outputs +1.1 ps (``u_slice2/out_valid``;
   +0.5 ps in ``shift``); spine outputs +1.1 ps (``u_slice1/s2o_data[101]``,
   was +37.9 ps), spine inputs +70.7 ps.
+- Clock report (``make clock-report`` with the released top, run again on
+  these layouts for the hand-off notes, late arrivals with the 5% derate):
+  slice clock pins 216.1 to 216.6 ps at SS and 140.7 to 143.0 ps at FF (201.9
+  to 206.7 and 132.1 to 137.3 ps on c7d4cad); the slices' registers on
+  average 5.5 ps after the top's at SS and 11.9 ps after at FF (4.3 ps before
+  and 6.1 ps after on c7d4cad). The top's hand-off Liberty views (05e74d8)
+  give ``clk`` clock tree paths of 404.1 to 463.0 ps at SS and 268.0 to
+  318.7 ps at FF for a 20 ps transition.
 
 The budget check
 ----------------
